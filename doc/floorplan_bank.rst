@@ -20,9 +20,10 @@ edge, which gives 141.48 x 212.76 um, or 30,101 um2.
 
 Utilization is the area of cells, taps and macros over the core area, as
 OpenROAD reports it. The first outline of about 131 x 196 um was sized for
-about 3,300 um2 of cells. The synthesized netlist has 35,873 cells and 8,138
-flip-flops, and the same outline read 53% at the floorplan, so the outline
-was grown at the same aspect ratio until the placed bank met 46%.
+about 3,300 um2 of cells. The first synthesized netlist brought 4,818 um2 of
+cells and read 53% in that outline at the floorplan, so the outline was
+grown at the same aspect ratio until the placed bank met 46%. The figures
+below are those of the current netlist (7,786 flip-flops).
 
 .. list-table::
    :header-rows: 1
@@ -32,19 +33,21 @@ was grown at the same aspect ratio until the placed bank met 46%.
    * - Macros (6 x 8.36 x 33.6 plus 4 x 33.25 x 46.8)
      - 7,910
    * - Synthesized cells
-     - 4,818
+     - 4,562
    * - Scan swap (DFFHQNx1 to SDFHx1, 0.073 um2 each)
-     - 593
+     - 568
    * - Taps and endcaps (1,246 and 2,338)
      - 105
+   * - Tie cells
+     - 18
    * - Port buffers and placement repair
-     - about 330
+     - 335
    * - Total at global placement
-     - 13,769 (45.7%)
+     - 13,498 (44.8%)
 
 Repair, hold buffers and the clock tree then add about 1,000 um2, which
-takes the bank to 49% after the clock tree. You should check the figure at
-``3_place.odb``, where CI holds it to 46%.
+takes the bank to 48.0% after the clock tree and 48.1% after routing. You
+should check the figure at ``3_place.odb``, where CI holds it to 46%.
 
 Macros
 ------
@@ -64,17 +67,17 @@ an M4 track. Coordinates are the lower-left corners in um.
    * - ``*staging*u_ram_even_high*``
      - ``fakeram7_64x256``
      - 108.770
-     - 140.976
+     - 142.416
      - R0
    * - ``*staging*u_ram_odd_high*``
      - ``fakeram7_64x256``
      - 108.770
-     - 94.176
+     - 95.136
      - R0
    * - ``*staging*u_ram_even_low*``
      - ``fakeram7_64x256``
      - 108.770
-     - 47.376
+     - 47.856
      - R0
    * - ``*staging*u_ram_odd_low*``
      - ``fakeram7_64x256``
@@ -112,21 +115,22 @@ an M4 track. Coordinates are the lower-left corners in um.
      - 93.024
      - R0
 
-The RAMs abut in a column flush with the east core edge, pins facing west
-toward the staging registers. The two RAMs of each data half (bits 511:256
-and 255:0) share their write and read registers, so each pair stands
-together. The column leaves a strip of 25.5 um above it, which holds the
-write registers of the upper half.
+The RAMs stand in a column flush with the east core edge, 0.48 um apart,
+pins facing west toward the staging registers. A RAM's lowest pin lies 0.048
+um above its edge, and with the RAMs abutting, the wire leaving it broke M4
+spacing to the obstruction of the RAM below. The two RAMs of each data half
+(bits 511:256 and 255:0) share their write and read registers, so each pair
+stands together. The column leaves a strip of 24.1 um above it.
 
 The register files stand in two columns in the north-west. The west column
 is mirrored, so both pin faces look into the 24 um channel that holds LOOP
 and HEAD. The files block M1 to M4 and the bank routes up to M5 only, so no
 horizontal route can cross a column. A street of 6.48 um (24 rows, about 135
 M4 tracks) above each row of files carries the traffic between the channel
-and the rest of the bank. The bitmap files of the two slot halves fill the upper
-two rows, bits 63:0 in the west column and 127:64 in the east, so the two
-files whose outputs LOOP merges stand one above the other. The context files
-fill the third row, toward DECIDE and the tracker in the south-west.
+and the rest of the bank. The bitmap files of the two slot halves fill the
+upper two rows, bits 63:0 in the west column and 127:64 in the east, so the
+two files whose outputs LOOP merges stand one above the other. The context
+files fill the third row, toward DECIDE and the tracker in the south-west.
 
 Every macro has a hard keep-out of 2 um: rows are cut around it and each row
 end gets an endcap. Taps stand every 25 um along the rows, so every cell is

@@ -77,11 +77,12 @@ proc read_constraints { } {
   read_sdc $sdc
   set ::sdc_messages [utl::teeStringEnd]
 
-  # Time the scan controls for hold only
+  # Time the scan ports for hold only
   # The flow leaves scan_en and test_mode free so that shift paths get hold
-  # repair, but they change only under the 10 ns shift clock, and their setup
-  # at the functional period would send repair after the scan enable tree.
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # repair, but the scan ports change only under the 10 ns shift clock. Their
+  # setup at the functional period would send repair after the scan enable
+  # tree and keep hold repair off the scan inputs.
+  set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
 }
 
 # Fail on a constraint that matches nothing or an unconstrained endpoint

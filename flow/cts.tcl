@@ -191,12 +191,15 @@ for { set round 0 } { $round < 3 } { incr round } {
 
 # Balance the always-on branch to the gated one
 # Sign-off holds port registers to within 5% of the period of their mean
-# arrival, and the always-on registers skip the root gate and its subtree.
-# Buffers go on their leaf nets one at a time until the two means meet.
+# arrival, and the always-on registers skip the root gate. The tree builder
+# balances the gate's subtree against its siblings, which usually leaves the
+# two within a few ps. Where the always-on registers are more than 10 ps
+# early, a buffer goes in front of each of their leaf nets, one round at a
+# time. The buffers are made in the database, because insert_buffer left the
+# parasitics inconsistent (EST-0104) in this release.
 set gated_mean [mean_arrival [clock_pins_of $gated]]
 set always_on_mean [mean_arrival [clock_pins_of $always_on]]
 puts [format "Mean clock arrival before balancing: gated %.1f ps, always-on %.1f ps" $gated_mean $always_on_mean]
-set delay_buffer BUFx4_ASAP7_75t_L
 set added 0
 while { $gated_mean - $always_on_mean > 10.0 && $added < 40 } {
   set leaf_nets {}
@@ -210,11 +213,21 @@ while { $gated_mean - $always_on_mean > 10.0 && $added < 40 } {
     set loads {}
     foreach pin [$net getITerms] {
       if { [$pin isInputSignal] && [$pin getInst] in $always_on } {
-        lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        lappend loads $pin
       }
     }
-    insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins [get_pins $loads] \
-      -buffer_name always_on_delay -net_name always_on_clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] always_on_delay_$added]
+    set location [pin_location [lindex $loads 0]]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set clock [odb::dbNet_create $block always_on_clock_$added]
+    $clock setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $clock
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $clock
+    }
     incr added
   }
   estimate_parasitics -placement

@@ -75,14 +75,17 @@ proc on_m4_grid { value } {
 
 # Place the staging RAMs
 # The four RAMs stack on the east core edge from the south, the upper data half
-# at the top, pins facing west toward the staging registers.
+# at the top, pins facing west toward the staging registers. A RAM's lowest
+# pin lies 0.048 um above its edge, and with the RAMs abutting, its wire broke
+# M4 spacing to the obstruction of the RAM below, so they stand 0.48 um apart.
 set ram_width 33.25
 set ram_height 46.8
+set ram_gap 0.48
 set ram_x [expr { $core_right - $ram_width }]
 set ram_y [on_m4_grid [expr { $core_bottom + 0.047 }]]
 set slot 0
 foreach name $staging_rams {
-  set y [expr { $ram_y + (3 - $slot) * $ram_height }]
+  set y [expr { $ram_y + (3 - $slot) * ($ram_height + $ram_gap) }]
   place_macro -macro_name $name -location [list $ram_x $y] -orientation R0
   incr slot
 }

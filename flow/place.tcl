@@ -15,9 +15,9 @@ if { $step eq "global" } {
   set block [ord::get_db_block]
   set_repair_cells
 
-  # Put the root clock gate at the clock entry
-  # The gate is found as the clock gate that the clk port drives, and it is
-  # fixed on the first free row above the pin before the placer starts.
+  # Find the root clock gate
+  # It is the clock gate that the clk port drives. It stands at the clock
+  # entry, fixed before the placer starts.
   set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
   set clock_x [expr { ([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2 }]
   set root_gate ""
@@ -34,6 +34,8 @@ if { $step eq "global" } {
   # The RTL's x1 gate gave a 240 ps slew into the trunk at SS. The x8 gate
   # drives the trunk wire to the tree's root buffer.
   replace_cell [get_cells [$root_gate getName]] ICGx8DC_ASAP7_75t_L
+
+  # Fix it on the first row above the pin
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   foreach row [$block getRows] {
     set box [$row getBBox]

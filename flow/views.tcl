@@ -43,12 +43,12 @@ if { $source eq "2_floorplan" } {
   set file [open $build_dir/views/$design.lef.new]
   set text [read $file]
   close $file
-  set file [open $build_dir/$design.lef w]
+  set file [open $build_dir/views/$design.lef w]
   puts $file "# Floorplan abstract of $design: outline and pins only, obstructions not final"
   puts -nonewline $file $text
   close $file
   file delete $build_dir/views/$design.lef.new
-  puts "Wrote the floorplan abstract $build_dir/$design.lef"
+  puts "Wrote the floorplan abstract $build_dir/views/$design.lef"
 } else {
   # Timing model of one corner
   set ::clock_tree_built 1
@@ -57,12 +57,12 @@ if { $source eq "2_floorplan" } {
   read_spef $build_dir/$source.spef
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
-  puts "Wrote $build_dir/${design}_$corner.lib"
+  write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+  puts "Wrote $build_dir/views/${design}_$corner.lib"
 
   # Abstract LEF, once
   if { $corner eq "ss" } {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-    puts "Wrote $build_dir/$design.lef"
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+    puts "Wrote $build_dir/views/$design.lef"
   }
 }

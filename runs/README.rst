@@ -91,3 +91,21 @@ are estimates. Utilization is cells, taps and macros over the core area.
      - 0
      - not run
      - 73%
+   * - ``bank-06-route``
+     - ``rxe_bank``
+     - GDS and views
+     - -18.8
+     - -0.13
+     - -58.5 (SS), -31.0 (FF)
+     - 0
+     - 3
+     - 48.1%
+   * - ``bank-07-ram-gap-tree``
+     - ``rxe_bank``
+     - clock tree
+     - -10.9 (met at SS alone)
+     - -0.28
+     - -24.9 (FF alone)
+     - not run
+     - not run
+     - 48.1%

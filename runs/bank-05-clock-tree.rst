@@ -18,8 +18,8 @@ and the synthesis clock gates below it get subtrees of their own.
 The always-on registers came out 1.3 ps behind the gated ones, because the
 tree builder balances the gate's subtree against its siblings, so no delay
 was added to their branch. The port registers stay within -16 to +34 ps of
-their own mean at SS and within -13 to +19 ps at FF (measured on the
-previous tree of the same floorplan, one corner a session).
+their own mean at SS and within -13 to +19 ps at FF (measured on the tree
+of run 04, one corner a session).
 
 Setup misses left after repair are the context file reads into HEAD and the
 tracker's ``entry_behind`` compare, both deep in logic (about 25 gates after
