@@ -43,7 +43,7 @@ if { ![info exists ::flow_scan_free] } {
 # bank keeps 273 ps of it each way: an input buffer, a short wire and the port
 # register's setup, or clock-to-output and an output buffer, and the buffer
 # tree of rst_n, which reaches every register. The top gets the other 640 ps
-# (68% of the cycle) for its own clock-to-output, up to 560 um of repeated
+# (68% of the cycle) for its own clock-to-output, up to 580 um of repeated
 # wire along the row of banks and the OR of the return bus. Hold is counted
 # from a zero delay outside.
 set outside [at_mean_arrival clk]

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 by reviewers who had no part in it and who worked concrete cases through it.
-A second set of cases followed later. Each row below is a fault that was
+A second set of cases followed later, and rows 18 to 21 come from the
+same kind of review of the grown bank outline. Each row below is a fault that was
 shown with a failing case, the change that answers it, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -153,3 +154,45 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Every record acks its own PSN and NACKs the head whenever a hole
        is at the head and that head position has not been NACKed.
      - Bench ``window``.
+   * - 18
+     - The bank's outline grew from the plan's 131 x 196 um to
+       147.312 x 220.32 um so that the routed bank meets 46%. While the
+       top is placed on the floorplan abstract of the new outline, its
+       timing views still come from the earlier routed bank, so the top's
+       tree aims each bank's clock pin with an insertion delay measured on
+       a smaller core (about 6 to 8 ps short).
+     - medium
+     - The top's final tree, route and sign-off use the views of the
+       routed bank of the new outline, written from the same database as
+       its LEF.
+     - Top sign-off on the final views, flat timing across the hierarchy.
+   * - 19
+     - The bank's timing views are written with its 5% derates in their
+       arcs, and the top's constraints derate every cell by 5% again,
+       the bank included. The worst bank output (``wb_beat_data``) reads
+       about 34 ps later at the top than the bank's own timing gives.
+     - low
+     - None. Sign-off asks for the 5% derates on every instance at the
+       top, and the double count is pessimistic for setup and for hold
+       alike. It is kept and stated here.
+     - Top sign-off timing.
+   * - 20
+     - With the grown outline the payload broadcast runs from the first
+       bank's payload pin to the end of the row over about 580 um, not
+       560 um. Repeated wire at 0.52 to 0.76 ps/um puts the broadcast at
+       349 to 470 ps with derates, against about 617 ps left to the top
+       once the bank's latest register is allowed for.
+     - low
+     - None needed. The margin is 147 to 268 ps, and the bank's
+       constraints state the longer wire.
+     - Top placement and sign-off timing.
+   * - 21
+     - The return bus from the first bank passes three OR stages 157.68 um
+       apart. Estimated at 457 to 538 ps, it fits the 717 ps that the top
+       has, but with ``bus_data_q`` placed in the east region and routed
+       on M4 it would fail by up to 14 ps.
+     - low
+     - None in the floorplan yet. The path is read in the top's placed
+       and routed timing, and ``bus_data_q`` moves next to the last
+       bank's OR stage if it misses.
+     - Top placement and sign-off timing.
