@@ -1,7 +1,7 @@
 Flow bank floorplan
 ===================
 
-The flow bank ``rxe_bank`` is a portrait block of 142.56 x 213.84 um with
+The flow bank ``rxe_bank`` is a portrait block of 147.312 x 220.32 um with
 its signal pins on the north and south edges and its supply pins on M5. The
 four payload RAMs stand in one column on the east edge, and the six register
 files stand in two columns in the north-west with the LOOP and HEAD logic
@@ -12,11 +12,11 @@ needs in order to place the bank. ``make floorplan-bank`` builds it from
 Outline
 -------
 
-The die is 142.56 um wide (330 steps of 0.432 um, a common multiple of the
-0.054 um cell site and the 0.048 um M5 pitch) and 213.84 um tall (99 steps of
-2.16 um, a common multiple of the 0.27 um row and the M4 pitch), so height
-over width is exactly 1.5. The core stands 0.54 um (two rows) in from every
-edge, which gives 141.48 x 212.76 um, or 30,101 um2.
+The die is 147.312 um wide (341 steps of 0.432 um, a common multiple of the
+0.054 um cell site and the 0.048 um M5 pitch) and 220.32 um tall (102 steps
+of 2.16 um, a common multiple of the 0.27 um row and the M4 pitch), so height
+over width is 1.496. The core stands 0.54 um (two rows) in from every edge,
+which gives 146.232 x 219.24 um, or 32,060 um2.
 
 Utilization is the area of cells, taps and macros over the core area, as
 OpenROAD reports it. The first outline of about 131 x 196 um was sized for
@@ -66,53 +66,53 @@ an M4 track. Coordinates are the lower-left corners in um.
      - Orientation
    * - ``*staging*u_ram_even_high*``
      - ``fakeram7_64x256``
-     - 108.770
+     - 113.522
      - 142.416
      - R0
    * - ``*staging*u_ram_odd_high*``
      - ``fakeram7_64x256``
-     - 108.770
+     - 113.522
      - 95.136
      - R0
    * - ``*staging*u_ram_even_low*``
      - ``fakeram7_64x256``
-     - 108.770
+     - 113.522
      - 47.856
      - R0
    * - ``*staging*u_ram_odd_low*``
      - ``fakeram7_64x256``
-     - 108.770
+     - 113.522
      - 0.576
      - R0
    * - ``*g_pair[0].g_bitmap[0]*``
      - ``fakeregfile_128x64``
      - 0.540
-     - 173.184
+     - 179.664
      - MY
    * - ``*g_pair[0].g_bitmap[1]*``
      - ``fakeregfile_128x64``
      - 32.900
-     - 173.184
+     - 179.664
      - R0
    * - ``*g_pair[1].g_bitmap[0]*``
      - ``fakeregfile_128x64``
      - 0.540
-     - 133.104
+     - 139.584
      - MY
    * - ``*g_pair[1].g_bitmap[1]*``
      - ``fakeregfile_128x64``
      - 32.900
-     - 133.104
+     - 139.584
      - R0
    * - ``*g_pair[0].u_context*``
      - ``fakeregfile_128x64``
      - 0.540
-     - 93.024
+     - 99.504
      - MY
    * - ``*g_pair[1].u_context*``
      - ``fakeregfile_128x64``
      - 32.900
-     - 93.024
+     - 99.504
      - R0
 
 The RAMs stand in a column flush with the east core edge, 0.48 um apart,
@@ -120,7 +120,7 @@ pins facing west toward the staging registers. A RAM's lowest pin lies 0.048
 um above its edge, and with the RAMs abutting, the wire leaving it broke M4
 spacing to the obstruction of the RAM below. The two RAMs of each data half
 (bits 511:256 and 255:0) share their write and read registers, so each pair
-stands together. The column leaves a strip of 24.1 um above it.
+stands together. The column leaves a strip of 30.6 um above it.
 
 The register files stand in two columns in the north-west. The west column
 is mirrored, so both pin faces look into the 24 um channel that holds LOOP
@@ -162,7 +162,7 @@ tracks of its span, in bit order from west to east.
    * - north
      - ``in_data[511:0]``
      - 512
-     - 41.5 to 108.27
+     - 41.5 to 113.02
    * - south
      - ``cfg_reserved[7:0]``, ``stat_event[5:0]``, ``bank_idle``, ``bank_ready``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 35
@@ -178,7 +178,7 @@ tracks of its span, in bit order from west to east.
    * - south
      - ``wb_beat_data[511:0]``
      - 512
-     - 41.5 to 108.27
+     - 41.5 to 113.02
 
 No pin lies over the east file column (x = 32.9 to 41.3 um), whose top
 street is the busiest in the bank. The west and east edges carry no pins, because in the row of banks they face
@@ -225,10 +225,10 @@ slew at SS. The clock tree is built from there on M4 and M5.
 Abstract
 --------
 
-``make views-bank`` writes the bank's LEF to ``build/rxe_bank/rxe_bank.lef``.
+``make views-bank`` writes the bank's LEF to ``build/rxe_bank/views/rxe_bank.lef``.
 Before a routed database exists it writes a floorplan abstract from
 ``2_floorplan.odb``, whose first line says so. Its outline, signal pins and
 supply pins are final, and its obstructions cover M1 to M5 over the core.
 Once ``6_final.odb`` exists the same target writes the routed abstract and
-one Liberty view for each of SS, TT and FF (``rxe_bank_ss.lib`` and so on),
+one Liberty view for each of SS, TT and FF (``views/rxe_bank_ss.lib`` and so on),
 each in an OpenROAD session of its own.

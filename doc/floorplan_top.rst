@@ -13,7 +13,7 @@ from the bank abstract, so a new abstract moves the whole outline with it.
 Outline
 -------
 
-The outline is derived from the bank abstract, which is 142.56 x 213.84 um.
+The outline is derived from the bank abstract, which is 147.312 x 220.32 um.
 The plan's first outline assumed 131 x 196 um, and the top has grown with the
 bank.
 
@@ -25,22 +25,22 @@ bank.
      - Value (um)
    * - Bank pitch
      - bank width plus the 10 um channel, rounded up to 0.432 um
-     - 152.928
+     - 157.680
    * - Channel
      - bank pitch less the bank width
      - 10.368
    * - Core width
      - west margin 15, four banks, three channels, east region 45
-     - 661.608
+     - 680.616
    * - South strip
      - 30 um, rounded up so that the bank origin lies on 2.16 um
      - 30.24
    * - Core height
      - south strip, bank height and north strip, rounded up to rows
-     - 274.32
+     - 280.80
    * - Die
      - core plus 2.16 um on every side
-     - 665.928 x 278.64
+     - 684.936 x 285.12
 
 Bank origins lie on 0.432 um in x, the common multiple of the 0.054 um site
 and the 0.048 um M5 pitch, and on 2.16 um in y, the common multiple of the
@@ -58,23 +58,23 @@ the specification's 12 um.
      - Contents
    * - West margin
      - 2.16 to 17.28
-     - 32.40 to 246.24
+     - 32.40 to 252.72
      - receive skid buffer beside the ``rx_`` pins
    * - Banks ``u_bank0`` to ``u_bank3``
-     - from 17.28, 152.928 apart
-     - 32.40 to 246.24
+     - from 17.28, 157.68 apart
+     - 32.40 to 252.72
      - ``rxe_bank``, orientation R0
    * - North strip
      - full width
-     - 246.24 to 276.48
+     - 252.72 to 282.96
      - steering, broadcast register, ack merge toward the east end
    * - South strip
      - full width
      - 2.16 to 32.40
      - return bus, request queues, register ring, clock entry
    * - East region
-     - 618.62 to 663.77
-     - 32.40 to 246.24
+     - 639.63 to 682.78
+     - 32.40 to 252.72
      - completion queue RAMs, arbiter, write data and AXI registers
 
 The two ``fakeram_256x64`` RAMs of the completion queue stand one above the
@@ -108,15 +108,15 @@ the west and east edges use M4, and pins on the north and south edges M5.
    * - ``rx_*``
      - 707
      - west, M4
-     - y from 103.68 (a third up the bank height) to 276.48
+     - y from 105.84 (a third up the bank height) to 282.96
    * - ``axi_*``
      - 657
      - east, M4
-     - y from 2.16 to 276.48
+     - y from 2.16 to 282.96
    * - ``ack_*``
      - 258
      - north, M5
-     - x from 476.06 (west edge of ``u_bank3``) to 663.77
+     - x from 490.32 (west edge of ``u_bank3``) to 682.78
    * - ``ring_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
      - 154
      - south, M5

@@ -1,6 +1,334 @@
 # Bank clock tree
 
 source flow/common.tcl
+# The bank's thread count from mk/pnr.mk (BANK_THREADS), over common.tcl's 4
+if { [info exists ::env(BANK_THREADS)] && $::env(BANK_THREADS) ne "" } {
+  set_thread_count $::env(BANK_THREADS)
+}
+
+# Hold on the port paths, one corner a session
+# The port budgets count from the register nearest the registers' mean
+# arrival (at_mean_arrival), and with both corners in one session one register
+# stands for both, which reads port setup about 11 ps worse and port hold about
+# 9 ps better than sign-off, which loads one corner a session. The tree step's
+# repair therefore stopped with RSZ-0064 at the data_q and header_q inputs
+# (run 07). Those registers' D pins hang straight on the port buffers, and
+# their hold misses at FF are the short ones of the 640 port paths, while the
+# long ones bind setup at SS. So the port step reads each corner in a session
+# of its own: an SS session writes every port endpoint's setup and hold slack
+# (CTS_STEP=port_read), and an FF session (CTS_STEP=port_hold) puts HB delay
+# cells in front of each port endpoint that is short of the margin, by
+# insert_buffer on that one load pin, so that no other path is slowed, and
+# never more than the endpoint's SS setup slack allows.
+set port_hold_margin 8.0
+if { [info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne "" } {
+  set port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
+set port_setup_margin 8.0
+# Delay cells, SLVT, whose SS delay over FF delay (1.70 to 1.75 in the
+# Liberty) is the least of the kit's delay cells: the tree step's RVT HB4
+# gives 41.5 ps at FF for 87.1 at SS (2.10). Library delays at 10 ps slew and
+# a small load, FF then SS; on a path they count with the 0.95 early and 1.05
+# late derates, and 10% more at SS for slew.
+set port_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set port_cell_delay [dict create \
+  HB1xp67_ASAP7_75t_SL {11.1 18.8} HB2xp67_ASAP7_75t_SL {16.8 28.6} \
+  HB3xp67_ASAP7_75t_SL {23.0 39.9} HB4xp67_ASAP7_75t_SL {30.1 52.5} \
+  HB1xp67_ASAP7_75t_L {12.7 22.7} HB2xp67_ASAP7_75t_L {19.1 35.1} \
+  HB3xp67_ASAP7_75t_L {26.2 49.2} HB4xp67_ASAP7_75t_L {34.3 64.8} \
+  HB1xp67_ASAP7_75t_R {15.1 29.4} HB2xp67_ASAP7_75t_R {22.9 46.5} \
+  HB3xp67_ASAP7_75t_R {31.7 65.9} HB4xp67_ASAP7_75t_R {41.5 87.1}]
+proc port_cell_ff { cell } {
+  return [expr { 0.95 * [lindex [dict get $::port_cell_delay $cell] 0] }]
+}
+proc port_cell_ss { cell {scale 1.155} } {
+  return [expr { $scale * [lindex [dict get $::port_cell_delay $cell] 1] }]
+}
+
+# Port endpoints with their worst slack: {pin_name {setup hold}}
+# An endpoint is a port endpoint when its worst hold path starts at an input
+# port. Setup is that endpoint's worst setup slack from any start.
+proc port_endpoint_slacks { {limit 1e9} } {
+  set found {}
+  set paths [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
+  # Path ends are read before any pin property, which may search again and
+  # free them (a crash in this release).
+  set ends {}
+  foreach path $paths {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach item $ends {
+    lassign $item end hold
+    set setup [get_property $end slack_max]
+    if { $setup eq "" || $setup eq "INF" || $setup > 1e6 } {
+      set setup 1e9
+    }
+    dict set found [get_full_name $end] [list $setup $hold $end]
+  }
+  return $found
+}
+
+proc write_port_slacks { file_name } {
+  set slacks [port_endpoint_slacks 60]
+  set file [open $file_name w]
+  dict for {pin values} $slacks {
+    puts $file [list $pin {*}[lrange $values 0 1]]
+  }
+  close $file
+  puts "Port endpoints within 60 ps of hold: [dict size $slacks], written to $file_name"
+}
+
+proc read_port_slacks { file_name } {
+  set found {}
+  set file [open $file_name]
+  while { [gets $file line] >= 0 } {
+    if { [llength $line] >= 3 } {
+      dict set found [lindex $line 0] [lrange $line 1 2]
+    }
+  }
+  close $file
+  return $found
+}
+
+# Summary of the port endpoints at this session's corner
+proc report_port_paths { label } {
+  set slacks [port_endpoint_slacks 60]
+  set worst_hold 1e9
+  set worst_setup 1e9
+  set short 0
+  dict for {pin values} $slacks {
+    lassign $values setup hold
+    set worst_hold [expr { min($worst_hold, $hold) }]
+    set worst_setup [expr { min($worst_setup, $setup) }]
+    if { $hold < $::port_hold_margin } {
+      incr short
+    }
+  }
+  puts [format "Port paths %s, corner %s: %d endpoints within 60 ps of hold, worst hold %.1f ps,\
+    %d under the %.0f ps margin, worst setup of those %.1f ps" \
+    $label $::corners [dict size $slacks] $worst_hold $short $::port_hold_margin $worst_setup]
+}
+
+# Delay cells of other flavors on a port endpoint's input chain
+# Walks back from the endpoint through buffers and delay cells that drive
+# nothing else, and returns the HB cells that are not SLVT.
+proc port_chain_slow_cells { load } {
+  set found {}
+  set pin [sta::sta_to_db_pin $load]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [$pin getNet]
+    if { $net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] } {
+      break
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(HB\dxp67|BUFx\d+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind flavor] } {
+      break
+    }
+    if { [string match HB* $kind] && $flavor ne "SL" } {
+      lappend found $inst
+    }
+    set pin [$inst findITerm A]
+  }
+  return $found
+}
+
+# Put delay cells in front of the port endpoints short of hold
+# Each round adds one cell to each endpoint still short at this (FF) session's
+# corner, or short at SS by the slacks of the SS session, sized by what is
+# missing, as long as the SS setup slack that is left stays over the setup
+# margin. Where no cell fits, the RVT or LVT delay cells that the tree step's
+# repair left on that endpoint's own input chain become SLVT, which gives back
+# about twice as much SS setup as FF hold, and the next round adds cells. The
+# cells get names of their own, port_hold_N, and are not to be touched by
+# later repair, whose two-corner reading sees port setup 11 ps worse.
+proc repair_port_hold { ss_slacks } {
+  set block [ord::get_db_block]
+  set added_ss [dict create]
+  set hold_shift [dict create]
+  set count 0
+  set swapped 0
+  set skipped {}
+  for { set round 0 } { $round < 6 } { incr round } {
+    set slacks [port_endpoint_slacks [expr { $::port_hold_margin + 30.0 }]]
+    set moves 0
+    dict for {pin values} $slacks {
+      lassign $values setup_ff hold_ff load
+      # SS setup spent so far, and the SS hold change so far (taken small for
+      # inserted cells and large for swapped ones)
+      set spent [expr { [dict exists $added_ss $pin] ? [dict get $added_ss $pin] : 0.0 }]
+      set shift [expr { [dict exists $hold_shift $pin] ? [dict get $hold_shift $pin] : 0.0 }]
+      set need [expr { $::port_hold_margin - $hold_ff }]
+      set setup_ss 1e9
+      if { [dict exists $ss_slacks $pin] } {
+        lassign [dict get $ss_slacks $pin] setup_ss hold_ss
+        set need_ss [expr { ($::port_hold_margin - ($hold_ss + $shift)) / 1.75 }]
+        set need [expr { max($need, $need_ss) }]
+      } elseif { $hold_ff < $::port_hold_margin } {
+        puts "Port endpoint $pin has no SS slack on record, left alone"
+        continue
+      }
+      if { $need <= 0.0 } {
+        continue
+      }
+      # Room at SS for more delay
+      set room [expr { $setup_ss - $spent - $::port_setup_margin }]
+      set cell ""
+      foreach candidate $::port_delay_cells {
+        set cell $candidate
+        if { [port_cell_ff $candidate] >= $need } {
+          break
+        }
+      }
+      while { $cell ne "" && [port_cell_ss $cell] > $room } {
+        set index [lsearch $::port_delay_cells $cell]
+        set cell [expr { $index > 0 ? [lindex $::port_delay_cells [expr { $index - 1 }]] : "" }]
+      }
+      if { $cell eq "" } {
+        # Make the chain's own delay cells SLVT
+        set slow [port_chain_slow_cells $load]
+        if { [llength $slow] } {
+          foreach inst $slow {
+            set master [[$inst getMaster] getName]
+            regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster
+            $inst swapMaster [[ord::get_db] findMaster $faster]
+            set spent [expr { $spent - ([port_cell_ss $master 0.95] - [port_cell_ss $faster 0.95]) }]
+            set shift [expr { $shift - ([port_cell_ss $master] - [port_cell_ss $faster]) }]
+            incr swapped
+          }
+          dict set added_ss $pin $spent
+          dict set hold_shift $pin $shift
+          incr moves
+          continue
+        }
+        if { $pin ni $skipped } {
+          lappend skipped $pin
+          puts [format "Port endpoint %s: hold %.1f ps at this corner, SS setup %.1f ps leaves no room" \
+            $pin $hold_ff [expr { $setup_ss - $spent }]]
+        }
+        continue
+      }
+      set location [pin_location [sta::sta_to_db_pin $load]]
+      set name port_hold_$::port_hold_count
+      insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name \
+        -net_name port_hold_net_$::port_hold_count \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      incr ::port_hold_count
+      dict set added_ss $pin [expr { $spent + [port_cell_ss $cell] }]
+      dict set hold_shift $pin [expr { $shift + [port_cell_ss $cell 0.95] }]
+      incr moves
+      incr count
+    }
+    estimate_parasitics -placement
+    puts "Port hold round $round: $moves moves"
+    if { $moves == 0 } {
+      break
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match port_hold_* [$inst getName]] } {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "Port hold cells inserted: $count on [dict size $added_ss] endpoints, $swapped delay cells made SLVT,\
+    [llength $skipped] endpoints without setup room"
+}
+
+proc next_port_hold_index { } {
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^port_hold_(\d+)$} [$inst getName] -> number] && $number >= $index } {
+      set index [expr { $number + 1 }]
+    }
+  }
+  return $index
+}
+
+proc pin_location { pin } {
+  set box [$pin getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Legalize only the new cells
+# The placed cells are locked around the legalizer, so that only the delay
+# cells move into free sites.
+proc place_new_cells { pattern } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![string match $pattern [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set cts_step tree
+if { [info exists ::env(CTS_STEP)] && $::env(CTS_STEP) ne "" } {
+  set cts_step $::env(CTS_STEP)
+}
+set port_stage 4_cts
+if { [info exists ::env(PORT_STAGE)] && $::env(PORT_STAGE) ne "" } {
+  set port_stage $::env(PORT_STAGE)
+}
+
+if { $cts_step eq "port_read" } {
+  # One corner's reading of the port paths, and the slacks on record
+  set ::clock_tree_built 1
+  load_stage $port_stage
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  file mkdir $build_dir/reports
+  puts "Report for $port_stage, corner $corners alone"
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_port_paths "at $port_stage"
+  report_checks -path_delay min -group_path_count 3 -format end
+  report_checks -path_delay max -group_path_count 5 -format end
+  write_port_slacks $build_dir/reports/port_slack_[file tail $port_stage]_$corners.txt
+  exit 0
+} elseif { $cts_step eq "port_hold" } {
+  # Delay cells on the short port paths, in an FF session
+  if { $corners ne "ff" } {
+    error "the port hold step reads the FF corner alone (CORNERS=ff)"
+  }
+  set ::clock_tree_built 1
+  load_stage $port_stage
+  set_propagated_clock [all_clocks]
+  set_repair_cells
+  estimate_parasitics -placement
+  set ss_slacks [read_port_slacks $build_dir/reports/port_slack_[file tail $port_stage]_ss.txt]
+  report_port_paths "before the delay cells"
+  set ::port_hold_count [next_port_hold_index]
+  repair_port_hold $ss_slacks
+  place_new_cells port_hold_*
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_port_paths "after the delay cells"
+  report_stage "port hold at FF"
+  save_stage $port_stage
+  exit 0
+} elseif { $cts_step ne "tree" } {
+  error "unknown clock tree step $cts_step"
+}
+
 load_stage 3_place_detail
 set block [ord::get_db_block]
 set_repair_cells
@@ -19,10 +347,6 @@ proc distance { first second } {
   return [expr { abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1]) }]
 }
 
-proc pin_location { pin } {
-  set box [$pin getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
 
 # Mean clock arrival over a set of register clock pins, in ps
 proc mean_arrival { pins } {

@@ -1,6 +1,10 @@
 # Bank placement
 
 source flow/common.tcl
+# The bank's thread count from mk/pnr.mk (BANK_THREADS), over common.tcl's 4
+if { [info exists ::env(BANK_THREADS)] && $::env(BANK_THREADS) ne "" } {
+  set_thread_count $::env(BANK_THREADS)
+}
 source flow/scan.tcl
 
 # The global step ends at 3_place.odb, where CI stops. The detail step goes on

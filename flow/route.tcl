@@ -1,6 +1,10 @@
 # Bank routing
 
 source flow/common.tcl
+# The bank's thread count from mk/pnr.mk (BANK_THREADS), over common.tcl's 4
+if { [info exists ::env(BANK_THREADS)] && $::env(BANK_THREADS) ne "" } {
+  set_thread_count $::env(BANK_THREADS)
+}
 set ::clock_tree_built 1
 load_stage 4_cts
 set_propagated_clock [all_clocks]
@@ -8,10 +12,11 @@ set_repair_cells
 file mkdir $build_dir/reports
 
 # Sum the overflow of a congestion report
-# A few overflows are left to the detailed router, which clears them at this
-# density. More than 100 means a floorplan or placement fault, and the run
-# stops.
-proc check_overflow { report } {
+# A few overflows may stand after the first pass, which the repair's
+# incremental route clears at this density. More than 100 means a floorplan
+# or placement fault, and the run stops. Detailed routing starts only from a
+# global route without overflow.
+proc check_overflow { report {limit 100} } {
   set overflow 0
   if { [file exists $report] } {
     set file [open $report]
@@ -21,7 +26,7 @@ proc check_overflow { report } {
     close $file
   }
   puts "Global route overflow: $overflow"
-  if { $overflow > 100 } {
+  if { $overflow > $limit } {
     error "global route overflow $overflow, see $report"
   }
 }
@@ -50,14 +55,42 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # Repair with the routed wires
+# The delay cells that the clock tree step put on the port paths
+# (port_hold_*) are marked do-not-touch: this session reads both corners,
+# which sees port setup about 11 ps worse than sign-off, and would take them
+# out again.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match port_hold_* [$inst getName]] && [$inst isDoNotTouch] } {
+    incr kept
+  }
+}
+puts "Port hold cells kept from the clock tree step: $kept"
+# The hold delay cells (HB*) of the tree step are kept out of setup repair
+# too. In the first try of run 08 its buffer removal took 127 of them off,
+# most of them on the header and payload port paths, whose setup this session
+# reads too short, and hold at FF alone fell from +6.8 to -28.1 ps. The setup
+# pass therefore removes no buffers and leaves delay cells alone, and the
+# cells are free again for the hold pass.
+set delay_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend delay_cells $inst
+  }
+}
+puts "Delay cells kept out of setup repair: [llength $delay_cells]"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+foreach inst $delay_cells {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 60
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/congestion_repair.rpt
-check_overflow $build_dir/reports/congestion_repair.rpt
+check_overflow $build_dir/reports/congestion_repair.rpt 0
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -1,6 +1,6 @@
 # GDS of a routed DEF
 #
-# klayout -zz -r flow/stream.py -rd def=DEF -rd gds=GDS -rd top=CELL
+# klayout -zz -r flow/stream.py -rd def=DEF -rd gds=GDS -rd top=CELL [-rd lefs="LEF ..."] [-rd merge="GDS ..."]
 
 import glob
 import os
@@ -23,6 +23,7 @@ config.lef_files = (
     + sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
     + [os.path.join(lef_dir, name + ".lef") for name in ("fakeregfile_128x64", "fakeram7_64x256")]
 )
+config.lef_files = list(config.lef_files) + globals().get("lefs", "").split()
 config.read_lef_with_def = False
 print(f"Reading {globals()['def']}")
 layout = pya.Layout()
@@ -38,6 +39,45 @@ for cell in layout.each_cell():
 for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     print(f"Merging {path}")
     layout.read(path)
+
+# Copy a hardened block's layout into its cell
+# The block's GDS is read into a layout of its own. Kit cells keep their one
+# copy, and the block's vias are renamed after the block, because the DEF's
+# generated vias reuse names with other shapes.
+def merge_block(layout, path):
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    if abs(block_layout.dbu - layout.dbu) > 1e-12:
+        raise RuntimeError(f"{path} has a database unit of {block_layout.dbu}, the design {layout.dbu}")
+    block_top = block_layout.top_cell()
+    target = layout.cell(block_top.name)
+    if target is None:
+        raise RuntimeError(f"{path}: the design has no cell {block_top.name}")
+    layers = pya.LayerMapping()
+    layers.create_full(layout, block_layout)
+    cells = {block_top.cell_index(): target.cell_index()}
+    copied = [block_top.cell_index()]
+    for index in block_top.called_cells():
+        name = block_layout.cell(index).name
+        existing = layout.cell(name)
+        if existing is not None and not name.startswith("VIA"):
+            cells[index] = existing.cell_index()
+            continue
+        cells[index] = layout.add_cell(name if existing is None else f"{block_top.name}_{name}")
+        copied.append(index)
+    for index in copied:
+        source = block_layout.cell(index)
+        destination = layout.cell(cells[index])
+        destination.copy_shapes(source, layers)
+        for instance in source.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = cells[instance.cell_index]
+            destination.insert(array)
+    print(f"Merged {path} into {block_top.name}, {len(copied)} cells of its own")
+
+
+for path in globals().get("merge", "").split():
+    merge_block(layout, path)
 
 # Keep the design's tree only, cells as instances
 stream = pya.Layout()

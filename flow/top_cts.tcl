@@ -1,6 +1,7 @@
 # Top clock tree
 
 source flow/common.tcl
+set_thread_count $::env(TOP_THREADS)
 set design kagu_rxe
 set build_dir build/$design
 set views $::env(BANK_VIEWS)
@@ -61,6 +62,113 @@ foreach inst [$block getInsts] {
 }
 puts "Macros taken off the tree: [dict keys $macro_clocks]"
 
+proc driver_of { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return $pin
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  return ""
+}
+
+# Clone each clock gate beside its registers
+# The top has two levels of gates, the root gates of the payload, arbiter and
+# completion groups and below them the gates that synthesis gave each load
+# enable. The tree builder makes one tree for each gate output, so a gate whose
+# registers spread over the row puts a die-wide tree behind another, and the
+# first trial tree spread 650 ps. Each gate's loads are therefore split into
+# groups of at most 16 close together, the size of the tree's leaf clusters,
+# and every group gets its own copy of the gate, lower level first, so that the
+# root gates' copies then drive the copies of the second level. Every gate ends
+# up as a leaf driver of the one tree from clk, and its clock pin is early by
+# little more than its own delay, which the gates' enable paths must allow for.
+set gate_group 16
+
+proc is_clock_gate { inst } {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc gate_level { gate } {
+  set level 1
+  set driver [driver_of [[$gate findITerm CLK] getNet]]
+  while { $driver ne "" && ![string match *dbBTerm* $driver] && [is_clock_gate [$driver getInst]] } {
+    incr level
+    set driver [driver_of [[[$driver getInst] findITerm CLK] getNet]]
+  }
+  return $level
+}
+
+# Split located pins into groups of at most size, halving the longer side
+proc split_pins { pins size } {
+  if { [llength $pins] <= $size } {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $pins]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_pins [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [split_pins [lrange $sorted $half end] $size]]
+}
+
+proc clone_gate { gate size } {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach pin [$output getITerms] {
+    if { [$pin isInputSignal] } {
+      lappend pins [concat [list $pin] [pin_location $pin]]
+    }
+  }
+  set copy 0
+  foreach group [split_pins $pins $size] {
+    set x [expr { round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / double([llength $group])) }]
+    set y [expr { round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / double([llength $group])) }]
+    if { $copy == 0 } {
+      $gate setLocation $x $y
+      incr copy
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+    foreach input {CLK ENA SE} {
+      [$clone findITerm $input] connect [[$gate findITerm $input] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy$copy"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach pin $group {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr copy
+  }
+  return [expr { $copy - 1 }]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [is_clock_gate $inst] } {
+    lappend gates [list [gate_level $inst] $inst]
+  }
+}
+set copies 0
+foreach item [lsort -integer -decreasing -index 0 $gates] {
+  incr copies [clone_gate [lindex $item 1] $gate_group]
+}
+puts "Clock gates: [llength $gates] gates, $copies copies added"
+
+# Buffer the gates' enables and legalize the copies
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Build the register trees
 # Buffers are LVT, and clock wires are estimated on M5.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -68,9 +176,35 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
   -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk ss]
-puts [format "Top registers' mean clock arrival at ss: %.1f ps" $register_mean]
-report_clock_latency
+
+# Clock arrival over the top's registers of one clock
+# Returns the mean, earliest and latest arrival in ps.
+proc register_arrivals { clock } {
+  set values {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    if { [lmap item [get_property $pin clocks] { get_name $item }] ne $clock } {
+      continue
+    }
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [list [expr { $sum / [llength $values] }] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc report_arrivals { clock } {
+  lassign [register_arrivals $clock] mean earliest latest
+  puts [format "Top registers of %s: clock arrival mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
+    $clock $mean $earliest $latest [expr { $latest - $earliest }]]
+  return $mean
+}
+set register_mean [report_arrivals clk]
 
 # Collect the nets of a clock tree below its root net
 proc tree_nets { root } {
@@ -89,21 +223,10 @@ proc tree_nets { root } {
   return $found
 }
 
-proc driver_of { net } {
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      return $pin
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    return $bterm
-  }
-  return ""
-}
 
 # Drive a macro's clock pin from the tree net that meets a target arrival
-# The candidates are the nets of the tree below the macro's own clock net, so
-# a macro behind a clock gate stays behind it. Each macro gets its own buffer
+# The candidates are the nets of the trees below the macro's own clock net and
+# its gate's copies, so a macro behind a clock gate stays behind it. Each macro gets its own buffer
 # beside the clock pin. The arrival through a candidate net is estimated as
 # 30 ps for the buffer and 0.5 ps for each um from the net's driver, plus a
 # correction measured in the round before.
@@ -163,7 +286,12 @@ proc hang_macro { inst nets target correction } {
 # The estimate can overshoot, so each macro keeps the net of its best round.
 dict for {name net} $macro_clocks {
   if { ![info exists clock_tree_nets($net)] } {
-    set clock_tree_nets($net) [tree_nets [$block findNet $net]]
+    set clock_tree_nets($net) {}
+    foreach candidate [$block getNets] {
+      if { [$candidate getName] eq $net || [string match "${net}_copy*" [$candidate getName]] } {
+        lappend clock_tree_nets($net) {*}[tree_nets $candidate]
+      }
+    }
   }
   set inst [$block findInst $name]
   set target($name) [expr { [[$inst getMaster] getName] eq "rxe_bank" ? $register_mean - $insertion : $register_mean }]
@@ -205,8 +333,8 @@ report_clock_skew
 report_clock_latency
 
 # Report the skew across the hierarchy
-set register_mean [mean_clock_arrival clk ss]
-puts [format "Top registers' mean clock arrival at ss: %.1f ps" $register_mean]
+set register_mean [report_arrivals clk]
+report_arrivals ring_clk
 foreach inst [lsort [dict keys $macro_clocks]] {
   if { ![string match u_bank* $inst] } {
     continue
@@ -220,7 +348,7 @@ foreach inst [lsort [dict keys $macro_clocks]] {
 # The RAM pins need 50 ps of hold at every corner. Setup is repaired first
 # with a margin that the hold buffers may spend.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Top floorplan
 
 source flow/common.tcl
+set_thread_count $::env(TOP_THREADS)
 set design kagu_rxe
 set build_dir build/$design
 set views $::env(BANK_VIEWS)

@@ -1,6 +1,7 @@
 # Top placement
 
 source flow/common.tcl
+set_thread_count $::env(TOP_THREADS)
 set design kagu_rxe
 set build_dir build/$design
 set views $::env(BANK_VIEWS)
@@ -26,7 +27,70 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Place globally
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+
+# Place the wake logic at the receive ports
+# The wake flops and the header flops of the wake count read rx_tuser through
+# the bank hash after 376 ps of input delay, but their loads are the four
+# banks' wake pins and the steering logic, which pull them to the middle of the
+# row, about 250 um from the ports. They and every gate between them and the
+# receive ports are moved beside the ports that they read, and the wake crosses
+# the row in the following cycle instead.
+proc is_register { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] }]
+}
+
+proc cone_cells { nets direction } {
+  set found {}
+  while { [llength $nets] } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set forward [expr { $direction eq "fanout" }]
+      if { ($forward ? ![$pin isInputSignal] : ![$pin isOutputSignal])
+           || [dict exists $found $inst] || [is_register $inst] } {
+        continue
+      }
+      dict set found $inst 1
+      foreach next [$inst getITerms] {
+        if { ($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL" } {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set wake_flops [lmap inst [$block getInsts] {
+  expr { [string match {in_wake*} [$inst getName]] || [string match {u_rx_steer.header_bank_q*} [$inst getName]] ? $inst : [continue] } }]
+set receive_nets [lmap bterm [$block getBTerms] {
+  expr { [string match rx_* [$bterm getName]] && [$bterm getNet] ne "NULL" ? [$bterm getNet] : [continue] } }]
+set from_ports [cone_cells $receive_nets fanout]
+set wake_cells [lmap inst [dict keys [cone_cells [lmap flop $wake_flops { [$flop findITerm D] getNet }] fanin]] {
+  expr { [dict exists $from_ports $inst] ? $inst : [continue] } }]
+
+# Move them to the mean height of the ports that they read
+set heights {}
+foreach net $receive_nets {
+  foreach pin [$net getITerms] {
+    if { [lsearch -exact $wake_cells [$pin getInst]] >= 0 } {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      lappend heights [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      break
+    }
+  }
+}
+set wake_y [expr { round([tcl::mathop::+ {*}$heights] / double([llength $heights])) }]
+set wake_x [expr { [[$block getCoreArea] xMin] + [ord::microns_to_dbu 4.0] }]
+foreach inst [concat $wake_flops $wake_cells] {
+  $inst setLocation $wake_x $wake_y
+}
+puts [format "Wake logic: %d flops and %d gates moved to x = %.1f um, y = %.1f um" [llength $wake_flops] \
+  [llength $wake_cells] [ord::dbu_to_microns $wake_x] [ord::dbu_to_microns $wake_y]]
 
 # Stitch the scan chains
 # Chains 0 to 7 run through the core-clock flops of one eighth of the top,
@@ -144,12 +208,22 @@ puts "Scan chain 8: [llength $order] ring flops"
 global_connect
 
 # Repair slew, capacitance and fanout
+# test_mode is held at 0 in the flow, and repair leaves a constant net alone,
+# which would leave its eight loads across the die on a 785 ps slew in the
+# test modes. The case is lifted while the net is repaired.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Repair setup on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+detailed_placement
 check_placement -verbose
 global_connect
 check_supplies

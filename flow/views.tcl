@@ -1,6 +1,10 @@
 # Bank abstract views
 
 source flow/common.tcl
+# The bank's thread count from mk/pnr.mk (BANK_THREADS), over common.tcl's 4
+if { [info exists ::env(BANK_THREADS)] && $::env(BANK_THREADS) ne "" } {
+  set_thread_count $::env(BANK_THREADS)
+}
 set source 6_final
 if { [info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) ne "" } {
   set source $::env(VIEW_SOURCE)

@@ -2,7 +2,8 @@
 
 CI_LOGS := build/ci
 CI_SIGNOFF := signoff run -j 8
-CI_CHECKS := lock,design,bench,mutants
+# Coverage joined at RTL freeze and takes under a minute a level
+CI_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := designs bank-signoff top-signoff bank-place bank-early bank-placed bank-floorplan top-synth top-early
 
 .PHONY: test $(addprefix ci-,$(CI_STEPS))

@@ -4,14 +4,17 @@ BANK_BUILD := build/rxe_bank
 BANK_NETLIST ?= $(BANK_BUILD)/1_synth.v
 BANK_SDC ?=
 BANK_FLOW := flow/common.tcl
-BANK_OPENROAD := openroad -no_init -threads 4 -exit
+# OpenROAD threads of every bank step. flow/common.tcl sets 4 for both levels,
+# so the bank scripts set this count again after reading it.
+BANK_THREADS ?= 8
+BANK_OPENROAD := openroad -no_init -threads $(BANK_THREADS) -exit
 
 # Run one OpenROAD step with its log, failing when the tool fails
 # $(1) script, $(2) log name, $(3) environment settings
 define bank_step
 	@mkdir -p $(BANK_BUILD)/logs
 	@echo "Running $(1), log $(BANK_BUILD)/logs/$(2).log"
-	@( env BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=$(BANK_SDC) $(3) \
+	@( env BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=$(BANK_SDC) BANK_THREADS=$(BANK_THREADS) $(3) \
 	    $(BANK_OPENROAD) $(1); echo $$? > $(BANK_BUILD)/logs/$(2).status ) 2>&1 \
 	  | tee $(BANK_BUILD)/logs/$(2).log
 	@exit $$(cat $(BANK_BUILD)/logs/$(2).status)
@@ -36,8 +39,19 @@ $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb flow/place.tcl flow/sca
 $(BANK_BUILD)/3_place_detail.odb: $(BANK_BUILD)/3_place.odb
 	$(call bank_step,flow/place.tcl,3_place_detail,PLACE_STEP=detail)
 
+# The tree and its repair read both corners in one session. The port paths
+# are then read and mended one corner a session, as sign-off reads them: SS
+# slacks on record, delay cells at FF, and a judging read of each corner.
 $(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/3_place_detail.odb flow/cts.tcl
 	$(call bank_step,flow/cts.tcl,4_cts)
+	@$(MAKE) --no-print-directory cts-port-bank
+
+.PHONY: cts-port-bank
+cts-port-bank:
+	$(call bank_step,flow/cts.tcl,4_cts_port_read_ss,CTS_STEP=port_read CORNERS=ss)
+	$(call bank_step,flow/cts.tcl,4_cts_port_hold_ff,CTS_STEP=port_hold CORNERS=ff)
+	$(call bank_step,flow/cts.tcl,4_cts_judge_ss,CTS_STEP=port_read CORNERS=ss)
+	$(call bank_step,flow/cts.tcl,4_cts_judge_ff,CTS_STEP=port_read CORNERS=ff)
 
 $(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/4_cts.odb flow/route.tcl
 	$(call bank_step,flow/route.tcl,5_route)
