@@ -109,3 +109,12 @@ are estimates. Utilization is cells, taps and macros over the core area.
      - not run
      - not run
      - 48.1%
+   * - ``bank-08-grown-outline``
+     - ``rxe_bank``
+     - GDS and views
+     - 0 (final), -7.1 (detailed route)
+     - 0
+     - -124 (final extraction, not diagnosed); +5.7 (detailed route)
+     - 0
+     - 0
+     - 45%
