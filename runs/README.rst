@@ -7,6 +7,9 @@ reports (setup at SS, hold over SS and FF in one session unless the record
 says otherwise). Figures that rest on the macros' typical-only timing views
 are estimates. Utilization is cells, taps and macros over the core area.
 
+RTL freeze stands at commit ``7afab43``. Every run from ``bank-08`` on is
+made on that RTL.
+
 .. list-table::
    :header-rows: 1
 
