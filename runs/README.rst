@@ -121,3 +121,12 @@ made on that RTL.
      - 0
      - 0
      - 45%
+   * - ``top-04-wake-and-density``
+     - ``kagu_rxe``
+     - placement (clock tree trial)
+     - 0 (placement), -531.9 (tree)
+     - 0 (placement), -396 (tree)
+     - -56.2 (placement, not repaired)
+     - 0
+     - not run
+     - 73%

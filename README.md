@@ -28,7 +28,7 @@ from a report, a review or a failing test.
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Core clock at SS, bank | 941.18 ps, WNS within 47 ps at placement | setup 0 ps after extraction, hold -124 ps (open, not diagnosed) | runs/bank-08-grown-outline.rst |
-| Core clock at SS, top | 941.18 ps, WNS within 47 ps at placement | 0 ps at placement with repair, on the bank's floorplan abstract | top placement log, record not written |
+| Core clock at SS, top | 941.18 ps, WNS within 47 ps at placement | 0 ps at placement with repair, on the bank's floorplan abstract; -532 ps after a trial tree | runs/top-04-wake-and-density.rst |
 | Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
 | Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL |
 | Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 33,457 | bank synthesis |
@@ -85,9 +85,11 @@ Open:
 
 - The bank's final extraction reads hold at -124 ps, not yet diagnosed,
   and its whole sign-off has not been run.
-- The top has been placed (WNS 0 ps with setup repair) but not taken
-  through its clock tree and routing on the routed bank's views, so there
-  is no top GDS and no top sign-off.
+- The top has been placed (WNS 0 ps with setup repair) but not routed, so
+  there is no top GDS and no top sign-off. Its trial tree misses setup by
+  532 ps and spreads the registers over 289 ps, because the root gates'
+  enables are ORs of busy terms from across the die. Registering each
+  enable from next-state terms is the RTL change that this calls for.
 - The top's own logic is 41,010 cells against 28,000 in its limits
   (within the 42,000 that the size check allows).
 - Header to write request is 11 cycles, one more than the plan's table,
