@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the top's own planned 14,000 cells
-cells = 28000
+# Twice the top's own 41,000 cells at first synthesis, which corrected the planned 14,000
+cells = 82000
 
 # 3% per rail shared between the levels: 1.5% top, 1.5% bank
 [limits]
@@ -14,7 +14,7 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# Macro power assumed for the drop analysis (the banks' own RAMs count in their runs)
+# Macro power assumed for the drop analysis; each bank counts at its own run's power
 [power]
 macro_mw.fakeram_256x64 = 2.5
 

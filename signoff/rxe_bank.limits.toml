@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the specified 46% utilization: about 14,520 um2 of cells, taps and macros in the routed bank at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 32000
