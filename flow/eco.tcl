@@ -224,12 +224,13 @@ report_corners "the flavor swaps"
 # repair_timing would judge the new nets by wire load models, so each data
 # pin below the margin gets a delay cell of its own, in up to three rounds,
 # where its setup slack allows one more cell at SS (about 30 ps), and else a
-# weaker driver. Flat timing reads hold inside a block a few ps worse than
-# the block alone, which the margin of 8 ps covers. Paths from an input port
-# get 14 ps, since the second route took up to 13 ps of FF hold from the
-# header_q inputs (run bank-10).
-set hold_margin 8.0
-set port_hold_margin 14.0
+# weaker driver that keeps 8 ps of SS setup. The second route took up to
+# 13 ps of FF hold (runs bank-10 and bank-11), and flat timing reads hold
+# inside a block 4 to 6 ps worse than the block alone, so the margin is 12 ps
+# and 16 ps on paths from an input port.
+set hold_margin 12.0
+set port_hold_margin 16.0
+set setup_keep 8.0
 set delay_cells 0
 for { set round 0 } { $round < 3 } { incr round } {
   # Path ends go stale once the netlist changes, so the pins are named first
@@ -261,10 +262,17 @@ for { set round 0 } { $round < 3 } { incr round } {
       if { $room >= 12.0 && $round == 0 && $driver ne "" && ![$driver isDoNotTouch] \
           && [llength [[[sta::sta_to_db_pin $pin] getNet] getITerms]] == 2 \
           && [regexp {^BUFx([3-9]|1[0-9])[f]?_ASAP7_75t_} [[$driver getMaster] getName]] } {
+        set original [$driver getMaster]
         $driver swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-        puts [format "Hold at %s (%.1f ps): driver %s made BUFx2, setup slack %.1f ps" $name $slack [$driver getName] $room]
-        incr mended
-        continue
+        set after [get_property [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] slack]
+        if { $after >= $setup_keep } {
+          puts [format "Hold at %s (%.1f ps): driver %s made BUFx2, setup slack %.1f to %.1f ps" \
+            $name $slack [$driver getName] $room $after]
+          incr mended
+          continue
+        }
+        # Undo a swap that takes the setup below what the route may cost
+        $driver swapMaster $original
       }
       puts [format "Hold at %s (%.1f ps) left: setup slack %.1f ps" $name $slack $room]
       continue

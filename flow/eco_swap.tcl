@@ -25,7 +25,7 @@ report_corners "the second route"
 # ps. Each cell of a hold path under the margin, the launching flip-flop
 # included, goes to RVT where every path through it keeps 25 ps of setup.
 # Only flavors change, so the routing stands.
-set hold_margin 4.0
+set hold_margin 8.0
 for { set round 0 } { $round < 2 } { incr round } {
   set cells {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
@@ -68,7 +68,7 @@ for { set round 0 } { $round < 2 } { incr round } {
 report_corners "the hold swaps"
 
 # Mend setup by threshold flavor
-swap_to_slvt 0.0
+swap_to_slvt 3.0
 report_corners "the setup swaps"
 
 # Write the final database, DEF and netlist

@@ -22,8 +22,8 @@ read_constraints
 # The width is a multiple of 0.432 um (cell site and M5 pitch) and the height
 # a multiple of 2.16 um (rows and M4 pitch). The core stands two rows in from
 # every edge.
-set die_width 147.312
-set die_height 220.32
+set die_width 145.584
+set die_height 218.16
 set core_margin 0.54
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

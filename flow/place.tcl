@@ -60,6 +60,45 @@ if { $step eq "global" } {
   # otherwise take a delay cell.
   buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+  # Place the reset capture register at its pin
+  # The reset input has the bank's short input budget, and with the register
+  # left to the placer the path missed SS setup by 4.5 ps after the ECO's hold
+  # cells (run bank-11). The input buffer and its register are fixed on the
+  # rows above the rst_n pin.
+  set reset_bterm [$block findBTerm rst_n]
+  set reset_box [[lindex [$reset_bterm getBPins] 0] getBBox]
+  set reset_x [expr { ([$reset_box xMin] + [$reset_box xMax]) / 2 }]
+  set reset_cells {}
+  foreach pin [[$reset_bterm getNet] getITerms] {
+    set buffer [$pin getInst]
+    lappend reset_cells $buffer
+    foreach output [$buffer getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        foreach load [[$output getNet] getITerms] {
+          if { [$load isInputSignal] && [[[$load getInst] getMaster] isSequential] } {
+            lappend reset_cells [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  if { [llength $reset_cells] < 2 } {
+    error "no reset capture register behind rst_n"
+  }
+  set level 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] >= [ord::microns_to_dbu 2.16] && [$box xMin] <= $reset_x && [$box xMax] > $reset_x \
+        && $level < [llength $reset_cells] } {
+      set inst [lindex $reset_cells $level]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr { [$box xMin] + ($reset_x - [$box xMin]) / $site_width * $site_width }] [$box yMin]
+      $inst setPlacementStatus FIRM
+      puts "Reset cell [$inst getName] fixed at [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]"
+      incr level
+    }
+  }
+
   # Global placement
   set density 0.60
   if { [info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" } {
