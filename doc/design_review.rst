@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began,
-by reviewers who had no part in it and who worked concrete cases through it.
-A second set of cases followed later, and rows 18 to 21 come from the
-same kind of review of the grown bank outline. Each row below is a fault that was
-shown with a failing case, the change that answers it, and the test or run
-that covers it. Bench runs are named by their ``+test`` argument.
+The plan was checked against the requirements before design work began
+by working concrete cases through it. A second set of cases followed later,
+rows 18 to 21 come from the same kind of check of the grown bank outline,
+and rows 22 to 26 from the check of the plan as corrected after the first
+full pass of both levels. Each row below is a fault that was shown with a
+failing case, the change that answers it, and the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,59 @@ that covers it. Bench runs are named by their ``+test`` argument.
        and routed timing, and ``bus_data_q`` moves next to the last
        bank's OR stage if it misses.
      - Top placement and sign-off timing.
+   * - 22
+     - The corrected bank outline is capped at 32,000 um2 of die, which at
+       the routed bank's 14,520 um2 of cells, taps and macros is about 46.3%
+       utilization, while the target check failed any bank over 46.0%. A
+       bank that met the cap failed the check, and one that passed it broke
+       the cap once closure added hold cells.
+     - medium
+     - The bank is 145.584 x 218.16 um. The target check holds the final
+       bank to 46% within 0.5 points (45.5% to 46.5%), and sign-off's
+       die-area goal holds the cap.
+     - check_targets and the bank's sign-off die-area goal on the final
+       bank.
+   * - 23
+     - The boundary budgets gave the bank 273 ps and the top 640 ps of the
+       913 ps left after the setup uncertainty, counted with ideal clocks.
+       Nothing was left for the skew between a bank flip-flop and a top
+       flip-flop, or for OCV on their unshared clock paths, and the top's
+       worst routed path (``u_bank0/wb_beat_data[377]`` to
+       ``bus_data_q[377]``) missed by 548 ps.
+     - high
+     - The top's side of every long port path keeps a reserve of 100 to
+       160 ps for skew and OCV. The return register stands at the east end
+       of the bank row and the broadcast register at mid-row, and one more
+       register goes on the beat path if the path from ``u_bank0`` still
+       misses.
+     - Flat timing across the hierarchy (check_hierarchy_timing) and the
+       top's sign-off timing.
+   * - 24
+     - Each bank clock pin was aimed at the top's mean arrival less the
+       bank's SS insertion delay. At FF the banks came out 48 to 86 ps off
+       that aim, and the top's own registers spread over 168 to 268 ps.
+     - high
+     - The 100 ps of skew across the hierarchy is shared out: 40 ps inside
+       a bank, 20 ps for the alignment of the banks and 40 ps across the
+       top's own registers. Each bank clock pin is a sink with its
+       insertion delay at each corner.
+     - The skew check of check_hierarchy_timing at SS and FF after every
+       top tree.
+   * - 25
+     - One pass of ``make signoff`` must fit in 5 hours, but two
+       detailed-route iterations of the top took 98 minutes and the top's
+       sign-off 85 minutes, and the route had not converged.
+     - medium
+     - The top's detailed route must converge to no markers in about 90
+       minutes from a clean strip placement. Steps that need much memory
+       run one at a time under make with pinned thread counts.
+     - The stage times in the record of the clean ``make signoff`` run.
+   * - 26
+     - Header to AW is already 11 cycles, the specification's limit. A
+       closure register between ``rx_`` and ``axi_aw`` would break it
+       without any functional test failing except the latency bench.
+     - medium
+     - No closure fix adds a stage between ``rx_`` and ``axi_aw``. A
+       register on the beat bus is allowed, because AW does not wait for
+       beats.
+     - Bench ``wake`` after every RTL change.

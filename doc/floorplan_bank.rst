@@ -1,7 +1,7 @@
 Flow bank floorplan
 ===================
 
-The flow bank ``rxe_bank`` is a portrait block of 147.312 x 220.32 um with
+The flow bank ``rxe_bank`` is a portrait block of 145.584 x 218.16 um with
 its signal pins on the north and south edges and its supply pins on M5. The
 four payload RAMs stand in one column on the east edge, and the six register
 files stand in two columns in the north-west with the LOOP and HEAD logic
@@ -12,42 +12,41 @@ needs in order to place the bank. ``make floorplan-bank`` builds it from
 Outline
 -------
 
-The die is 147.312 um wide (341 steps of 0.432 um, a common multiple of the
-0.054 um cell site and the 0.048 um M5 pitch) and 220.32 um tall (102 steps
+The die is 145.584 um wide (337 steps of 0.432 um, a common multiple of the
+0.054 um cell site and the 0.048 um M5 pitch) and 218.16 um tall (101 steps
 of 2.16 um, a common multiple of the 0.27 um row and the M4 pitch), so height
-over width is 1.496. The core stands 0.54 um (two rows) in from every edge,
-which gives 146.232 x 219.24 um, or 32,060 um2.
+over width is 1.499. The core stands 0.54 um (two rows) in from every edge,
+which gives 144.504 x 217.08 um, or 31,369 um2. The die is 31,760 um2,
+within the specification's cap of 32,000 um2.
 
 Utilization is the area of cells, taps and macros over the core area, as
-OpenROAD reports it. The first outline of about 131 x 196 um was sized for
-about 3,300 um2 of cells. The first synthesized netlist brought 4,818 um2 of
-cells and read 53% in that outline at the floorplan, so the outline was
-grown at the same aspect ratio until the placed bank met 46%. The figures
-below are those of the current netlist (7,786 flip-flops).
+OpenROAD reports it. The specification asks for 46%, and the outline is
+derived from the routed bank of run ``bank-11``, which held 14,517 um2 of
+cells, taps and macros. That area over 46% is 31,560 um2 of core, and the
+nearest grid-aligned outline at about 1.5:1 is the one above, at 46.3%.
+The final bank must stay within 0.5 points of 46% (45.5% to 46.5%), so
+closure's hold cells and an ECO's cells have about 50 um2 of room at the
+upper bound. The figures below are those of run ``bank-12``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
+   * - Stage
      - Area (um2)
-   * - Macros (6 x 8.36 x 33.6 plus 4 x 33.25 x 46.8)
-     - 7,910
-   * - Synthesized cells
-     - 4,562
-   * - Scan swap (DFFHQNx1 to SDFHx1, 0.073 um2 each)
-     - 568
-   * - Taps and endcaps (1,246 and 2,338)
-     - 105
-   * - Tie cells
-     - 18
-   * - Port buffers and placement repair
-     - 335
-   * - Total at global placement
-     - 13,498 (44.8%)
+     - Utilization
+   * - Floorplan (macros, taps, scan-swapped cells, ties)
+     - 13,166
+     - 42.0%
+   * - Global placement (port buffers, placement repair)
+     - 13,494
+     - 43.0%
+   * - Detailed placement (repair, setup repair)
+     - 13,503
+     - 43.0%
 
-Repair, hold buffers and the clock tree then add about 1,000 um2, which
-takes the bank to 48.0% after the clock tree and 48.1% after routing. You
-should check the figure at ``3_place.odb``, where CI holds it to 46%.
+The clock tree, hold repair and the ECO's delay cells add about 1,000 um2,
+which is what brings the final bank to 46%. You should read the figure on
+the final database, where check_targets holds the window.
 
 Macros
 ------

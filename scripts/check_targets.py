@@ -10,7 +10,8 @@ import sys
 
 from openroad import Design, Tech
 
-UTILIZATION_LIMIT = 46.0
+UTILIZATION_TARGET = 46.0
+UTILIZATION_WINDOW = 0.5
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.05
 CHANNEL_LIMIT_UM = 12.0
@@ -89,8 +90,9 @@ else:
     insts = list(bank_block.getInsts())
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts if not is_filler(inst.getMaster()))
     utilization = 100.0 * used / bank_block.getDbUnitsPerMicron() ** 2 / core_area
-    report("bank utilization", utilization <= UTILIZATION_LIMIT,
-           f"{utilization:.1f}% of {core_area:.0f} um2 at {stage} (cells, taps and macros, no fill or decap; limit {UTILIZATION_LIMIT:g}%)")
+    report("bank utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_WINDOW,
+           f"{utilization:.2f}% of {core_area:.0f} um2 at {stage} (cells, taps and macros, no fill or decap;"
+           f" target {UTILIZATION_TARGET:g}% within {UTILIZATION_WINDOW:g} points)")
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = height / width
     report("bank aspect", abs(aspect / ASPECT_TARGET - 1) <= ASPECT_TOLERANCE,
