@@ -664,6 +664,15 @@ module kagu_rxe_tb;
                     if (board.drop_latency_samples > 0) begin
                         $display("FIGURE drop_latency_cycles %0d", board.drop_latency_worst);
                     end
+                    if (board.contended_samples > 0) begin
+                        $display("%0d duplicates behind owed work decided in at most %0d cycles",
+                                 board.contended_samples, board.contended_worst);
+                    end
+                    if (board.decision_samples > 0) begin
+                        $display("%0d duplicates decided in at most %0d cycles, re-acked in at most %0d",
+                                 board.decision_samples, board.decision_worst, board.decision_reack_worst);
+                        $display("FIGURE drop_decision_cycles %0d", board.decision_worst);
+                    end
                     $display("FIGURE cycles %0d", cycle);
                     $display("%0d completion records written", board.completions_written);
                     finish();

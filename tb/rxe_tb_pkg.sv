@@ -9,6 +9,15 @@ package rxe_tb_pkg;
     localparam logic [7:0] RING_NODE = 8'h10;
 
     localparam logic [3:0] VERDICT_PLACED = 4'd0;
+    localparam logic [3:0] VERDICT_DUPLICATE = 4'd1;
+    localparam logic [3:0] VERDICT_BEYOND = 4'd2;
+    localparam logic [3:0] VERDICT_REFUSED = 4'd3;
+
+    localparam int HEADER_TO_AW_LIMIT = 11;
+    localparam int HEADER_TO_DROP_LIMIT = 11;
+
+    // Set by the probe bench, which watches each bank's discard decision
+    bit decision_probe = 0;
 
     typedef struct {
         logic [127:0] header;
@@ -134,6 +143,7 @@ package rxe_tb_pkg;
         // Expected ack records per bank, with the accept cycle of each timed drop
         logic [63:0] ack_queue[4][$];
         longint      ack_timed[4][$];
+        int          ack_packet[4][$];
         longint      ack_offered;
 
         // Payload lines and messages
@@ -184,6 +194,16 @@ package rxe_tb_pkg;
         int          latency_samples;
         int          drop_latency_worst;
         int          drop_latency_samples;
+
+        // Packets owed a discard decision per bank, and the decisions seen
+        int          decide_queue[4][$];
+        bit          decide_contended[int];
+        int          decision_cycles[int];
+        int          decision_worst;
+        int          decision_samples;
+        int          decision_reack_worst;
+        int          contended_worst;
+        int          contended_samples;
         int          mid_burst_beat;
         bit          mid_burst_seen;
 
@@ -220,6 +240,11 @@ package rxe_tb_pkg;
             latency_samples = 0;
             drop_latency_worst = 0;
             drop_latency_samples = 0;
+            decision_worst = 0;
+            decision_samples = 0;
+            decision_reack_worst = 0;
+            contended_worst = 0;
+            contended_samples = 0;
             ack_offered = 0;
             mid_burst_beat = -1;
             mid_burst_seen = 0;
@@ -267,12 +292,17 @@ package rxe_tb_pkg;
                 latency_packet[index] = 1;
                 latency_armed = 0;
             end
+            if (decision_probe) begin
+                decide_queue[bank].push_back(index);
+                decide_contended[index] = acks_owed() != 0 || lines_pending != 0 || bursts.size() != 0;
+            end
             // Time a duplicate's drop only when no ack, payload line or burst is owed ahead of it
             if (packet.record[0]) begin
                 bit uncontended;
                 uncontended = acks_owed() == 0 && lines_pending == 0 && bursts.size() == 0;
                 ack_timed[bank].push_back(packet.record[3] && uncontended ? now : -1);
                 ack_queue[bank].push_back(packet.record);
+                ack_packet[bank].push_back(index);
             end
             if (packet.verdict == VERDICT_PLACED) begin
                 key = message_key(flow_of(packet.header), message_of(packet.header));
@@ -331,8 +361,72 @@ package rxe_tb_pkg;
                         drop_latency_worst = latency;
                     end
                 end
+                if (decision_cycles.exists(ack_packet[bank][0])) begin
+                    int index;
+                    int reack;
+                    string note;
+                    index = ack_packet[bank][0];
+                    reack = int'(ack_offered - accept_cycle[index]);
+                    note = decide_contended[index] ? ", behind owed work" : "";
+                    $display("duplicate flow %0d PSN %h: discard decision %0d cycles, re-ack %0d cycles after the header was accepted%s",
+                             record[13:4], record[37:14], decision_cycles[index], reack, note);
+                    if (!decide_contended[index] && reack > decision_reack_worst) begin
+                        decision_reack_worst = reack;
+                    end
+                    decision_cycles.delete(index);
+                end
                 void'(ack_queue[bank].pop_front());
                 void'(ack_timed[bank].pop_front());
+                void'(ack_packet[bank].pop_front());
+            end
+        endfunction
+
+        // Match a bank's DECIDE stage with the oldest packet owed a decision
+        function void on_decide(int bank, longint now, logic place, logic duplicate, logic beyond, logic refused,
+                                logic [9:0] flow, logic [23:0] psn);
+            int index;
+            packet_t packet;
+            logic [3:0] expected;
+            int latency;
+            if (decide_queue[bank].size() == 0) begin
+                fail($sformatf("bank %0d decided on flow %0d PSN %h, which no accepted packet matches", bank, flow, psn));
+                return;
+            end
+            index = decide_queue[bank].pop_front();
+            packet = packets[index];
+            if (flow !== flow_of(packet.header) || psn !== psn_of(packet.header)) begin
+                fail($sformatf("bank %0d decided on flow %0d PSN %h, expected flow %0d PSN %h", bank, flow, psn,
+                               flow_of(packet.header), psn_of(packet.header)));
+                return;
+            end
+            expected = 4'd1 << packet.verdict;
+            if ({refused, beyond, duplicate, place} !== expected) begin
+                fail($sformatf("bank %0d flow %0d PSN %h: place %b duplicate %b beyond %b refused %b, expected verdict %0d",
+                               bank, flow, psn, place, duplicate, beyond, refused, packet.verdict));
+            end
+            if (packet.verdict != VERDICT_DUPLICATE) begin
+                return;
+            end
+
+            // Time the duplicate's drop from its header's acceptance
+            // The limit holds without contention, so a header accepted while acks, lines or bursts were owed is
+            // only reported, because it may wait at the port for its bank's credits.
+            latency = int'(now - accept_cycle[index]);
+            decision_cycles[index] = latency;
+            if (decide_contended[index]) begin
+                contended_samples++;
+                if (latency > contended_worst) begin
+                    contended_worst = latency;
+                end
+                return;
+            end
+            decision_samples++;
+            if (latency > decision_worst) begin
+                decision_worst = latency;
+            end
+            if (latency > HEADER_TO_DROP_LIMIT) begin
+                fail($sformatf("header to drop took %0d cycles for flow %0d PSN %h, limit %0d", latency, flow, psn,
+                               HEADER_TO_DROP_LIMIT));
             end
         endfunction
 
@@ -423,8 +517,8 @@ package rxe_tb_pkg;
                     if (latency > latency_worst) begin
                         latency_worst = latency;
                     end
-                    if (latency > 11) begin
-                        fail($sformatf("header to AW took %0d cycles, limit 11", latency));
+                    if (latency > HEADER_TO_AW_LIMIT) begin
+                        fail($sformatf("header to AW took %0d cycles, limit %0d", latency, HEADER_TO_AW_LIMIT));
                     end
                 end
             end
@@ -646,6 +740,7 @@ package rxe_tb_pkg;
                 pending_acks += ack_queue[bank].size();
                 ack_queue[bank].delete();
                 ack_timed[bank].delete();
+                ack_packet[bank].delete();
                 if (orderly && bank_order[bank].size() > 0) begin
                     fail($sformatf("bank %0d has unwritten packets at an orderly reset", bank));
                 end

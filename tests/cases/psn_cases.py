@@ -73,6 +73,25 @@ def case_psn():
     s.send(interleave(streams, s.random), expect=PLACED)
     s.drain()
     s.check_counters()
+
+    # Drop duplicates one at a time in every bank, each behind a drained engine, so that header to drop is timed
+    # without contention: one inside the window behind a hole, and one behind the head
+    s.phase("drops")
+    for flow in flows:
+        headers = s.message(flow, 3, 64)
+        s.send(headers[1:2], expect=PLACED)
+        s.drain()
+        s.wait(100)
+        s.packet(headers[1], expect=DUPLICATE)
+        s.drain()
+        s.wait(100)
+        s.send([headers[0], headers[2]], expect=PLACED)
+        s.drain()
+        s.wait(100)
+        s.packet(headers[0], expect=DUPLICATE)
+        s.drain()
+        s.wait(100)
+    s.check_counters()
     s.end()
     return s
 
