@@ -72,6 +72,19 @@ def slvt_share(block):
     return slvt, len(names)
 
 
+def row_area_outside(block, outlines):
+    """Area of the rows, less any part that lies over one of the outlines."""
+    total = 0.0
+    for row in block.getRows():
+        box = box_um(block, row.getBBox())
+        length = box[2] - box[0]
+        for outline in outlines:
+            if outline[1] < box[3] and box[1] < outline[3]:
+                length -= max(0.0, min(box[2], outline[2]) - max(box[0], outline[0]))
+        total += max(0.0, length) * (box[3] - box[1])
+    return total
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--database", action="append", default=[], metavar="LEVEL=PATH", help="a level's database in place of the newest")
 arguments = parser.parse_args()
@@ -131,6 +144,21 @@ else:
            f"{len(channels)} channels between {len(banks)} banks at {stage}, widest "
            f"{f'{widest[0]:.3f} um ({widest[1]} to {widest[2]})' if widest else 'none'} (limit {CHANNEL_LIMIT_UM:g} um"
            f"{f', documented {documented:g} um' if documented is not None else ''})")
+
+# Top's own cells over the strips' rows
+# The strips are every row outside the bank outlines: north and south strips, channels, margins and the east region.
+if top_block is not None:
+    outlines = [box_um(top_block, inst.getBBox()) for inst in top_block.getInsts() if inst.getMaster().getName() == BANK]
+    scale = top_block.getDbUnitsPerMicron()
+    cells = [inst.getMaster() for inst in top_block.getInsts()
+             if not inst.getMaster().isBlock() and not is_filler(inst.getMaster())]
+    cell_area = sum(master.getWidth() * master.getHeight() for master in cells) / scale ** 2
+    strip_rows = row_area_outside(top_block, outlines)
+    report("top cells over strip rows", len(outlines) == 4 and strip_rows > 0 and cell_area > 0,
+           f"{cell_area:.0f} um2 of {len(cells)} cells and taps (no fill or decap) over {strip_rows:.0f} um2 of rows "
+           f"outside {len(outlines)} bank outlines, {100.0 * cell_area / strip_rows if strip_rows else 0.0:.1f}% at {stage}")
+else:
+    report("top cells over strip rows", False, f"{final_database('kagu_rxe')[0]} is missing")
 
 # SLVT share at each level
 for level, block in ((BANK, bank_block), ("kagu_rxe", top_block)):
