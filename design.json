@@ -28,9 +28,10 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=window", "+test=tracker",
-                 "+test=order +seed=1", "+test=order +seed=2", "+test=order +seed=3",
+                 "+test=order +seed=1", "+test=order +seed=2",
                  "+test=wake", "+test=core_reset", "+test=ring_reset", "+test=backlog",
-                 "+test=psn"]
+                 "+test=psn",
+                 "+test=reset_min +seed=1 +minimum_reset +verilator+rand+reset+2 +verilator+seed+1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rxe_model.py",

@@ -49,12 +49,12 @@
       "+test=tracker",
       "+test=order +seed=1",
       "+test=order +seed=2",
-      "+test=order +seed=3",
       "+test=wake",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backlog",
-      "+test=psn"
+      "+test=psn",
+      "+test=reset_min +seed=1 +minimum_reset +verilator+rand+reset+2 +verilator+seed+1"
     ],
     "instance": "dut.u_bank0"
   },

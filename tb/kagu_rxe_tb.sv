@@ -32,7 +32,9 @@ module kagu_rxe_tb;
     localparam logic [7:0] OP_END = 8'hFF;
 
     localparam int CLEAR_CYCLES = 128;
-    localparam int SYNC_EDGES = 4;
+    localparam int SYNC_EDGES = 5;
+    localparam int CORE_RESET_CYCLES = 33;
+    localparam int RING_RESET_CYCLES = 8;
 
     // Clocks and resets
     logic   clk;
@@ -365,7 +367,10 @@ module kagu_rxe_tb;
     endtask
 
     // Assert and release resets at the falling edge, away from the edge that samples them.
-    task automatic core_reset(input int mode, input int delay, input int length, input int beat, input int index);
+    // With first_read, a core register is read in the first ring cycle after rst_n rises and must get an error,
+    // because the core cannot have reported its status since the reset.
+    task automatic core_reset(input int mode, input int delay, input int length, input int beat, input bit first_read,
+                              input int index);
         if (mode == 0) begin
             ring_write(REG_CONTROL, 0);
             ring_poll(REG_STATUS, 1, 1, 20000);
@@ -388,6 +393,9 @@ module kagu_rxe_tb;
         repeat (delay) @(posedge clk);
         @(negedge clk);
         $display("core reset %s at cycle %0d for %0d cycles", mode == 0 ? "after idle" : "in traffic", cycle, length);
+        if (length < CORE_RESET_CYCLES) begin
+            $display("core reset shorter than the minimum of %0d cycles", CORE_RESET_CYCLES);
+        end
         rst_n = 0;
         board.core_reset(mode == 0, index);
 
@@ -399,10 +407,16 @@ module kagu_rxe_tb;
                 logic [63:0] read_data;
                 repeat (4) @(posedge ring_clk);
                 if (!rst_n) begin
-                    u_ring.access(0, REG_STATUS, '0, 1, '0, '0, 0, error, read_data, lost);
+                    u_ring.access(0, REG_STATUS, '0, 1, '0, '0, first_read, error, read_data, lost);
                 end
-                u_ring.access(1, REG_CQ_SIZE, 64'(board.switch_pending ? board.next_ring.size_log : board.ring.size_log),
-                              0, '0, '0, 0, error, read_data, lost);
+                if (first_read) begin
+                    wait (rst_n === 1'b1);
+                    $display("core register read at ring cycle %0d, as rst_n rose", u_ring.ring_cycle);
+                    u_ring.access(0, REG_STATUS, '0, 1, '0, '0, 0, error, read_data, lost);
+                end else begin
+                    u_ring.access(1, REG_CQ_SIZE, 64'(board.switch_pending ? board.next_ring.size_log : board.ring.size_log),
+                                  0, '0, '0, 0, error, read_data, lost);
+                end
                 u_ring.release_lock();
             end
         join_none
@@ -436,7 +450,10 @@ module kagu_rxe_tb;
         u_ring.acquire();
         repeat (delay) @(posedge clk);
         @(negedge clk);
-        $display("core and ring reset at cycle %0d", cycle);
+        $display("core and ring reset at cycle %0d for %0d clk and %0d ring_clk cycles", cycle, core_length, ring_length);
+        if (core_length < CORE_RESET_CYCLES || ring_length < RING_RESET_CYCLES) begin
+            $display("resets shorter than the minimum of %0d clk and %0d ring_clk cycles", CORE_RESET_CYCLES, RING_RESET_CYCLES);
+        end
         rst_n = 0;
         ring_rst_n = 0;
         board.core_reset(0, index);
@@ -502,15 +519,36 @@ module kagu_rxe_tb;
         logic [63:0] read_data;
 
         // Hold both resets from time zero
-        #2;
-        repeat (40) @(negedge clk);
-        rst_n = 1;
-        @(negedge ring_clk);
-        ring_rst_n = 1;
-        started = 1;
+        // With +minimum_reset each is held for exactly its minimum length, which from a random start state
+        // tests both resets together, and the first ring frame is taken at the first edge allowed.
+        if ($test$plusargs("minimum_reset")) begin
+            fork
+                begin
+                    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+                    @(negedge ring_clk);
+                    ring_rst_n = 1;
+                    u_ring.first_due = 1;
+                end
+                begin
+                    repeat (CORE_RESET_CYCLES) @(posedge clk);
+                    @(negedge clk);
+                    rst_n = 1;
+                    mark_release();
+                end
+            join
+            $display("power-on resets held for %0d clk and %0d ring_clk cycles", CORE_RESET_CYCLES, RING_RESET_CYCLES);
+            started = 1;
+        end else begin
+            #2;
+            repeat (40) @(negedge clk);
+            rst_n = 1;
+            @(negedge ring_clk);
+            ring_rst_n = 1;
+            started = 1;
 
-        // Wait before the first ring access, because first-cycle accesses are tested at the later resets.
-        repeat (16) @(posedge ring_clk);
+            // Wait before the first ring access, because first-cycle accesses are tested at the later resets.
+            repeat (16) @(posedge ring_clk);
+        end
 
         for (int index = 0; index < MAX_COMMANDS; index++) begin
             word = commands[index];
@@ -549,7 +587,7 @@ module kagu_rxe_tb;
                     ring_poll(word[15:0], word[127:64], word[191:128], longint'(word[63:32]));
                 end
                 OP_CORE_RESET: begin
-                    core_reset(int'(word[3:0]), int'(word[47:16]), int'(word[63:48]), int'(word[15:8]), index);
+                    core_reset(int'(word[3:0]), int'(word[47:16]), int'(word[63:48]), int'(word[15:8]), word[4], index);
                 end
                 OP_RING_RESET: begin
                     ring_reset(int'(word[47:16]), int'(word[63:48]), int'(word[71:64]));

@@ -6,9 +6,10 @@ module reset_x_tb;
 
     localparam real CLK_PERIOD_NS = 0.94118;
     localparam real RING_PERIOD_NS = 4.0;
-    localparam int CORE_RESET_CYCLES = 32;
+    localparam int CORE_RESET_CYCLES = 33;
     localparam int RING_RESET_CYCLES = 8;
-    localparam int SYNC_EDGES = 4;
+    localparam int CORE_SYNC_EDGES = 5;
+    localparam int RING_SYNC_EDGES = 4;
     localparam int CLEAR_CYCLES = 128;
     localparam int SETTLE_CYCLES = 16;
     localparam int WATCH_CYCLES = 256;
@@ -184,7 +185,7 @@ module reset_x_tb;
     end
 
     always @(negedge ring_clk) begin
-        if (watching && ring_edges >= SYNC_EDGES && unknown(ring_out_valid)) begin
+        if (watching && ring_edges >= RING_SYNC_EDGES && unknown(ring_out_valid)) begin
             unknown_ring++;
             if (unknown_ring <= 8) begin
                 $display("unknown at ring_clk edge %0d after release: ring_out_valid %b", ring_edges, ring_out_valid);
@@ -195,7 +196,7 @@ module reset_x_tb;
     // Watch after the banks have cleared their files
     initial begin
         wait (core_released && ring_released);
-        wait (core_edges == SYNC_EDGES + CLEAR_CYCLES + SETTLE_CYCLES);
+        wait (core_edges == CORE_SYNC_EDGES + CLEAR_CYCLES + SETTLE_CYCLES);
         $display("banks cleared by clk edge %0d, watching %0d cycles", core_edges, WATCH_CYCLES);
         watching = 1;
         repeat (WATCH_CYCLES) @(negedge clk);
