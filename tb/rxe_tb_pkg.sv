@@ -10,8 +10,6 @@ package rxe_tb_pkg;
 
     localparam logic [3:0] VERDICT_PLACED = 4'd0;
     localparam logic [3:0] VERDICT_DUPLICATE = 4'd1;
-    localparam logic [3:0] VERDICT_BEYOND = 4'd2;
-    localparam logic [3:0] VERDICT_REFUSED = 4'd3;
 
     localparam int HEADER_TO_AW_LIMIT = 11;
     localparam int HEADER_TO_DROP_LIMIT = 11;
@@ -381,7 +379,7 @@ package rxe_tb_pkg;
             end
         endfunction
 
-        // Match a bank's DECIDE stage with the oldest packet owed a decision
+        // Match a bank's decision with the oldest packet owed one, by flow, PSN and verdict
         function void on_decide(int bank, longint now, logic place, logic duplicate, logic beyond, logic refused,
                                 logic [9:0] flow, logic [23:0] psn);
             int index;
