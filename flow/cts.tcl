@@ -411,6 +411,133 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
   -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Balance the gated groups
+# The tree builder takes each leaf clock gate's clock pin as a sink and
+# builds the gate's own subtree after it, so groups behind a deep gate came
+# out up to 110 ps after those behind a shallow one at SS (run bank-11),
+# against the 40 ps that the bank's share of the hierarchy's skew allows. A
+# group is the set of registers behind one leaf gate, or on one leaf net of
+# the root gate's own tree. An early group gets a chain of buffers ahead of
+# its gate's clock pin or its registers, until its mean arrival is within a
+# few ps of the latest group's. Buffers are made in the database, as for the
+# always-on branch below.
+proc clock_group_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf $net
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      if { $driver eq $::root_gate_inst } {
+        return net:[$leaf getName]
+      }
+      return gate:[$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc insert_clock_chain { pins count prefix } {
+  set block [ord::get_db_block]
+  set net [[lindex $pins 0] getNet]
+  set location [pin_location [lindex $pins 0]]
+  set first ""
+  for { set step 0 } { $step < $count } { incr step } {
+    set index $::clock_group_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${prefix}_$index]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set clock [odb::dbNet_create $block ${prefix}_net_$index]
+    $clock setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $clock
+    if { $first eq "" } {
+      set first $buffer
+    }
+    set net $clock
+    incr ::clock_group_buffers
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return $first
+}
+
+# The root gate was sized to ICGx8DC at placement and is the only one
+set root_gate_inst ""
+foreach inst [$block getInsts] {
+  if { [string match ICGx8DC* [[$inst getMaster] getName]] } {
+    set root_gate_inst $inst
+  }
+}
+if { $root_gate_inst eq "" } {
+  error "no root clock gate"
+}
+
+# Find the groups and aim them at the latest
+# A chain grows at its head in later rounds. A buffer costs about 24 ps at
+# SS ahead of a gate and 20 ps at a chain's head, and the first buffer on a
+# leaf net, which drives its registers, about 35 ps.
+estimate_parasitics -placement
+set groups [dict create]
+foreach inst $gated {
+  set group [clock_group_of $inst]
+  if { $group ne "" } {
+    dict lappend groups $group [$inst findITerm CLK]
+  }
+}
+set target -1e9
+dict for {group pins} $groups {
+  set target [expr { max($target, [mean_arrival $pins]) }]
+}
+set clock_group_buffers 0
+set heads [dict create]
+for { set round 0 } { $round < 5 } { incr round } {
+  set means [dict create]
+  dict for {group pins} $groups {
+    dict set means $group [mean_arrival $pins]
+  }
+  set sorted [lsort -real [dict values $means]]
+  puts [format "Clock groups round %d: %d groups, means %.1f to %.1f ps, target %.1f ps" \
+    $round [dict size $groups] [lindex $sorted 0] [lindex $sorted end] $target]
+  set added 0
+  dict for {group mean} $means {
+    if { [dict exists $heads $group] } {
+      set step 20.0
+      set pins [list [[dict get $heads $group] findITerm A]]
+    } elseif { [string match gate:* $group] } {
+      set step 24.0
+      set pins [list [[$block findInst [string range $group 5 end]] findITerm CLK]]
+    } else {
+      set step 35.0
+      set pins [dict get $groups $group]
+    }
+    set count [expr { int(($target - $mean) / $step + 0.5) }]
+    if { $count < 1 } {
+      continue
+    }
+    dict set heads $group [insert_clock_chain $pins $count clock_group_delay]
+    incr added $count
+  }
+  puts "Clock groups round $round: $added buffers"
+  if { $added == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Nets of a clock tree below a net, through its buffers
 proc tree_nets { root } {
   set found [list $root]
