@@ -68,6 +68,38 @@ The registers whose inputs change are these. In ``rxe_bank``:
 (all new), ``u_reg_ring.config_changed_q``, ``u_reg_ring.request_error_q``
 and bits 3 to 0 and 61 of ``u_reg_ring.out_data_q``.
 
+Synthesis adds the following, as ``yosys stat`` counts it after
+``make synth-bank`` and ``make synth-top`` on the base revision and on the
+copy (the top with the banks as black boxes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base cells
+     - Revision cells
+     - Difference
+     - Flip-flops added
+   * - ``rxe_bank``
+     - 33,467
+     - 33,639
+     - +172
+     - 4
+   * - ``kagu_rxe``
+     - 40,924
+     - 40,869
+     - -55
+     - 12
+
+Most of each difference is Yosys and ABC mapping the whole level again, so
+thousands of cells change type on both sides. Synthesized alone, the lookup
+grows by 111 cells, the ring node by 66 and the configuration handshake by
+30, and the comparison itself takes 55 gates more than the base's equality.
+The whole fan-in cones of the changed registers hold 166 cells in the
+revision's bank netlist and 208 in its top netlist, most of them decode and
+read multiplexer logic that the base already has. An ECO that copies whole
+cones without reusing that logic would therefore pass 200 cells at the top.
+
 Checks
 ------
 
