@@ -12,6 +12,10 @@ revision=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$revision/../.." && pwd)
 mkdir -p "$1"
 target=$(cd "$1" && pwd)
+if [ "$target" = "$root" ]; then
+  echo "$0: the folder must not be the repository itself" >&2
+  exit 2
+fi
 
 # Copy the base sources
 echo "Copying the base sources from $root into $target"
