@@ -26,10 +26,10 @@
 +
 +The completion queue requests a write while the writer runs, the host ring
 +has room and its head record is eligible. A record is eligible once the B
-+response of every burst granted before the record entered the queue has
-+returned (its fence). Those bursts include every payload burst of its
-+message. The queue holds a record from the time the record leaves its bank
-+until its write is granted, and it holds at most 512.
++response of every write granted before the record entered the queue has
++returned (its fence). Those writes include every payload burst of its
++message. The queue holds a record from the cycle in which the arbiter takes
++it from its bank until its write is granted, and it holds at most 512.
 +
 +The arbiter normally takes its sources in round robin, in the order bank 0,
 +bank 1, bank 2, bank 3 and the completion queue. After a grant to one
@@ -67,7 +67,7 @@
 +- Bursts of one bank keep packet order, and a priority run only delays
 +  them.
 +
-+A record can now be written ahead of payload bursts of other messages that
++A record can be written ahead of payload bursts of other messages that
 +were requested before it. Their own records still wait for their fences, so
 +the host never sees a record before the data of its message. While the
 +priority holds, no payload burst is granted, and once the banks' staging

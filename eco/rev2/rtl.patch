@@ -16,7 +16,7 @@
      localparam int QUEUE_DEPTH = 4;
      localparam int AW_DEPTH = 4;
      localparam int USED_BITS = $clog2(W_BUFFER_DEPTH + 1);
-@@ -133,18 +135,23 @@
+@@ -133,23 +135,28 @@
      logic [3:0]         wb_send_q;
      logic [3:0]         wb_req_credit_q;
      logic               cq_request_q;
@@ -36,22 +36,17 @@
      end
  
      // Pick the next source, round robin from the one after the last grant
-+    // A completion backlog takes the pick ahead of the round robin.
++    // A completion backlog holds the banks' requests back, so the round robin can only pick the queue.
      logic [SOURCES-1:0] requests;
      logic               pick_valid;
      logic [2:0]         pick_index;
-@@ -162,6 +169,10 @@
-                 pick_index = candidate;
-             end
-         end
-+        if (cq_priority_q) begin
-+            pick_valid = 1'b1;
-+            pick_index = CQ_SOURCE;
-+        end
-     end
  
-     // Decide the grant
-@@ -244,7 +255,8 @@
+-    assign requests = {cq_request_q, payload_request};
++    assign requests = {cq_request_q, payload_request & {4{!cq_priority_q}}};
+ 
+     always_comb begin
+         pick_valid = 1'b0;
+@@ -244,7 +251,8 @@
                  send_bytes <= 6'd0;
                  last_index <= CQ_SOURCE;
              end else begin
