@@ -62,7 +62,7 @@
 +        for (int position = 0; position < count; position++) begin
 +            int code;
 +            code = int'(word[48 + 4 * position +: 4]);
-+            expected = {expected, code == 4 ? "C" : (code == 5 ? "B" : $sformatf("%0d", code))};
++            expected = {expected, code == 4 ? "C" : (code == 5 ? "P" : $sformatf("%0d", code))};
 +            if (position < board.order_seen.size()) begin
 +                int source;
 +                source = board.order_seen[position];
@@ -75,7 +75,7 @@
 +            end
 +        end
 +        board.order_recording = 0;
-+        $display("write order %s, expected %s (C completion, B any bank)", seen, expected);
++        $display("write order %s, expected %s (C completion, P any bank)", seen, expected);
 +        if (mismatch >= 0) begin
 +            board.fail($sformatf("write %0d of %0d after the mark is out of the expected order", mismatch + 1, count));
 +        end
