@@ -326,7 +326,7 @@
 +        end
 +    end
 +
-+    // Record the AW order and the cycle of every B response
++    // Record the AW order and the first B response
 +    int      order [$];
 +    longint  first_b;
 +    longint  first_completion;
