@@ -1,13 +1,35 @@
-# Bank abstract views
+# Abstract views
 
 source flow/common.tcl
-# The bank's thread count from mk/pnr.mk (BANK_THREADS), over common.tcl's 4
-if { [info exists ::env(BANK_THREADS)] && $::env(BANK_THREADS) ne "" } {
-  set_thread_count $::env(BANK_THREADS)
+# The thread count from make (BANK_THREADS, or VIEW_THREADS for the
+# hand-off), over common.tcl's 4
+foreach name {BANK_THREADS VIEW_THREADS} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    set_thread_count $::env($name)
+  }
 }
 set source 6_final
 if { [info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) ne "" } {
   set source $::env(VIEW_SOURCE)
+}
+
+# Level and folders
+# The bank's views go to build/rxe_bank/views by default. The hand-off names
+# the level, the folder of its run and a folder of its own for the output.
+if { [info exists ::env(VIEW_DESIGN)] && $::env(VIEW_DESIGN) ne "" } {
+  set design $::env(VIEW_DESIGN)
+  set build_dir build/$design
+}
+if { [info exists ::env(VIEW_BUILD)] && $::env(VIEW_BUILD) ne "" } {
+  set build_dir $::env(VIEW_BUILD)
+}
+set view_dir $build_dir/views
+if { [info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" } {
+  set view_dir $::env(VIEW_DIR)
+}
+set mode ""
+if { [info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "" } {
+  set mode $::env(VIEW_MODE)
 }
 set corner [lindex $corners 0]
 if { [llength $corners] != 1 } {
@@ -27,32 +49,91 @@ proc views_sdc { } {
       lappend kept $line
     }
   }
-  set copy $::build_dir/views/$::design.views.sdc
+  set copy $::view_dir/$::design.views.sdc
   set file [open $copy w]
   puts $file [join $kept \n]
   close $file
   return $copy
 }
 
-file mkdir $build_dir/views
-read_corners $corners
+file mkdir $view_dir
+
+# Read the clock gates without their scan condition
+# Each clock gate's arc to GCLK carries a when condition on ENA and SE, under
+# which the timer passes no clock through the gate while scan_en is held high,
+# so in scan shift it sees only the ungated registers. Sign-off reads the
+# gates without that condition, and the constraints sessions read copies of
+# the sequential Liberty without it, so that they bind the same registers.
+if { $mode eq "" } {
+  read_corners $corners
+} else {
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners $corner
+  file mkdir $view_dir/liberty
+  foreach file [cell_libraries $corner] {
+    if { [string match *_SEQ_* [file tail $file]] } {
+      set kit [open $file]
+      set text [read $kit]
+      close $kit
+      set file $view_dir/liberty/[file tail $file]
+      set copy [open $file w]
+      puts -nonewline $copy [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+      close $copy
+    }
+    read_liberty -corner $corner $file
+  }
+}
+
+# Read the bank's timing views at the top
+# The top's database holds the bank abstract, and each corner's Liberty of
+# the bank comes from the same run as that abstract.
+if { $design eq "kagu_rxe" } {
+  foreach corner_name $corners {
+    read_liberty -corner $corner_name $::env(BANK_VIEWS)/rxe_bank_$corner_name.lib
+  }
+}
 read_db $build_dir/$source.odb
 set_platform_rc
 
-if { $source eq "2_floorplan" } {
+if { $mode ne "" } {
+  # Constraints of one mode and corner on the final layout
+  # The project's constraints place the port budgets at the mean clock
+  # arrival with at_mean_arrival from the sign-off command's SDC procedures,
+  # which picks the register nearest that mean in each corner's session. The
+  # copy written here has the budgets bound to that register, so that it reads
+  # without those procedures.
+  set ::clock_tree_built 1
+  read_spef $build_dir/$source.spef
+  read_sdc constraints/$design.$mode.sdc
+  set written $view_dir/$design.$mode.$corner.sdc
+  write_sdc -no_timestamp $written.new
+
+  # Name the units
+  # write_sdc gives times and loads in the kit's units without naming them.
+  set file [open $written.new]
+  set text [read $file]
+  close $file
+  set file [open $written w]
+  puts $file "# Mode $mode of $design at the $corner corner on the final layout, written by flow/views.tcl with write_sdc"
+  puts $file "set_units -time ps -capacitance fF"
+  puts -nonewline $file $text
+  close $file
+  file delete $written.new
+  puts "Wrote $written"
+} elseif { $source eq "2_floorplan" } {
   # Floorplan abstract
   # Outline, pins and supply pins are final. The obstructions cover M1 to M5
   # over the whole core, and there is no timing view.
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef.new
-  set file [open $build_dir/views/$design.lef.new]
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef.new
+  set file [open $view_dir/$design.lef.new]
   set text [read $file]
   close $file
-  set file [open $build_dir/views/$design.lef w]
+  set file [open $view_dir/$design.lef w]
   puts $file "# Floorplan abstract of $design: outline and pins only, obstructions not final"
   puts -nonewline $file $text
   close $file
-  file delete $build_dir/views/$design.lef.new
-  puts "Wrote the floorplan abstract $build_dir/views/$design.lef"
+  file delete $view_dir/$design.lef.new
+  puts "Wrote the floorplan abstract $view_dir/$design.lef"
 } else {
   # Timing model of one corner
   set ::clock_tree_built 1
@@ -61,12 +142,12 @@ if { $source eq "2_floorplan" } {
   read_spef $build_dir/$source.spef
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
-  puts "Wrote $build_dir/views/${design}_$corner.lib"
+  write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+  puts "Wrote $view_dir/${design}_$corner.lib"
 
   # Abstract LEF, once
   if { $corner eq "ss" } {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
-    puts "Wrote $build_dir/views/$design.lef"
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    puts "Wrote $view_dir/$design.lef"
   }
 }
