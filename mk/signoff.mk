@@ -4,7 +4,7 @@ RELEASE_LOGS := build/release
 RELEASE_SIGNOFF := signoff run -j 8
 RELEASE_STEPS := bank-build bank-signoff top-build top-signoff own-checks
 
-.PHONY: signoff $(addprefix release-,$(RELEASE_STEPS)) handoff
+.PHONY: signoff $(addprefix release-,$(RELEASE_STEPS))
 
 # Build every level to GDS, then judge it
 # A step that fails does not stop the ones after it, so that one run lists
@@ -44,23 +44,3 @@ release-top-signoff:
 
 release-own-checks:
 	$(MAKE) --no-print-directory checks
-
-# Hand-off views
-# Each level's GDS, netlist, SPEF and constraints, with the bank's abstract
-# and timing views, are copied into one folder for chip integration.
-HANDOFF := build/handoff
-HANDOFF_FILES := \
-  build/rxe_bank/6_final.gds build/rxe_bank/6_final.v build/rxe_bank/6_final.spef \
-  build/rxe_bank/views/rxe_bank.lef $(foreach corner,ss tt ff,build/rxe_bank/views/rxe_bank_$(corner).lib) \
-  build/kagu_rxe/6_final.gds build/kagu_rxe/6_final.v build/kagu_rxe/6_final.spef \
-  $(wildcard constraints/*.func.sdc constraints/*.shift.sdc)
-
-handoff:
-	@mkdir -p $(HANDOFF)/rxe_bank $(HANDOFF)/kagu_rxe
-	@for file in $(HANDOFF_FILES); do \
-	  test -f $$file || { echo "missing $$file, run make signoff first"; exit 1; }; \
-	  level=$$(case $$file in *rxe_bank*) echo rxe_bank;; *) echo kagu_rxe;; esac); \
-	  name=$$(basename $$file | sed "s/^6_final/$$level/"); \
-	  cp $$file $(HANDOFF)/$$level/$$name; \
-	  echo "Copied $$file to $(HANDOFF)/$$level/$$name"; \
-	done
