@@ -418,8 +418,8 @@ set_propagated_clock [all_clocks]
 # against the 40 ps that the bank's share of the hierarchy's skew allows. A
 # group is the set of registers behind one leaf gate, or on one leaf net of
 # the root gate's own tree. An early group gets a chain of buffers ahead of
-# its gate's clock pin or its registers, until its mean arrival is within a
-# few ps of the latest group's. Buffers are made in the database, as for the
+# its gate's clock pin or its leaf buffer, until its mean arrival is within
+# one buffer of the latest group's. Buffers are made in the database, as for the
 # always-on branch below.
 proc clock_group_of { inst } {
   set net [[$inst findITerm CLK] getNet]
@@ -487,9 +487,12 @@ if { $root_gate_inst eq "" } {
 }
 
 # Find the groups and aim them at the latest
-# A chain grows at its head in later rounds. A buffer costs about 24 ps at
-# SS ahead of a gate and 20 ps at a chain's head, and the first buffer on a
-# leaf net, which drives its registers, about 35 ps.
+# Every chain drives one pin, a gate's clock pin or the input of a leaf net's
+# own buffer, so that the leaf keeps its driver. A buffer then costs 20 to
+# 24 ps at SS, and each round adds whole buffers short of the target, so that
+# no group passes the latest. A buffer driving the registers themselves came
+# out 29 to 47 ps and put the port registers 30 ps after the registers'
+# mean, which cost 892 hold cells at the port inputs.
 estimate_parasitics -placement
 set groups [dict create]
 foreach inst $gated {
@@ -502,7 +505,17 @@ set target -1e9
 dict for {group pins} $groups {
   set target [expr { max($target, [mean_arrival $pins]) }]
 }
+proc driver_inst { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
 set clock_group_buffers 0
+set group_step 20.0
 set heads [dict create]
 for { set round 0 } { $round < 5 } { incr round } {
   set means [dict create]
@@ -515,16 +528,18 @@ for { set round 0 } { $round < 5 } { incr round } {
   set added 0
   dict for {group mean} $means {
     if { [dict exists $heads $group] } {
-      set step 20.0
       set pins [list [[dict get $heads $group] findITerm A]]
     } elseif { [string match gate:* $group] } {
-      set step 24.0
       set pins [list [[$block findInst [string range $group 5 end]] findITerm CLK]]
     } else {
-      set step 35.0
-      set pins [dict get $groups $group]
+      set leaf_driver [driver_inst [$block findNet [string range $group 4 end]]]
+      if { $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]] } {
+        set pins [list [$leaf_driver findITerm A]]
+      } else {
+        set pins [dict get $groups $group]
+      }
     }
-    set count [expr { int(($target - $mean) / $step + 0.5) }]
+    set count [expr { int(($target - $mean - 2.0) / $group_step) }]
     if { $count < 1 } {
       continue
     }
