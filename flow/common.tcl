@@ -172,6 +172,21 @@ proc load_stage { name } {
   set_platform_rc
 }
 
+# Read a stage after the tree with its wires estimated first
+# The port budgets count from the register nearest the registers' mean clock
+# arrival, which the constraints choose when they are read. Read before any
+# parasitics, the choice was 50 ps off the mean at FF on the balanced tree of
+# run bank-12, and the port step put delay cells on 528 endpoints that
+# sign-off would not fault.
+proc load_stage_wired { name } {
+  puts "Reading $::build_dir/$name.odb"
+  read_corners $::corners
+  read_db $::build_dir/$name.odb
+  set_platform_rc
+  estimate_parasitics -placement
+  read_constraints
+}
+
 # Liberty pin of a tie cell
 proc tie_pin { cell port } {
   set lib_cell [lindex [get_lib_cells */$cell] 0]

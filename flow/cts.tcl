@@ -290,7 +290,7 @@ if { [info exists ::env(PORT_STAGE)] && $::env(PORT_STAGE) ne "" } {
 if { $cts_step eq "port_read" } {
   # One corner's reading of the port paths, and the slacks on record
   set ::clock_tree_built 1
-  load_stage $port_stage
+  load_stage_wired $port_stage
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   file mkdir $build_dir/reports
@@ -311,7 +311,7 @@ if { $cts_step eq "port_read" } {
     error "the port hold step reads the FF corner alone (CORNERS=ff)"
   }
   set ::clock_tree_built 1
-  load_stage $port_stage
+  load_stage_wired $port_stage
   set_propagated_clock [all_clocks]
   set_repair_cells
   estimate_parasitics -placement
@@ -475,82 +475,88 @@ proc insert_clock_chain { pins count prefix } {
   return $first
 }
 
-# The root gate was sized to ICGx8DC at placement and is the only one
-set root_gate_inst ""
-foreach inst [$block getInsts] {
-  if { [string match ICGx8DC* [[$inst getMaster] getName]] } {
-    set root_gate_inst $inst
-  }
-}
-if { $root_gate_inst eq "" } {
-  error "no root clock gate"
-}
-
-# Find the groups and aim them at the latest
-# Every chain drives one pin, a gate's clock pin or the input of a leaf net's
-# own buffer, so that the leaf keeps its driver. A buffer then costs 20 to
-# 24 ps at SS, and each round adds whole buffers short of the target, so that
-# no group passes the latest. A buffer driving the registers themselves came
-# out 29 to 47 ps and put the port registers 30 ps after the registers'
-# mean, which cost 892 hold cells at the port inputs.
-estimate_parasitics -placement
-set groups [dict create]
-foreach inst $gated {
-  set group [clock_group_of $inst]
-  if { $group ne "" } {
-    dict lappend groups $group [$inst findITerm CLK]
-  }
-}
-set target -1e9
-dict for {group pins} $groups {
-  set target [expr { max($target, [mean_arrival $pins]) }]
-}
-proc driver_inst { net } {
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      return [$pin getInst]
+# The balancing is off unless CLOCK_GROUP_BALANCE is 1. Balanced at SS, the
+# port registers' groups came out about 20 to 60 ps after the register that
+# the port budgets count from at FF, and the port step then needed 892 delay
+# cells on 532 input endpoints, 342 of them without setup room (run bank-12).
+if { [info exists ::env(CLOCK_GROUP_BALANCE)] && $::env(CLOCK_GROUP_BALANCE) eq "1" } {
+  # The root gate was sized to ICGx8DC at placement and is the only one
+  set root_gate_inst ""
+  foreach inst [$block getInsts] {
+    if { [string match ICGx8DC* [[$inst getMaster] getName]] } {
+      set root_gate_inst $inst
     }
   }
-  return ""
-}
-
-set clock_group_buffers 0
-set group_step 20.0
-set heads [dict create]
-for { set round 0 } { $round < 5 } { incr round } {
-  set means [dict create]
-  dict for {group pins} $groups {
-    dict set means $group [mean_arrival $pins]
+  if { $root_gate_inst eq "" } {
+    error "no root clock gate"
   }
-  set sorted [lsort -real [dict values $means]]
-  puts [format "Clock groups round %d: %d groups, means %.1f to %.1f ps, target %.1f ps" \
-    $round [dict size $groups] [lindex $sorted 0] [lindex $sorted end] $target]
-  set added 0
-  dict for {group mean} $means {
-    if { [dict exists $heads $group] } {
-      set pins [list [[dict get $heads $group] findITerm A]]
-    } elseif { [string match gate:* $group] } {
-      set pins [list [[$block findInst [string range $group 5 end]] findITerm CLK]]
-    } else {
-      set leaf_driver [driver_inst [$block findNet [string range $group 4 end]]]
-      if { $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]] } {
-        set pins [list [$leaf_driver findITerm A]]
-      } else {
-        set pins [dict get $groups $group]
+
+  # Find the groups and aim them at the latest
+  # Every chain drives one pin, a gate's clock pin or the input of a leaf net's
+  # own buffer, so that the leaf keeps its driver. A buffer then costs 20 to
+  # 24 ps at SS, and each round adds whole buffers short of the target, so that
+  # no group passes the latest. A buffer driving the registers themselves came
+  # out 29 to 47 ps and put the port registers 30 ps after the registers'
+  # mean, which cost 892 hold cells at the port inputs.
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach inst $gated {
+    set group [clock_group_of $inst]
+    if { $group ne "" } {
+      dict lappend groups $group [$inst findITerm CLK]
+    }
+  }
+  set target -1e9
+  dict for {group pins} $groups {
+    set target [expr { max($target, [mean_arrival $pins]) }]
+  }
+  proc driver_inst { net } {
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        return [$pin getInst]
       }
     }
-    set count [expr { int(($target - $mean - 2.0) / $group_step) }]
-    if { $count < 1 } {
-      continue
+    return ""
+  }
+
+  set clock_group_buffers 0
+  set group_step 20.0
+  set heads [dict create]
+  for { set round 0 } { $round < 5 } { incr round } {
+    set means [dict create]
+    dict for {group pins} $groups {
+      dict set means $group [mean_arrival $pins]
     }
-    dict set heads $group [insert_clock_chain $pins $count clock_group_delay]
-    incr added $count
+    set sorted [lsort -real [dict values $means]]
+    puts [format "Clock groups round %d: %d groups, means %.1f to %.1f ps, target %.1f ps" \
+      $round [dict size $groups] [lindex $sorted 0] [lindex $sorted end] $target]
+    set added 0
+    dict for {group mean} $means {
+      if { [dict exists $heads $group] } {
+        set pins [list [[dict get $heads $group] findITerm A]]
+      } elseif { [string match gate:* $group] } {
+        set pins [list [[$block findInst [string range $group 5 end]] findITerm CLK]]
+      } else {
+        set leaf_driver [driver_inst [$block findNet [string range $group 4 end]]]
+        if { $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]] } {
+          set pins [list [$leaf_driver findITerm A]]
+        } else {
+          set pins [dict get $groups $group]
+        }
+      }
+      set count [expr { int(($target - $mean - 2.0) / $group_step) }]
+      if { $count < 1 } {
+        continue
+      }
+      dict set heads $group [insert_clock_chain $pins $count clock_group_delay]
+      incr added $count
+    }
+    puts "Clock groups round $round: $added buffers"
+    if { $added == 0 } {
+      break
+    }
+    estimate_parasitics -placement
   }
-  puts "Clock groups round $round: $added buffers"
-  if { $added == 0 } {
-    break
-  }
-  estimate_parasitics -placement
 }
 
 # Nets of a clock tree below a net, through its buffers

@@ -6,7 +6,7 @@ if { [info exists ::env(BANK_THREADS)] && $::env(BANK_THREADS) ne "" } {
   set_thread_count $::env(BANK_THREADS)
 }
 set ::clock_tree_built 1
-load_stage 4_cts
+load_stage_wired 4_cts
 set_propagated_clock [all_clocks]
 set_repair_cells
 file mkdir $build_dir/reports
