@@ -68,5 +68,7 @@ check-targets:
 	$(CHECKS_PINNED) openroad -python -no_splash -exit scripts/check_targets.py
 
 # Idle over workload power of the standard cells
-check-idle-power: $(CHECKS_CELLS)
+# The bench records the top's inputs on the RTL, and Icarus replays them on
+# both levels' final netlists with the kit's own cell models.
+check-idle-power:
 	$(CHECKS_PINNED) python3 scripts/check_idle_power.py

@@ -58,7 +58,7 @@ if { $clock_tree_built } {
 }
 
 # Read the window's activity
-read_saif -scope $::env(CHECK_SCOPE) $activity
+read_vcd -scope $::env(CHECK_SCOPE) $activity
 report_activity_annotation
 report_power
 
