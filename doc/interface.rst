@@ -504,14 +504,17 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 32 ``clk`` cycles
+     - 33 ``clk`` cycles
      - Resets the core domain and the ``rx_``, ``axi_`` and ``ack_``
-       interfaces, shared with their peers as ARESETn is. The reset is
-       synchronized, so it takes effect at the fourth ``clk`` edge after
-       ``rst_n`` falls and ends at the fourth edge after it rises.
+       interfaces, shared with their peers as ARESETn is. The reset passes
+       three synchronizer stages and one distribution register before it
+       reaches the top's flip-flops, so it takes effect at the fifth ``clk``
+       edge after ``rst_n`` falls and ends at the fifth edge after it rises.
        ``rx_tready``, ``axi_awvalid``, ``axi_wvalid`` and ``ack_valid`` are
-       low from the fourth edge after ``rst_n`` falls until the banks have
-       cleared their files (128 cycles after the reset ends).
+       low from the fifth edge after ``rst_n`` falls until the banks have
+       cleared their files (128 cycles after the reset ends). The minimum
+       length counts those five edges, so that the four outputs are low for
+       at least 28 cycles before the peers leave the reset.
        Messages cut by the reset never complete. The ring registers keep
        their values and are sent to the core again, but ``enable`` is
        honoured only after that.

@@ -68,6 +68,27 @@ module kagu_rxe #(
         .sync_rst_n  (ring_reset_n)
     );
 
+    // Distribute the core reset
+    // Each top flip-flop takes the synchronized reset through one copy register
+    // in its region, so that no reset net crosses the die in a cycle. The banks
+    // take one more register at their pins.
+    logic         west_rst_n;
+    logic [3:0]   bank_region_rst_n;
+    logic         south_rst_n;
+    logic         east_rst_n;
+    logic [3:0]   bank_rst_n;
+
+    always_ff @(posedge clk) begin
+        west_rst_n <= core_rst_n;
+        bank_region_rst_n <= {4{core_rst_n}};
+        south_rst_n <= core_rst_n;
+        east_rst_n <= core_rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+        bank_rst_n <= bank_region_rst_n;
+    end
+
     // Tell each domain that the other is in reset
     rxe_sync u_core_reset_to_ring (
         .clk      (ring_clk),
@@ -83,13 +104,6 @@ module kagu_rxe #(
 
     assign core_in_reset = !core_reset_seen_n;
     assign ring_in_reset = !ring_reset_seen_n;
-
-    // Register the bank reset
-    logic [3:0]   bank_rst_n;
-
-    always_ff @(posedge clk) begin
-        bank_rst_n <= {4{core_rst_n}};
-    end
 
     // Bank boundary
     logic [3:0]          in_wake;
@@ -272,10 +286,10 @@ module kagu_rxe #(
     logic         requests_queued;
     logic         base_event;
 
-    assign receive_enable = !core_rst_n || steer_payload_busy;
-    assign write_enable = !core_rst_n || send_busy || write_data_busy;
-    assign arbiter_enable = !core_rst_n || arbiter_busy || ack_busy || cq_pending;
-    assign completion_enable = !core_rst_n || completion_busy || cq_pending || requests_queued || base_event || ring_in_reset;
+    assign receive_enable = !west_rst_n || steer_payload_busy;
+    assign write_enable = !east_rst_n || send_busy || write_data_busy;
+    assign arbiter_enable = !east_rst_n || arbiter_busy || ack_busy || cq_pending;
+    assign completion_enable = !east_rst_n || completion_busy || cq_pending || requests_queued || base_event || ring_in_reset;
 
     // Receive and steering
     logic         enabled;
@@ -288,7 +302,7 @@ module kagu_rxe #(
 
     rxe_rx_steer u_rx_steer (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (west_rst_n),
         .payload_enable (receive_enable),
         .enable       (enabled),
         .rx_tvalid    (rx_tvalid),
@@ -340,7 +354,7 @@ module kagu_rxe #(
         .W_BUFFER_DEPTH (W_BUFFER_DEPTH)
     ) u_wb_arbiter (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (east_rst_n),
         .arbiter_enable (arbiter_enable),
         .wb_req_valid   (wb_req_valid),
         .wb_req         (wb_req),
@@ -387,7 +401,7 @@ module kagu_rxe #(
         .W_BUFFER_DEPTH (W_BUFFER_DEPTH)
     ) u_write_data (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (east_rst_n),
         .payload_enable (write_enable),
         .wb_beat_valid (wb_beat_valid),
         .wb_beat_last  (wb_beat_last),
@@ -421,7 +435,7 @@ module kagu_rxe #(
 
     rxe_cpl_queue u_cpl_queue (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (east_rst_n),
         .completion_enable (completion_enable),
         .marker_push    (marker_push),
         .marker_record  (marker_record),
@@ -450,7 +464,7 @@ module kagu_rxe #(
     // Ack merge
     rxe_ack_merge u_ack_merge (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (east_rst_n),
         .arbiter_enable (arbiter_enable),
         .record_valid (bank_ack_valid),
         .record       (bank_ack_record),
@@ -480,7 +494,7 @@ module kagu_rxe #(
 
     rxe_top_status u_status (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (south_rst_n),
         .bank_idle          (bank_idle),
         .stat_event         (bank_events),
         .broadcast          (in_valid),
@@ -528,7 +542,7 @@ module kagu_rxe #(
         .ring_init_toggle (ring_init_toggle),
         .ring_init_busy   (ring_init_busy),
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (south_rst_n),
         .ring_in_reset    (ring_in_reset),
         .init_taken       (init_taken),
         .config_valid     (config_valid),
@@ -557,7 +571,7 @@ module kagu_rxe #(
         .WIDTH (STATUS_BITS)
     ) u_status_cdc (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (south_rst_n),
         .ring_in_reset (ring_in_reset),
         .status        (status_word),
         .ring_clk      (ring_clk),
