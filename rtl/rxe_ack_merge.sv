@@ -100,11 +100,18 @@ module rxe_ack_merge (
         end
     end
 
+    // Load the beat through a mux on the data input
+    // The load takes ack_ready, which must not reach a clock gate enable. The hold
+    // is an AND-OR, because synthesis would turn a feedback mux into a gate.
+    logic         ack_load;
+    logic [255:0] ack_next;
+
+    assign ack_load = take && (spare_valid_q || packed_valid);
+    assign ack_next = ({256{ack_load}} & (spare_valid_q ? spare_q : packed_beat)) | ({256{!ack_load}} & ack_data_q);
+
     always_ff @(posedge clk) begin
         if (arbiter_enable) begin
-            if (take && (spare_valid_q || packed_valid)) begin
-                ack_data_q <= spare_valid_q ? spare_q : packed_beat;
-            end
+            ack_data_q <= ack_next;
         end
     end
 

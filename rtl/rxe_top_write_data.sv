@@ -200,12 +200,22 @@ module rxe_top_write_data #(
         end
     end
 
+    // Load data and strobes through a mux on the data input
+    // The load takes axi_wready, which must not reach a clock gate enable. The hold
+    // is written as an AND-OR, because synthesis turns a feedback mux into a
+    // register enable and gates it.
+    logic         w_load;
+    logic [511:0] wdata_next;
+    logic [63:0]  wstrb_next;
+
+    assign w_load = w_take && next_valid;
+    assign wdata_next = ({512{w_load}} & next_beat[511:0]) | ({512{!w_load}} & wdata_q);
+    assign wstrb_next = ({64{w_load}} & strobe_of(next_beat[520:513])) | ({64{!w_load}} & wstrb_q);
+
     always_ff @(posedge clk) begin
         if (payload_enable) begin
-            if (w_take && next_valid) begin
-                wdata_q <= next_beat[511:0];
-                wstrb_q <= strobe_of(next_beat[520:513]);
-            end
+            wdata_q <= wdata_next;
+            wstrb_q <= wstrb_next;
         end
     end
 

@@ -384,11 +384,18 @@ module rxe_wb_arbiter #(
         end
     end
 
+    // Load the address through a mux on the data input
+    // The load takes axi_awready, which must not reach a clock gate enable. The
+    // hold is an AND-OR, because synthesis would turn a feedback mux into a gate.
+    logic               aw_load;
+    logic [65:0]        aw_next;
+
+    assign aw_load = aw_take && (aw_spare_valid_q || aw_move);
+    assign aw_next = ({66{aw_load}} & (aw_spare_valid_q ? aw_spare_q : aw_offer_data)) | ({66{!aw_load}} & aw_q);
+
     always_ff @(posedge clk) begin
         if (arbiter_enable) begin
-            if (aw_take && (aw_spare_valid_q || aw_move)) begin
-                aw_q <= aw_spare_valid_q ? aw_spare_q : aw_offer_data;
-            end
+            aw_q <= aw_next;
         end
     end
 
