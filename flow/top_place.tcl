@@ -93,10 +93,10 @@ puts [format "Wake logic: %d flops and %d gates moved to x = %.1f um, y = %.1f u
   [llength $wake_cells] [ord::dbu_to_microns $wake_x] [ord::dbu_to_microns $wake_y]]
 
 # Stitch the scan chains
-# Chains 0 to 7 run through the core-clock flops of one eighth of the top,
-# west to east, and then through the same chain of every bank, from the end
-# of the row nearer the chain's last flop.
-# Chain 8 runs through the ring-clock flops.
+# The RTL links core chain k from scan_in[k] through chain k of every bank to
+# scan_out[k]. Those links are kept as they are, and the core-clock flops of
+# one eighth of the top, west to east, go between the last bank's scan_out
+# and the port. Chain 8 runs through the ring-clock flops.
 source flow/scan.tcl
 # The buffer's name has no brackets: sign-off's power check could not match
 # scan_out[8]_buffer with the escaped name that the SPEF gives it.
@@ -149,18 +149,68 @@ proc connect_chain { elements input output } {
   scan_drive_output $output $net
 }
 
+# Driver pin of a net
+proc net_driver { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Bank scan output that ends a core chain, and the load that it drives
+# buffer_ports has put a buffer in front of the output port, and the top's
+# flops go in front of that buffer. The repeaters that placement put on the
+# wire from the bank to that buffer are removed, since the flops replace the
+# wire. A port without a buffer gets one here.
+proc chain_end { port } {
+  set block [ord::get_db_block]
+  set net [$port getNet]
+  if { $net eq "NULL" } {
+    error "[$port getName] is not connected"
+  }
+  set repeaters {}
+  set driver [net_driver $net]
+  while { $driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+    lappend repeaters [$driver getInst]
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if { $driver eq "" || [[[$driver getInst] getMaster] getName] ne "rxe_bank"
+       || ![string match scan_out* [[$driver getMTerm] getName]] } {
+    error "[$port getName] is not driven by a bank's scan_out"
+  }
+  if { [llength $repeaters] == 0 } {
+    set buffer [port_buffer $port]
+    set load [$buffer findITerm A]
+    $load connect $net
+    set port_net [odb::dbNet_create $block "[$port getName]_chain"]
+    [$buffer findITerm Y] connect $port_net
+    scan_drive_output $port $port_net
+    return [list $driver $load]
+  }
+  set load [[lindex $repeaters 0] findITerm A]
+  foreach repeater [lrange $repeaters 1 end] {
+    set out_net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    if { [llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0 } {
+      odb::dbNet_destroy $out_net
+    }
+  }
+  return [list $driver $load]
+}
+
 # Order flops in rows of 4.32 um, alternately east and west
 # The bank's chain order runs up and down thin strips. A top chain covers an
 # eighth of a 660 um row, where that order zigzags across the strip, so the
 # chain instead sweeps row by row and its hops stay short and horizontal.
-proc serpentine_order { flops } {
+proc serpentine_order { flops { east 1 } } {
   set band [ord::microns_to_dbu 4.32]
   set rows {}
   foreach flop $flops {
     dict lappend rows [expr { [lindex $flop 2] / $band }] $flop
   }
   set order {}
-  set east 1
   foreach row [lsort -integer [dict keys $rows]] {
     set sorted [lsort -integer -index 1 [dict get $rows $row]]
     if { !$east } {
@@ -188,31 +238,37 @@ foreach inst [$block getInsts] {
     lappend core_flops [concat [list $inst] [inst_center $inst]]
   }
 }
-set banks [lsort -dictionary [lmap inst [$block getInsts] {
-  expr { [[$inst getMaster] getName] eq "rxe_bank" ? [$inst getName] : [continue] } }]]
 set by_x [lsort -integer -index 1 $core_flops]
 set total [llength $by_x]
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set group [lrange $by_x [expr { $chain * $total / 8 }] [expr { ($chain + 1) * $total / 8 - 1 }]]
-  set order [serpentine_order $group]
-  set elements [lmap inst $order { list [$inst findITerm SI] [$inst findITerm QN] }]
-  # Enter the banks from the nearer end of the row
-  # Chain 7 of run top-06 went from the eastern eighth to u_bank0 at the
-  # west end, about 600 um of wire, which missed 941.18 ps by 52 ps at
-  # placement because the bank's scan_in arcs are timed in every mode.
-  set last_x [lindex [inst_center [lindex $order end]] 0]
-  set west_x [[[$block findInst [lindex $banks 0]] getBBox] xMin]
-  set east_x [[[$block findInst [lindex $banks end]] getBBox] xMax]
-  set chain_banks $banks
-  if { $east_x - $last_x < $last_x - $west_x } {
-    set chain_banks [lreverse $banks]
+  lassign [chain_end [$block findBTerm "scan_out\[$chain\]"]] bank_pin load
+
+  # Start the first row at the side of the bank pin
+  lassign [$bank_pin getAvgXY] found pin_x pin_y
+  set middle_x [lindex [lindex $group [expr { [llength $group] / 2 }]] 1]
+  set order [serpentine_order $group [expr { $pin_x < $middle_x }]]
+  if { [string match $scan_sync_pattern [[lindex $order end] getName]] } {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
   }
-  foreach bank $chain_banks {
-    set inst [$block findInst $bank]
-    lappend elements [list [$inst findITerm "scan_in\[$chain\]"] [$inst findITerm "scan_out\[$chain\]"]]
+
+  # Stitch the flops between the bank and the port's buffer
+  set net [$bank_pin getNet]
+  foreach inst $order {
+    set pin [$inst findITerm SI]
+    if { [$pin getNet] ne "NULL" } {
+      $pin disconnect
+    }
+    $pin connect $net
+    set net [scan_output_net $inst]
   }
-  connect_chain $elements [$block findBTerm "scan_in\[$chain\]"] [$block findBTerm "scan_out\[$chain\]"]
-  puts "Scan chain $chain: [llength $group] top flops and [llength $banks] bank chains"
+  set old_net [$load getNet]
+  $load disconnect
+  $load connect $net
+  if { $old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
+    odb::dbNet_destroy $old_net
+  }
+  puts "Scan chain $chain: [llength $group] top flops after [[$bank_pin getInst] getName]"
 }
 set order [serpentine_order $ring_flops]
 if { [string match $scan_sync_pattern [[lindex $order end] getName]] } {

@@ -128,6 +128,7 @@ module kagu_rxe #(
     logic [3:0][5:0]     stat_event;
     logic [3:0]          bank_idle;
     logic [3:0]          bank_ready;
+    logic [3:0][7:0]     bank_scan_in;
     logic [3:0][7:0]     bank_scan_out;
 
     rxe_bank u_bank0 (
@@ -135,7 +136,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[0]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[0]),
         .scan_out      (bank_scan_out[0]),
         .in_wake       (in_wake[0]),
         .in_valid      (in_valid[0]),
@@ -167,7 +168,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[1]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[1]),
         .scan_out      (bank_scan_out[1]),
         .in_wake       (in_wake[1]),
         .in_valid      (in_valid[1]),
@@ -199,7 +200,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[2]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[2]),
         .scan_out      (bank_scan_out[2]),
         .in_wake       (in_wake[2]),
         .in_valid      (in_valid[2]),
@@ -231,7 +232,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[3]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[3]),
         .scan_out      (bank_scan_out[3]),
         .in_wake       (in_wake[3]),
         .in_valid      (in_valid[3]),
@@ -619,7 +620,28 @@ module kagu_rxe #(
         .init_busy           (ring_init_busy)
     );
 
-    // Scan chains are stitched after synthesis
-    assign scan_out = 9'd0;
+    // Link the core chains through the banks
+    // Chains 0 to 3 run east to west through the row and end at u_bank0, and
+    // chains 4 to 7 run west to east and end at u_bank3, so that each chain
+    // leaves the row at the end nearer the eighth of the top that the layout
+    // stitches after it. The top's own flip-flops and the ring chain are
+    // stitched into these paths after placement.
+    for (genvar chain = 0; chain < 8; chain++) begin : g_scan_chain
+        if (chain < 4) begin : g_west
+            assign bank_scan_in[3][chain] = scan_in[chain];
+            assign bank_scan_in[2][chain] = bank_scan_out[3][chain];
+            assign bank_scan_in[1][chain] = bank_scan_out[2][chain];
+            assign bank_scan_in[0][chain] = bank_scan_out[1][chain];
+            assign scan_out[chain] = bank_scan_out[0][chain];
+        end else begin : g_east
+            assign bank_scan_in[0][chain] = scan_in[chain];
+            assign bank_scan_in[1][chain] = bank_scan_out[0][chain];
+            assign bank_scan_in[2][chain] = bank_scan_out[1][chain];
+            assign bank_scan_in[3][chain] = bank_scan_out[2][chain];
+            assign scan_out[chain] = bank_scan_out[3][chain];
+        end
+    end
+
+    assign scan_out[8] = 1'b0;
 
 endmodule

@@ -53,6 +53,11 @@ def expand(expression, widths):
         parts = [part for part in re.split(r",\s*", expression[1:-1].strip()) if part.strip()]
         return [net for part in parts for net in expand(part, widths)]
     name = net_name(expression)
+    part = re.match(r"^(.+)\[(\d+):(\d+)\]$", name)
+    if part:
+        high, low = int(part.group(2)), int(part.group(3))
+        step = -1 if high >= low else 1
+        return [f"{part.group(1)}[{bit}]" for bit in range(high, low + step, step)]
     if name in widths and widths[name] > 1 and not name.endswith("]"):
         return [f"{name}[{bit}]" for bit in range(widths[name] - 1, -1, -1)]
     return [name]
@@ -140,6 +145,7 @@ def trace_chains(module, chain_count, bank_chains=None):
     for index in range(chain_count):
         start = f"scan_in[{index}]"
         net, parity, length, fault = start, 0, 0, None
+        banks_passed, flops_before_bank, flops = [], 0, 0
         while True:
             targets = reached(net, parity, set())
             if len(targets) != 1:
@@ -159,6 +165,7 @@ def trace_chains(module, chain_count, bank_chains=None):
                 output = "QN" if "QN" in pins else "Q"
                 parity ^= 1 if output == "QN" else 0
                 length += 1
+                flops += 1
                 net = pins[output][0]
             else:
                 instance, bit = target
@@ -166,12 +173,15 @@ def trace_chains(module, chain_count, bank_chains=None):
                     fault = f"passes {instance} chain {bit} twice"
                     break
                 on_chain.add(target)
+                banks_passed.append(target)
+                flops_before_bank = flops
                 bank_length, bank_parity = bank_chains[bit]
                 length += bank_length
                 parity ^= bank_parity
                 master, pins = drives[instance]
                 net = bit_of(pins["scan_out"], len(pins["scan_out"]), bit)
-        chains.append({"index": index, "length": length, "parity": parity, "fault": fault})
+        chains.append({"index": index, "length": length, "parity": parity, "fault": fault,
+                       "banks": banks_passed, "flops_before_bank": flops_before_bank})
     return chains, on_chain
 
 
@@ -307,6 +317,37 @@ def simulate(level, netlists, module, chains, folder):
     return outcome, None
 
 
+def check_bank_links(module, chains, bank_chains):
+    """Compare each chain's bank segments with those of the synthesized netlist."""
+    path = pathlib.Path(rtl_netlist)
+    if not path.exists():
+        report("kagu_rxe bank links", False, f"{path} is missing, so the RTL's links cannot be compared")
+        return
+    rtl_module = read_netlist(path).get(module.name)
+    if rtl_module is None:
+        report("kagu_rxe bank links", False, f"{path} has no module {module.name}")
+        return
+    rtl_chains, _ = trace_chains(rtl_module, len(chains), bank_chains)
+    faults = []
+    for chain, rtl_chain in zip(chains, rtl_chains):
+        index = chain["index"]
+        expected = rtl_chain["banks"]
+        found = chain["banks"]
+        print(f"      chain {index}: RTL links {' '.join(f'{name}[{bit}]' for name, bit in expected) or 'none'}", flush=True)
+        if expected and rtl_chain["fault"]:
+            faults.append(f"RTL chain {index} {rtl_chain['fault']}")
+        elif expected and rtl_chain["length"] != sum(bank_chains[bit][0] for name, bit in expected):
+            faults.append(f"RTL chain {index} holds flops of the top")
+        if found != expected:
+            faults.append(f"chain {index} passes {found or 'no bank'} where the RTL has {expected or 'none'}")
+        elif chain["flops_before_bank"]:
+            faults.append(f"chain {index} has {chain['flops_before_bank']} top flops between its bank segments")
+        if any(bit != index for name, bit in found):
+            faults.append(f"chain {index} passes another bank chain")
+    report("kagu_rxe bank links", not faults,
+           f"{sum(len(chain['banks']) for chain in chains)} bank segments compared with {path}, faults: {faults[:3] or 'none'}")
+
+
 def check_level(level, bank_chains=None, bank_netlist=None):
     netlist, modules, problem = find_netlist(level)
     if modules is None:
@@ -338,6 +379,13 @@ def check_level(level, bank_chains=None, bank_netlist=None):
     report(f"{level} chains", not faults and not off_chain and len(banks_on_chain) == len(banks) * len(bank_chains or []),
            f"{detail}, faults: {faults[:3] or 'none'}, off chain: {off_chain[:3] or 'none'}")
 
+    # Hold the bank links to the RTL's
+    # The RTL links each core chain through the banks, and the layout puts only
+    # the top's own flops after the last bank, so every bank scan pin must be
+    # connected as in the synthesized netlist.
+    if banks:
+        check_bank_links(module, chains, bank_chains)
+
     # Shift through every chain
     folder = BUILD / level
     folder.mkdir(parents=True, exist_ok=True)
@@ -361,7 +409,10 @@ parser.add_argument("levels", nargs="*", default=["rxe_bank", "kagu_rxe"])
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                     help="a level's netlist in place of build/LEVEL/6_final.v")
 parser.add_argument("--build", default=str(BUILD), help="build folder")
+parser.add_argument("--rtl-netlist", default="build/kagu_rxe/1_synth.v",
+                    help="the top's synthesized netlist, whose bank links the layout must keep")
 arguments = parser.parse_args()
+rtl_netlist = arguments.rtl_netlist
 BUILD = pathlib.Path(arguments.build)
 given = dict(item.split("=", 1) for item in arguments.netlist)
 for required in (CELLS, CLOCK_GATES):
