@@ -204,14 +204,18 @@ proc chain_end { port } {
 # The bank's chain order runs up and down thin strips. A top chain covers an
 # eighth of a 660 um row, where that order zigzags across the strip, so the
 # chain instead sweeps row by row and its hops stay short and horizontal.
-proc serpentine_order { flops { east 1 } } {
+proc serpentine_order { flops { east 1 } { north 1 } } {
   set band [ord::microns_to_dbu 4.32]
   set rows {}
   foreach flop $flops {
     dict lappend rows [expr { [lindex $flop 2] / $band }] $flop
   }
   set order {}
-  foreach row [lsort -integer [dict keys $rows]] {
+  set row_order [lsort -integer [dict keys $rows]]
+  if { !$north } {
+    set row_order [lreverse $row_order]
+  }
+  foreach row $row_order {
     set sorted [lsort -integer -index 1 [dict get $rows $row]]
     if { !$east } {
       set sorted [lreverse $sorted]
@@ -238,19 +242,47 @@ foreach inst [$block getInsts] {
     lappend core_flops [concat [list $inst] [inst_center $inst]]
   }
 }
+
+# Keep for each core chain the flop nearest its output port as its last
+# The scan ports have 376 ps of output delay in functional mode as well, and a
+# chain that ended in the north strip met it by only 1.3 ps at placement.
+set last_flops {}
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best -1
+  foreach flop $core_flops {
+    lassign $flop inst x y
+    set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+    if { ($best < 0 || $distance < $best) && ![string match $scan_sync_pattern [$inst getName]] } {
+      set best $distance
+      set nearest $flop
+    }
+  }
+  lappend last_flops [lindex $nearest 0]
+  set core_flops [lsearch -all -inline -not -exact $core_flops $nearest]
+}
+
 set by_x [lsort -integer -index 1 $core_flops]
 set total [llength $by_x]
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set group [lrange $by_x [expr { $chain * $total / 8 }] [expr { ($chain + 1) * $total / 8 - 1 }]]
   lassign [chain_end [$block findBTerm "scan_out\[$chain\]"]] bank_pin load
 
-  # Start the first row at the side of the bank pin
+  # Sweep north through the half nearer the bank pin and back south
+  # The bank's scan pins and the scan ports are on the south edge, so the chain
+  # starts and ends in the south strip.
   lassign [$bank_pin getAvgXY] found pin_x pin_y
-  set middle_x [lindex [lindex $group [expr { [llength $group] / 2 }]] 1]
-  set order [serpentine_order $group [expr { $pin_x < $middle_x }]]
-  if { [string match $scan_sync_pattern [[lindex $order end] getName]] } {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  set half [expr { [llength $group] / 2 }]
+  set middle_x [lindex [lindex $group $half] 1]
+  set east [expr { $pin_x < $middle_x }]
+  set near [lrange $group 0 [expr { $half - 1 }]]
+  set far [lrange $group $half end]
+  if { !$east } {
+    lassign [list $far $near] near far
   }
+  set order [concat [serpentine_order $near $east 1] [serpentine_order $far $east 0] [lindex $last_flops $chain]]
 
   # Stitch the flops between the bank and the port's buffer
   set net [$bank_pin getNet]
@@ -268,7 +300,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   if { $old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
     odb::dbNet_destroy $old_net
   }
-  puts "Scan chain $chain: [llength $group] top flops after [[$bank_pin getInst] getName]"
+  puts "Scan chain $chain: [llength $order] top flops after [[$bank_pin getInst] getName], last [[lindex $order end] getName]"
 }
 set order [serpentine_order $ring_flops]
 if { [string match $scan_sync_pattern [[lindex $order end] getName]] } {
