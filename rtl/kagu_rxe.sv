@@ -68,6 +68,27 @@ module kagu_rxe #(
         .sync_rst_n  (ring_reset_n)
     );
 
+    // Distribute the core reset
+    // Each top flip-flop takes the synchronized reset through one copy register
+    // in its region, so that no reset net crosses the die in a cycle. The banks
+    // take one more register at their pins.
+    logic         west_rst_n;
+    logic [3:0]   bank_region_rst_n;
+    logic         south_rst_n;
+    logic         east_rst_n;
+    logic [3:0]   bank_rst_n;
+
+    always_ff @(posedge clk) begin
+        west_rst_n <= core_rst_n;
+        bank_region_rst_n <= {4{core_rst_n}};
+        south_rst_n <= core_rst_n;
+        east_rst_n <= core_rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+        bank_rst_n <= bank_region_rst_n;
+    end
+
     // Tell each domain that the other is in reset
     rxe_sync u_core_reset_to_ring (
         .clk      (ring_clk),
@@ -83,13 +104,6 @@ module kagu_rxe #(
 
     assign core_in_reset = !core_reset_seen_n;
     assign ring_in_reset = !ring_reset_seen_n;
-
-    // Register the bank reset
-    logic [3:0]   bank_rst_n;
-
-    always_ff @(posedge clk) begin
-        bank_rst_n <= {4{core_rst_n}};
-    end
 
     // Bank boundary
     logic [3:0]          in_wake;
@@ -114,6 +128,7 @@ module kagu_rxe #(
     logic [3:0][5:0]     stat_event;
     logic [3:0]          bank_idle;
     logic [3:0]          bank_ready;
+    logic [3:0][7:0]     bank_scan_in;
     logic [3:0][7:0]     bank_scan_out;
 
     rxe_bank u_bank0 (
@@ -121,7 +136,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[0]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[0]),
         .scan_out      (bank_scan_out[0]),
         .in_wake       (in_wake[0]),
         .in_valid      (in_valid[0]),
@@ -153,7 +168,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[1]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[1]),
         .scan_out      (bank_scan_out[1]),
         .in_wake       (in_wake[1]),
         .in_valid      (in_valid[1]),
@@ -185,7 +200,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[2]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[2]),
         .scan_out      (bank_scan_out[2]),
         .in_wake       (in_wake[2]),
         .in_valid      (in_valid[2]),
@@ -217,7 +232,7 @@ module kagu_rxe #(
         .rst_n         (bank_rst_n[3]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (8'd0),
+        .scan_in       (bank_scan_in[3]),
         .scan_out      (bank_scan_out[3]),
         .in_wake       (in_wake[3]),
         .in_valid      (in_valid[3]),
@@ -272,10 +287,10 @@ module kagu_rxe #(
     logic         requests_queued;
     logic         base_event;
 
-    assign receive_enable = !core_rst_n || steer_payload_busy;
-    assign write_enable = !core_rst_n || send_busy || write_data_busy;
-    assign arbiter_enable = !core_rst_n || arbiter_busy || ack_busy || cq_pending;
-    assign completion_enable = !core_rst_n || completion_busy || cq_pending || requests_queued || base_event || ring_in_reset;
+    assign receive_enable = !west_rst_n || steer_payload_busy;
+    assign write_enable = !east_rst_n || send_busy || write_data_busy;
+    assign arbiter_enable = !east_rst_n || arbiter_busy || ack_busy || cq_pending;
+    assign completion_enable = !east_rst_n || completion_busy || cq_pending || requests_queued || base_event || ring_in_reset;
 
     // Receive and steering
     logic         enabled;
@@ -288,7 +303,7 @@ module kagu_rxe #(
 
     rxe_rx_steer u_rx_steer (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (west_rst_n),
         .payload_enable (receive_enable),
         .enable       (enabled),
         .rx_tvalid    (rx_tvalid),
@@ -340,7 +355,7 @@ module kagu_rxe #(
         .W_BUFFER_DEPTH (W_BUFFER_DEPTH)
     ) u_wb_arbiter (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (east_rst_n),
         .arbiter_enable (arbiter_enable),
         .wb_req_valid   (wb_req_valid),
         .wb_req         (wb_req),
@@ -387,7 +402,7 @@ module kagu_rxe #(
         .W_BUFFER_DEPTH (W_BUFFER_DEPTH)
     ) u_write_data (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (east_rst_n),
         .payload_enable (write_enable),
         .wb_beat_valid (wb_beat_valid),
         .wb_beat_last  (wb_beat_last),
@@ -421,7 +436,7 @@ module kagu_rxe #(
 
     rxe_cpl_queue u_cpl_queue (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (east_rst_n),
         .completion_enable (completion_enable),
         .marker_push    (marker_push),
         .marker_record  (marker_record),
@@ -450,7 +465,7 @@ module kagu_rxe #(
     // Ack merge
     rxe_ack_merge u_ack_merge (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (east_rst_n),
         .arbiter_enable (arbiter_enable),
         .record_valid (bank_ack_valid),
         .record       (bank_ack_record),
@@ -480,7 +495,7 @@ module kagu_rxe #(
 
     rxe_top_status u_status (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (south_rst_n),
         .bank_idle          (bank_idle),
         .stat_event         (bank_events),
         .broadcast          (in_valid),
@@ -528,7 +543,7 @@ module kagu_rxe #(
         .ring_init_toggle (ring_init_toggle),
         .ring_init_busy   (ring_init_busy),
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (south_rst_n),
         .ring_in_reset    (ring_in_reset),
         .init_taken       (init_taken),
         .config_valid     (config_valid),
@@ -557,7 +572,7 @@ module kagu_rxe #(
         .WIDTH (STATUS_BITS)
     ) u_status_cdc (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (south_rst_n),
         .ring_in_reset (ring_in_reset),
         .status        (status_word),
         .ring_clk      (ring_clk),
@@ -605,7 +620,28 @@ module kagu_rxe #(
         .init_busy           (ring_init_busy)
     );
 
-    // Scan chains are stitched after synthesis
-    assign scan_out = 9'd0;
+    // Link the core chains through the banks
+    // Chains 0 to 3 run east to west through the row and end at u_bank0, and
+    // chains 4 to 7 run west to east and end at u_bank3, so that each chain
+    // leaves the row at the end nearer the eighth of the top that the layout
+    // stitches after it. The top's own flip-flops and the ring chain are
+    // stitched into these paths after placement.
+    for (genvar chain = 0; chain < 8; chain++) begin : g_scan_chain
+        if (chain < 4) begin : g_west
+            assign bank_scan_in[3][chain] = scan_in[chain];
+            assign bank_scan_in[2][chain] = bank_scan_out[3][chain];
+            assign bank_scan_in[1][chain] = bank_scan_out[2][chain];
+            assign bank_scan_in[0][chain] = bank_scan_out[1][chain];
+            assign scan_out[chain] = bank_scan_out[0][chain];
+        end else begin : g_east
+            assign bank_scan_in[0][chain] = scan_in[chain];
+            assign bank_scan_in[1][chain] = bank_scan_out[0][chain];
+            assign bank_scan_in[2][chain] = bank_scan_out[1][chain];
+            assign bank_scan_in[3][chain] = bank_scan_out[2][chain];
+            assign scan_out[chain] = bank_scan_out[3][chain];
+        end
+    end
+
+    assign scan_out[8] = 1'b0;
 
 endmodule
