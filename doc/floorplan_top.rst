@@ -173,9 +173,12 @@ Scan chains
 -----------
 
 The top's flops are swapped for scan flops at the floorplan and stitched
-after global placement. Chains 0 to 7 each take one eighth of the core-clock
-flops by x, swept in rows of 4.32 um alternately east and west, and then run
-through the same chain of every bank from ``u_bank0`` to ``u_bank3``. Chain 8
+after global placement. The RTL links each core chain through the same chain
+of every bank, chains 0 to 3 from ``u_bank3`` to ``u_bank0`` and chains 4 to 7
+from ``u_bank0`` to ``u_bank3``, so that each leaves the bank row at the end
+nearer its share of the top's flops. The flow keeps those links and stitches
+one eighth of the core-clock flops by x, swept in rows of 4.32 um alternately
+east and west, between the last bank and the chain's scan port. Chain 8
 takes the ring-clock flops. Each scan port gets its own buffer.
 
 Clock tree

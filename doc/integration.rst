@@ -149,12 +149,12 @@ a reset synchronizer of its own domain. Either may start in any cycle.
      - Minimum length
      - What it does alone
    * - ``rst_n``
-     - 32 ``clk`` cycles
+     - 33 ``clk`` cycles
      - Resets the core domain and the ``rx_``, ``axi_`` and ``ack_``
-       interfaces. It takes effect at the fourth ``clk`` edge after
-       ``rst_n`` falls and ends at the fourth edge after it rises.
+       interfaces. It takes effect at the fifth ``clk`` edge after
+       ``rst_n`` falls and ends at the fifth edge after it rises.
        ``rx_tready``, ``axi_awvalid``, ``axi_wvalid`` and ``ack_valid`` stay
-       low from the fourth edge after the fall until the banks have cleared
+       low from the fifth edge after the fall until the banks have cleared
        their files, 128 cycles after the reset ends. Messages cut by the
        reset never complete. The ring registers keep their values and are
        sent to the core again, and ``enable`` is honoured only after that.
@@ -179,12 +179,10 @@ the ack consumer with it. The orderly way to reset the core alone is to
 clear ``enable``, wait for ``idle`` in ``STATUS``, and then assert
 ``rst_n``.
 
-Note that the distribution of the core reset is being changed. The
-synchronized reset will reach the top's flip-flops through registered copies,
-one per region of the die, which adds stages. The figures of ``rst_n`` above
-(the fourth edge and 32 cycles) are those of the interface specification as
-it stands, and they will be brought to the final figures when that change
-lands. ``ring_rst_n`` is not affected.
+The synchronized core reset reaches the top's flip-flops through one
+registered copy for each region of the die, and each bank through one more
+register at its pins, which is why it takes effect at the fifth edge. A
+block built before that change (run ``top-06``) takes effect at the fourth.
 
 Port timing budgets
 -------------------

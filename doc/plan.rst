@@ -257,9 +257,11 @@ Status is sent back the same way, over and over.
 Each domain has its own reset synchronizer (``rxe_reset_sync``), and every
 other flip-flop uses a synchronous reset, because the kit's scan flip-flops
 have no asynchronous reset. ``test_mode`` bypasses the synchronizers. The
-banks take the synchronized core reset through one register stage in the
-top. The effect and minimum length of each reset are given in the interface
-specification.
+synchronized core reset reaches the top's flip-flops through one copy
+register for each region of the die, so that every region leaves reset in
+the same cycle, and each bank takes its region's copy through one more
+register at its pins. The effect and minimum length of each reset are given
+in the interface specification.
 
 Clock gating and idle power
 ---------------------------
@@ -294,10 +296,11 @@ Scan
 ----
 
 Scan uses the kit's SDFH flip-flops, swapped and stitched by the flow's own
-scripts. Each bank has 8 chains. The top has 8 core chains, each running
-through the top's own flip-flops and then one chain of each bank, entered
-from the end of the row nearer the chain's last flip-flop, and one chain on
-``ring_clk``. Clock gates are transparent while ``scan_en`` is high,
+scripts. Each bank has 8 chains. The top has 8 core chains and one chain on
+``ring_clk``. Each core chain runs through one chain of each bank, linked in
+the RTL, chains 0 to 3 from ``u_bank3`` to ``u_bank0`` and chains 4 to 7
+from ``u_bank0`` to ``u_bank3``, and then through an eighth of the top's own
+flip-flops, which the flow stitches after the last bank. Clock gates are transparent while ``scan_en`` is high,
 and ``test_mode`` bypasses the reset synchronizers.
 
 Floorplan
