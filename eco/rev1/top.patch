@@ -171,15 +171,15 @@
      assign init_flow = init_flow_q;
 --- a/rtl/kagu_rxe.sv
 +++ b/rtl/kagu_rxe.sv
-@@ -92,6 +92,7 @@
-     end
+@@ -106,6 +106,7 @@
+     assign ring_in_reset = !ring_reset_seen_n;
  
      // Bank boundary
 +    logic [3:0]          nack_distance;
      logic [3:0]          in_wake;
      logic [3:0]          in_valid;
      logic                in_first;
-@@ -145,7 +146,7 @@
+@@ -160,7 +161,7 @@
          .stat_event    (stat_event[0]),
          .bank_idle     (bank_idle[0]),
          .bank_ready    (bank_ready[0]),
@@ -188,7 +188,7 @@
      );
  
      rxe_bank u_bank1 (
-@@ -177,7 +178,7 @@
+@@ -192,7 +193,7 @@
          .stat_event    (stat_event[1]),
          .bank_idle     (bank_idle[1]),
          .bank_ready    (bank_ready[1]),
@@ -197,7 +197,7 @@
      );
  
      rxe_bank u_bank2 (
-@@ -209,7 +210,7 @@
+@@ -224,7 +225,7 @@
          .stat_event    (stat_event[2]),
          .bank_idle     (bank_idle[2]),
          .bank_ready    (bank_ready[2]),
@@ -206,7 +206,7 @@
      );
  
      rxe_bank u_bank3 (
-@@ -241,7 +242,7 @@
+@@ -256,7 +257,7 @@
          .stat_event    (stat_event[3]),
          .bank_idle     (bank_idle[3]),
          .bank_ready    (bank_ready[3]),
@@ -215,7 +215,7 @@
      );
  
      // Enables of the top's groups
-@@ -505,6 +506,7 @@
+@@ -520,6 +521,7 @@
      logic [60:0]  ring_base;
      logic [4:0]   ring_size;
      logic [15:0]  ring_consumer;
@@ -223,7 +223,7 @@
      logic         ring_base_toggle;
      logic [9:0]   ring_init_flow;
      logic [23:0]  ring_init_psn;
-@@ -522,6 +524,7 @@
+@@ -537,6 +539,7 @@
          .ring_base        (ring_base),
          .ring_size        (ring_size),
          .ring_consumer    (ring_consumer),
@@ -231,7 +231,7 @@
          .ring_base_toggle (ring_base_toggle),
          .ring_init_flow   (ring_init_flow),
          .ring_init_psn    (ring_init_psn),
-@@ -536,6 +539,7 @@
+@@ -551,6 +554,7 @@
          .cq_base          (cq_base),
          .cq_size          (cq_size),
          .cq_consumer      (cq_consumer),
@@ -239,7 +239,7 @@
          .base_event       (base_event),
          .init_request     (init_request),
          .init_flow        (init_flow),
-@@ -598,6 +602,7 @@
+@@ -613,6 +617,7 @@
          .cq_base             (ring_base),
          .cq_size             (ring_size),
          .cq_consumer         (ring_consumer),
