@@ -1,6 +1,6 @@
 --- a/tb/rxe_tb_pkg.sv
 +++ b/tb/rxe_tb_pkg.sv
-@@ -187,6 +187,10 @@
+@@ -205,6 +205,10 @@
          int          mid_burst_beat;
          bit          mid_burst_seen;
  
@@ -11,7 +11,7 @@
          function new();
              cycle = 0;
              errors = 0;
-@@ -223,6 +227,7 @@
+@@ -246,6 +250,7 @@
              ack_offered = 0;
              mid_burst_beat = -1;
              mid_burst_seen = 0;
@@ -19,7 +19,7 @@
              ring = '{base: 0, size_log: 10, producer: 0, consumer: 0, host_read: 0, acked: 0};
              next_ring = ring;
          endfunction
-@@ -380,6 +385,9 @@
+@@ -472,6 +477,9 @@
                      error_next = 0;
                  end
              end
@@ -40,7 +40,7 @@
      localparam logic [7:0] OP_END = 8'hFF;
  
      localparam int CLEAR_CYCLES = 128;
-@@ -482,6 +484,43 @@
+@@ -499,6 +501,43 @@
          end
      endtask
  
@@ -84,7 +84,7 @@
      task automatic finish();
          if (finished) begin
              return;
-@@ -653,6 +692,13 @@
+@@ -691,6 +730,13 @@
                  OP_QUEUE: begin
                      queue_depth = int'(word[15:0]);
                  end

@@ -58,7 +58,7 @@
                  if (grant_payload) begin
 --- a/rtl/kagu_rxe.sv
 +++ b/rtl/kagu_rxe.sv
-@@ -335,6 +335,7 @@
+@@ -350,6 +350,7 @@
      logic         cq_write_open;
      logic [15:0]  bursts_done;
      logic         b_error;
@@ -66,7 +66,7 @@
  
      rxe_wb_arbiter #(
          .W_BUFFER_DEPTH (W_BUFFER_DEPTH)
-@@ -361,6 +362,7 @@
+@@ -376,6 +377,7 @@
          .marker_waiting (marker_waiting),
          .marker_ready   (marker_ready),
          .cq_request     (cq_request),
@@ -74,7 +74,7 @@
          .cq_address     (cq_address),
          .cq_grant       (cq_grant),
          .cq_write_open  (cq_write_open),
-@@ -417,7 +419,6 @@
+@@ -432,7 +434,6 @@
      logic [15:0]  cq_consumer;
      logic         writer_running;
      logic [15:0]  producer;
