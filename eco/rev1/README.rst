@@ -164,7 +164,7 @@ Each fault in ``faults/`` applies on top of the patched copy
    * - ``distance_range_unchecked``
      - ``ring_reset`` in ``regs``
    * - ``distance_reset_two``
-     - ``compare_traces.py``, in 8 of the 12 runs
+     - ``compare_traces.py``, in 7 of the 12 runs
 
 Note that a ring-only reset also returns N to 1 in the core only through the
 first configuration copy after the reset, which carries the enable as well,
