@@ -61,10 +61,14 @@ puts "rxe_bank abstract: $bank_width x $bank_height um"
 # Bank origins sit on 0.432 um in x and 2.16 um in y, so that the abstract's
 # M4 and M5 pins stay on the top's tracks and its rows line up. Rounding up
 # keeps every margin at least as wide as planned.
+# The strips are 40 um and the east region 55 um. In run top-06, with 30 um
+# strips, the 512-bit buses filled up to 72% of M4 in the strips, and the
+# router's markers gathered where more than 55% of M4 ran over cells at more
+# than 15% density. The east region held the write buffer at 29% density.
 set west_margin 15.0
 set channel 10.0
-set east_region 45.0
-set strip 30.0
+set east_region 55.0
+set strip 40.0
 set die_margin 2.16
 set core_x0 $die_margin
 set core_y0 $die_margin
@@ -198,8 +202,11 @@ proc port_names { pattern } {
 # Silence the report of each pin snapped to a track
 suppress_message PPL 70
 
-# Place receive pins on the west edge beside the north strip
-place_edge_pins [port_names rx_*] west M4 [expr { $bank_y + $bank_height / 3 }] $core_y1
+# Place receive pins on the west edge along the bank row
+# The skid buffer stands beside them in the west margin, so that its path to
+# the broadcast register at mid-row can cross the banks on M6 instead of
+# running along the north strip beside the broadcast itself.
+place_edge_pins [port_names rx_*] west M4 $bank_y [expr { $bank_y + $bank_height }]
 
 # Place AXI write pins on the east edge
 place_edge_pins [port_names axi_*] east M4 $core_y0 $core_y1

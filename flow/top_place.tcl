@@ -26,8 +26,157 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+proc is_register { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] }]
+}
+
+proc net_driver { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Find the broadcast register
+# It drives the nets that every bank reads on its north face, each through
+# an inverter or buffer. Each item is the register and the cells behind it.
+proc broadcast_registers { banks } {
+  set first [lindex $banks 0]
+  set middle [expr { ([[$first getBBox] yMin] + [[$first getBBox] yMax]) / 2 }]
+  set found {}
+  foreach pin [$first getITerms] {
+    set net [$pin getNet]
+    if { ![$pin isInputSignal] || $net eq "NULL" || [[$pin getBBox] yMin] < $middle } {
+      continue
+    }
+    set readers [lmap load [$net getITerms] { expr { [[$load getInst] getMaster] eq [$first getMaster] ? 1 : [continue] } }]
+    if { [llength $readers] < [llength $banks] } {
+      continue
+    }
+    set cells {}
+    while { [set driver [net_driver $net]] ne "" } {
+      set inst [$driver getInst]
+      if { [is_register $inst] } {
+        lappend found [concat [list $inst] $cells]
+        break
+      }
+      set inputs [lmap input [$inst getITerms] { expr { [$input isInputSignal] ? $input : [continue] } }]
+      if { [llength $inputs] != 1 || [llength $cells] > 3 } {
+        break
+      }
+      lappend cells $inst
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [lsort -unique -index 0 $found]
+}
+
+# Registers reached from nets through at most four levels of logic
+proc registers_after { nets } {
+  set seen {}
+  set found {}
+  for { set level 0 } { $level < 5 && [llength $nets] } { incr level } {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if { ![$pin isInputSignal] || [dict exists $seen $inst] } {
+          continue
+        }
+        dict set seen $inst 1
+        if { [is_register $inst] } {
+          if { ![[$inst getMaster] isBlock] } {
+            lappend found [list $inst]
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Spread registers over a box in um, each with its cells beside it
+# Every other row is used, and the cells are fixed while the rest is placed.
+proc anchor_registers { items box name } {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [ord::microns_to_dbu 0.27]
+  set site [ord::microns_to_dbu 0.054]
+  set bottom [expr { [$core yMin] + (([ord::microns_to_dbu $y0] - [$core yMin] + $row - 1) / $row) * $row }]
+  set rows [expr { max(1, ([ord::microns_to_dbu $y1] - $bottom) / (2 * $row)) }]
+  set per_row [expr { int(ceil([llength $items] / double($rows))) }]
+  set step [expr { ([ord::microns_to_dbu $x1] - [ord::microns_to_dbu $x0]) / max(1, $per_row) }]
+  set index 0
+  foreach item $items {
+    set y [expr { $bottom + 2 * $row * ($index / $per_row) }]
+    set x [expr { [ord::microns_to_dbu $x0] + $step * ($index % $per_row) }]
+    foreach inst $item {
+      set x [expr { [$core xMin] + (($x - [$core xMin]) / $site) * $site }]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr { $x + [[$inst getMaster] getWidth] }]
+    }
+    incr index
+  }
+  puts [format "%s: %d registers over %.1f to %.1f um by %.1f to %.1f um, %d rows of %d" \
+    $name [llength $items] $x0 $x1 $y0 $y1 $rows $per_row]
+  return [concat {*}$items]
+}
+
+# Anchor the registers at the bank boundary
+# The broadcast register stands at mid-row in the north strip, so that no bank
+# pin is more than about 300 um from it. The return register stands at the
+# east end of the row beside the last bank, and the east register behind it in
+# the east region. The skid buffer fills the west margin beside the receive
+# pins. They are found by their connections to the banks and ports.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
+set bank_insts [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
+  expr { [[$inst getMaster] getName] eq "rxe_bank" ? [list [$inst getName] $inst] : [continue] } }]]
+set bank_insts [lmap item $bank_insts { lindex $item 1 }]
+set bank_boxes [lmap inst $bank_insts { lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] \
+  [[$inst getBBox] xMax] [[$inst getBBox] yMax]] { ord::dbu_to_microns $value } }]
+lassign [lindex $bank_boxes 0] row_x0 row_y0
+lassign [lindex $bank_boxes end] - - row_x1 row_y1
+set middle [expr { ([lindex $bank_boxes 1 2] + [lindex $bank_boxes 2 0]) / 2 }]
+set anchored [anchor_registers [broadcast_registers $bank_insts] \
+  [list [expr { $middle - 16 }] [expr { $row_y1 + 3 }] [expr { $middle + 16 }] [expr { [lindex $core_box 3] - 3 }]] \
+  "Broadcast register"]
+
+set return_nets [lmap inst [$block getInsts] {
+  expr { [string match return_or_*_3 [$inst getName]] ? [[$inst findITerm Y] getNet] : [continue] } }]
+set return_registers [registers_after $return_nets]
+lappend anchored {*}[anchor_registers $return_registers \
+  [list [expr { $row_x1 - 36 }] [expr { [lindex $core_box 1] + 2 }] [expr { $row_x1 + 2 }] [expr { $row_y0 - 2 }]] \
+  "Return register"]
+set east_registers [registers_after [lmap item $return_registers { [[lindex $item 0] findITerm QN] getNet }]]
+lappend anchored {*}[anchor_registers $east_registers \
+  [list [expr { $row_x1 + 4 }] [expr { [lindex $core_box 1] + 2 }] [expr { [lindex $core_box 2] - 6 }] [expr { $row_y0 + 24 }]] \
+  "East register"]
+
+set receive_ports [lmap bterm [$block getBTerms] {
+  expr { [string match rx_* [$bterm getName]] && [$bterm getNet] ne "NULL" ? [$bterm getNet] : [continue] } }]
+lappend anchored {*}[anchor_registers [registers_after $receive_ports] \
+  [list [expr { [lindex $core_box 0] + 0.2 }] $row_y0 [expr { $row_x0 - 2.5 }] $row_y1] \
+  "Receive skid buffer"]
+
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # Place the wake logic at the receive ports
 # The wake flops and the header flops of the wake count read rx_tuser through
@@ -36,10 +185,6 @@ global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -p
 # row, about 250 um from the ports. They and every gate between them and the
 # receive ports are moved beside the ports that they read, and the wake crosses
 # the row in the following cycle instead.
-proc is_register { inst } {
-  set master [$inst getMaster]
-  return [expr { [$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] }]
-}
 
 proc cone_cells { nets direction } {
   set found {}
@@ -247,12 +392,27 @@ check_supplies
 estimate_parasitics -placement
 report_stage 3_place
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/3_place_setup.rpt
+
+# Report the banks' port paths
+# At ideal clocks each must keep the top's reserve of 160 ps for skew and OCV.
+set bank_cells [get_cells -filter "ref_name == rxe_bank" *]
+set bank_inputs [get_pins -of_objects $bank_cells -filter "direction == input"]
+set bank_outputs [get_pins -of_objects $bank_cells -filter "direction == output"]
+report_checks -to $bank_inputs -path_delay max -group_path_count 5 -format end > $reports/3_place_bank_ports.rpt
+report_checks -through $bank_outputs -path_delay max -group_path_count 5 -format end >> $reports/3_place_bank_ports.rpt
+report_checks -through $bank_outputs -path_delay max -format full_clock_expanded >> $reports/3_place_bank_ports.rpt
 save_stage 3_place
 
 # Prove the strips by a trial global route
 # The route is not kept, because the clock tree moves cells. Clock nets are
-# left to the tree, and the map shows where the signal wires crowd.
-set_global_routing_layer_adjustment M2-M7 0.25
+# left to the tree, and the map shows where the signal wires crowd. The
+# layer settings are those of the route stage.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.15
+foreach {low high} [list [lindex $core_box 1] $row_y0 $row_y1 [lindex $core_box 3]] {
+  set strip [list [lindex $core_box 0] $low [lindex $core_box 2] $high]
+  set_global_routing_region_adjustment $strip -layer M4 -adjustment 0.5
+}
 global_route -congestion_iterations 10 -allow_congestion -skip_large_fanout_nets 1000 \
   -congestion_report_file $reports/3_place_congestion.rpt -verbose
 
@@ -264,7 +424,7 @@ set banks [lsort -dictionary [lmap inst [$block getInsts] {
   expr { [[$inst getMaster] getName] eq "rxe_bank" ? [$inst getName] : [continue] } }]]
 set first [[$block findInst [lindex $banks 0]] getBBox]
 set core [$block getCoreArea]
-set strips [list south [$core yMin] [$first yMin] north [$first yMax] [$core yMax]]
+set strips [list south [$core yMin] [$first yMin] row [$first yMin] [$first yMax] north [$first yMax] [$core yMax]]
 set cuts {}
 for { set index 1 } { $index < [llength $banks] } { incr index } {
   set west [[$block findInst [lindex $banks [expr { $index - 1 }]]] getBBox]
@@ -299,7 +459,7 @@ foreach net [$block getNets] {
 }
 foreach {strip low high} $strips {
   foreach cut $cuts {
-    set line [format "%-5s strip at x = %7.2f um:" $strip [ord::dbu_to_microns $cut]]
+    set line [format "%-5s band at x = %7.2f um:" $strip [ord::dbu_to_microns $cut]]
     set total 0
     foreach layer {M2 M4 M6} {
       set count [expr { [dict exists $crossings [list $strip $cut $layer]] ? [dict get $crossings [list $strip $cut $layer]] : 0 }]

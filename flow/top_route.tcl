@@ -28,6 +28,27 @@ set_repair_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.15
+
+# Keep half of M4 in the strips for the cells' own wiring
+# In run top-06 the 512-bit buses took up to 72% of M4 in the strips, and the
+# router's markers gathered where those wires ran over rows of cells whose
+# pins needed the same tracks. Holding M4 there to half its tracks moves the
+# long wires to M6. Holding M2 as well, or M4 to 40%, overflowed M6 above
+# the banks by 45,000 in a trial.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rxe_bank" } {
+    lappend rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  }
+}
+set row_low [tcl::mathfunc::min {*}$rows]
+set row_high [tcl::mathfunc::max {*}$rows]
+foreach {low high} [list [$core yMin] $row_low $row_high [$core yMax]] {
+  set strip [lmap value [list [$core xMin] $low [$core xMax] $high] { ord::dbu_to_microns $value }]
+  set_global_routing_region_adjustment $strip -layer M4 -adjustment 0.5
+}
 global_route -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
