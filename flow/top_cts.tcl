@@ -19,20 +19,27 @@ set_repair_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Read the bank's clock insertion delay
-# The bank's view gives it as the max_clock_tree_path arc of its clk pin at
-# the slow corner, where the tree is balanced.
+# Read the bank's clock insertion delay at each corner
+# The bank's view gives the earliest and latest flop as the min and max
+# clock_tree_path arcs of its clk pin. The top aims at the middle of the two.
 proc bank_insertion { file } {
   set handle [open $file]
   set text [read $handle]
   close $handle
-  if { ![regexp {max_clock_tree_path\s*;[^\}]*?cell_rise[^\"]*\"\s*([-0-9.eE]+)} $text -> value] } {
-    error "$file gives no clock insertion delay for rxe_bank"
+  set values {}
+  foreach type {min max} {
+    set pattern [format {%s_clock_tree_path\s*;[^\}]*?cell_rise[^\"]*\"\s*([-0-9.eE]+)} $type]
+    if { ![regexp $pattern $text -> value] } {
+      error "$file gives no $type clock insertion delay for rxe_bank"
+    }
+    lappend values $value
   }
-  return $value
+  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2 }]
 }
-set insertion [bank_insertion $views/rxe_bank_ss.lib]
-puts [format "rxe_bank clock insertion delay at ss: %.1f ps" $insertion]
+foreach corner $corners {
+  set insertion($corner) [bank_insertion $views/rxe_bank_$corner.lib]
+  puts [format "rxe_bank clock insertion delay at %s: %.1f ps" $corner $insertion($corner)]
+}
 
 proc pin_name { pin } {
   return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
@@ -43,8 +50,16 @@ proc pin_location { pin } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-proc arrival { pin } {
-  return [get_property [get_pins [pin_name $pin]] arrival_max_rise]
+# Nominal clock arrival at a pin in ps at one corner
+# With both corners in one session the late arrival is the slow corner's and
+# the early one the fast corner's. The 5% derates are taken out, so that the
+# arrivals compare with the banks' insertion delays.
+proc arrival { pin { corner ss } } {
+  set sta_pin [get_pins [pin_name $pin]]
+  if { $corner eq "ss" } {
+    return [expr { [get_property $sta_pin arrival_max_rise] / 1.05 }]
+  }
+  return [expr { [get_property $sta_pin arrival_min_rise] / 0.95 }]
 }
 
 # Take the banks and RAMs off the clock
@@ -168,27 +183,41 @@ repair_design
 detailed_placement
 
 # Build the register trees
-# Buffers are LVT, and clock wires are estimated on M5.
+# Buffers are LVT, and clock wires are estimated on M5. Levels are balanced,
+# so that an ungated leaf gets a buffer where a gated one has its gate.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 30 -repair_clock_nets
+  -sink_clustering_max_diameter 30 -balance_levels -repair_clock_nets
+
+# Read the constraints against the built tree and legalize it
+# The macros are aimed at arrivals measured after legalization, because the
+# tree builder's buffers move when they are legalized, which in a trial moved
+# the registers' mean arrival by 185 ps after the banks had been aimed.
+set ::clock_tree_built 1
+read_constraints
 set_propagated_clock [all_clocks]
+set_placement_padding -global -left 1 -right 1
+detailed_placement
 estimate_parasitics -placement
 
-# Clock arrival over the top's registers of one clock
-# Returns the mean, earliest and latest arrival in ps.
-proc register_arrivals { clock } {
-  set values {}
+# Clock arrivals of the top's registers of one clock at one corner
+# Returns a list of pairs of instance and arrival in ps.
+proc register_arrivals { clock corner } {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match SDF* [[$inst getMaster] getName]] } {
       continue
     }
-    set pin [get_pins "[$inst getName]/CLK"]
-    if { [lmap item [get_property $pin clocks] { get_name $item }] ne $clock } {
+    set pin [$inst findITerm CLK]
+    if { [lmap item [get_property [get_pins [pin_name $pin]] clocks] { get_name $item }] ne $clock } {
       continue
     }
-    lappend values [get_property $pin arrival_max_rise]
+    lappend found [list $inst [arrival $pin $corner]]
   }
+  return $found
+}
+
+proc spread { values } {
   set sum 0.0
   foreach value $values {
     set sum [expr { $sum + $value }]
@@ -196,13 +225,45 @@ proc register_arrivals { clock } {
   return [list [expr { $sum / [llength $values] }] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-proc report_arrivals { clock } {
-  lassign [register_arrivals $clock] mean earliest latest
-  puts [format "Top registers of %s: clock arrival mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
-    $clock $mean $earliest $latest [expr { $latest - $earliest }]]
+# Report the arrivals of the top's registers, also by clock gate levels
+# Returns the mean arrival in ps.
+proc report_arrivals { clock corner } {
+  set arrivals [register_arrivals $clock $corner]
+  lassign [spread [lmap item $arrivals { lindex $item 1 }]] mean earliest latest
+  puts [format "Top registers of %s at %s: clock arrival mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
+    $clock $corner $mean $earliest $latest [expr { $latest - $earliest }]]
+  set levels {}
+  foreach item $arrivals {
+    set driver [driver_of [[[lindex $item 0] findITerm CLK] getNet]]
+    set level 0
+    while { $driver ne "" && ![string match *dbBTerm* $driver] } {
+      set inst [$driver getInst]
+      if { [is_clock_gate $inst] } {
+        incr level
+        set driver [driver_of [[$inst findITerm CLK] getNet]]
+      } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]] } {
+        set driver [driver_of [[$inst findITerm A] getNet]]
+      } else {
+        break
+      }
+    }
+    dict lappend levels $level [lindex $item 1]
+  }
+  foreach item [lrange [lsort -real -decreasing -index 1 $arrivals] 0 2] {
+    lassign [pin_location [[lindex $item 0] findITerm CLK]] x y
+    puts [format "  late: %s at %.1f %.1f um, %.1f ps" [[lindex $item 0] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [lindex $item 1]]
+  }
+  foreach level [lsort -integer [dict keys $levels]] {
+    lassign [spread [dict get $levels $level]] level_mean level_min level_max
+    puts [format "  %d gate levels: %5d registers, mean %.1f ps, %.1f to %.1f ps" $level \
+      [llength [dict get $levels $level]] $level_mean $level_min $level_max]
+  }
   return $mean
 }
-set register_mean [report_arrivals clk]
+foreach corner $corners {
+  set register_mean($corner) [report_arrivals clk $corner]
+}
 
 # Collect the nets of a clock tree below its root net
 proc tree_nets { root } {
@@ -221,14 +282,16 @@ proc tree_nets { root } {
   return $found
 }
 
-
-# Drive a macro's clock pin from the tree net that meets a target arrival
+# Drive a macro's clock pin from the tree net that meets its targets
 # The candidates are the nets of the trees below the macro's own clock net and
-# its gate's copies, so a macro behind a clock gate stays behind it. Each macro gets its own buffer
-# beside the clock pin. The arrival through a candidate net is estimated as
-# 30 ps for the buffer and 0.5 ps for each um from the net's driver, plus a
-# correction measured in the round before.
-proc hang_macro { inst nets target correction } {
+# its gate's copies, so a macro behind a clock gate stays behind it. Each macro
+# gets its own buffer beside the clock pin. The arrival through a candidate net
+# is estimated at the slow corner as 30 ps for the buffer and 0.5 ps for each
+# um from the net's driver, at the fast corner as that times the ratio of the
+# registers' mean arrivals, plus a correction for each corner measured in the
+# round before. The net with the least error at the worse corner is taken.
+proc hang_macro { inst nets targets corrections } {
+  global corners register_mean
   set block [ord::get_db_block]
   set name [$inst getName]
   set pin [$inst findITerm clk]
@@ -241,17 +304,21 @@ proc hang_macro { inst nets target correction } {
       continue
     }
     if { [string match *dbBTerm* $driver] } {
-      set start 0.0
       set origin [pin_location [lindex [$driver getBPins] 0]]
     } else {
       if { [string match macro_clock* [[$driver getInst] getName]] } {
         continue
       }
-      set start [arrival $driver]
       set origin [pin_location $driver]
     }
     set gap [expr { (abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])) / 1000.0 }]
-    set error [expr { abs($start + 30.0 + 0.5 * $gap + $correction - $target) }]
+    set error 0.0
+    foreach corner $corners {
+      set start [expr { [string match *dbBTerm* $driver] ? 0.0 : [arrival $driver $corner] }]
+      set scale [expr { $register_mean($corner) / $register_mean([lindex $corners 0]) }]
+      set estimate [expr { $start + $scale * (30.0 + 0.5 * $gap) + [dict get $corrections $corner] }]
+      set error [expr { max($error, abs($estimate - [dict get $targets $corner])) }]
+    }
     if { $best_error < 0 || $error < $best_error } {
       set best_error $error
       set best_net $net
@@ -279,9 +346,10 @@ proc hang_macro { inst nets target correction } {
 }
 
 # Hang the banks and RAMs in three rounds
-# A bank's flops see its clock pin's arrival plus its insertion delay, so its
-# pin aims that much ahead of the top registers' mean. A RAM aims at the mean.
-# The estimate can overshoot, so each macro keeps the net of its best round.
+# A bank's flops see its clock pin's arrival plus its insertion delay, so at
+# each corner its pin aims that much ahead of the top registers' mean. A RAM
+# aims at the mean. The estimate can overshoot, so each macro keeps the net of
+# its best round, judged at its worse corner.
 dict for {name net} $macro_clocks {
   if { ![info exists clock_tree_nets($net)] } {
     set clock_tree_nets($net) {}
@@ -292,8 +360,13 @@ dict for {name net} $macro_clocks {
     }
   }
   set inst [$block findInst $name]
-  set target($name) [expr { [[$inst getMaster] getName] eq "rxe_bank" ? $register_mean - $insertion : $register_mean }]
-  set correction($name) 0.0
+  set is_bank [expr { [[$inst getMaster] getName] eq "rxe_bank" }]
+  set target($name) {}
+  set correction($name) {}
+  foreach corner $corners {
+    dict set target($name) $corner [expr { $register_mean($corner) - ($is_bank ? $insertion($corner) : 0.0) }]
+    dict set correction($name) $corner 0.0
+  }
   set best_error($name) -1
 }
 for { set round 0 } { $round < 3 } { incr round } {
@@ -302,14 +375,20 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   estimate_parasitics -placement
   dict for {name net} $macro_clocks {
-    set pin_arrival [arrival [[$block findInst $name] findITerm clk]]
-    set error [expr { $pin_arrival - $target($name) }]
-    set correction($name) [expr { $correction($name) + $error }]
-    if { $best_error($name) < 0 || abs($error) < $best_error($name) } {
-      set best_error($name) [expr { abs($error) }]
+    set pin [[$block findInst $name] findITerm clk]
+    set worst 0.0
+    set line [format "Round %d: %-36s" $round $name]
+    foreach corner $corners {
+      set error [expr { [arrival $pin $corner] - [dict get $target($name) $corner] }]
+      dict set correction($name) $corner [expr { [dict get $correction($name) $corner] + $error }]
+      set worst [expr { max($worst, abs($error)) }]
+      append line [format " %s pin %6.1f ps, target %6.1f ps;" $corner [arrival $pin $corner] [dict get $target($name) $corner]]
+    }
+    if { $best_error($name) < 0 || $worst < $best_error($name) } {
+      set best_error($name) $worst
       set chosen_net($name) [[[$block findInst macro_clock_$name] findITerm A] getNet]
     }
-    puts [format "Round %d: %-36s clock pin %6.1f ps, target %6.1f ps" $round $name $pin_arrival $target($name)]
+    puts $line
   }
 }
 dict for {name net} $macro_clocks {
@@ -318,29 +397,36 @@ dict for {name net} $macro_clocks {
   $input connect $chosen_net($name)
 }
 
-# Read the constraints against the built tree
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
-# Legalize the tree
-set_placement_padding -global -left 1 -right 1
+# Legalize the macros' clock buffers
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Report the skew across the hierarchy
-set register_mean [report_arrivals clk]
-report_arrivals ring_clk
-foreach inst [lsort [dict keys $macro_clocks]] {
-  if { ![string match u_bank* $inst] } {
-    continue
+# Report the skew across the hierarchy at each corner
+# The top's own registers share 40 ps and the alignment of the banks 20 ps.
+# A bank's flops are taken at its clock pin plus the middle of its insertion
+# delay, and the spread inside a bank is the bank's own share.
+foreach corner $corners {
+  set register_mean($corner) [report_arrivals clk $corner]
+  set offsets {}
+  foreach inst [lsort [dict keys $macro_clocks]] {
+    set pin_arrival [arrival [[$block findInst $inst] findITerm clk] $corner]
+    if { [string match u_bank* $inst] } {
+      set flops [expr { $pin_arrival + $insertion($corner) }]
+      lappend offsets [expr { $flops - $register_mean($corner) }]
+      puts [format "%s at %s: clock pin %.1f ps, flops %.1f ps, %+.1f ps from the top's mean" \
+        $inst $corner $pin_arrival $flops [expr { $flops - $register_mean($corner) }]]
+    } else {
+      puts [format "%s at %s: clock pin %.1f ps, %+.1f ps from the top's mean" \
+        $inst $corner $pin_arrival [expr { $pin_arrival - $register_mean($corner) }]]
+    }
   }
-  set pin_arrival [arrival [[$block findInst $inst] findITerm clk]]
-  puts [format "%s: clock pin %.1f ps, flops %.1f ps, %+.1f ps from the top's mean" $inst $pin_arrival \
-    [expr { $pin_arrival + $insertion }] [expr { $pin_arrival + $insertion - $register_mean }]]
+  lassign [spread $offsets] - earliest latest
+  puts [format "Banks at %s: %+.1f to %+.1f ps from the top's mean, %.1f ps apart" \
+    $corner $earliest $latest [expr { $latest - $earliest }]]
 }
+report_arrivals ring_clk [lindex $corners 0]
 
 # Repair setup and hold
 # The RAM pins need 50 ps of hold at every corner. Setup is repaired first
@@ -355,4 +441,13 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/4_cts_hold.rpt
+
+# Report the banks' port paths
+# At ideal clocks each must keep the top's reserve of 160 ps for skew and OCV.
+set bank_cells [get_cells -filter "ref_name == rxe_bank" *]
+set bank_inputs [get_pins -of_objects $bank_cells -filter "direction == input"]
+set bank_outputs [get_pins -of_objects $bank_cells -filter "direction == output"]
+report_checks -to $bank_inputs -path_delay max -group_path_count 5 -format end > $reports/4_cts_bank_ports.rpt
+report_checks -through $bank_outputs -path_delay max -group_path_count 5 -format end >> $reports/4_cts_bank_ports.rpt
+report_checks -through $bank_outputs -path_delay max -format full_clock_expanded >> $reports/4_cts_bank_ports.rpt
 save_stage 4_cts
