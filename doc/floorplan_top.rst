@@ -13,9 +13,9 @@ from the bank abstract, so a new abstract moves the whole outline with it.
 Outline
 -------
 
-The outline is derived from the bank abstract, which is 147.312 x 220.32 um.
-The plan's first outline assumed 131 x 196 um, and the top has grown with the
-bank.
+The outline is derived from the bank abstract, which is 145.584 x 218.16 um.
+The strips are 40 um and the east region 55 um, wider than the plan's 30
+and 45 um, for the reason given under the strip widths below.
 
 .. list-table::
    :header-rows: 1
@@ -25,22 +25,22 @@ bank.
      - Value (um)
    * - Bank pitch
      - bank width plus the 10 um channel, rounded up to 0.432 um
-     - 157.680
+     - 155.952
    * - Channel
      - bank pitch less the bank width
      - 10.368
    * - Core width
-     - west margin 15, four banks, three channels, east region 45
-     - 680.616
+     - west margin 15, four banks, three channels, east region 55
+     - 683.640
    * - South strip
-     - 30 um, rounded up so that the bank origin lies on 2.16 um
-     - 30.24
+     - 40 um, rounded up so that the bank origin lies on 2.16 um
+     - 41.04
    * - Core height
      - south strip, bank height and north strip, rounded up to rows
-     - 280.80
+     - 299.70
    * - Die
      - core plus 2.16 um on every side
-     - 684.936 x 285.12
+     - 687.960 x 304.020
 
 Bank origins lie on 0.432 um in x, the common multiple of the 0.054 um site
 and the 0.048 um M5 pitch, and on 2.16 um in y, the common multiple of the
@@ -58,24 +58,26 @@ the specification's 12 um.
      - Contents
    * - West margin
      - 2.16 to 17.28
-     - 32.40 to 252.72
-     - receive skid buffer beside the ``rx_`` pins
+     - 43.20 to 261.36
+     - receive skid buffer beside the ``rx_`` pins, wake logic
    * - Banks ``u_bank0`` to ``u_bank3``
-     - from 17.28, 157.68 apart
-     - 32.40 to 252.72
+     - from 17.28, 155.952 apart
+     - 43.20 to 261.36
      - ``rxe_bank``, orientation R0
    * - North strip
      - full width
-     - 252.72 to 282.96
-     - steering, broadcast register, ack merge toward the east end
+     - 261.36 to 301.86
+     - steering, broadcast register at mid-row, ack merge toward the east end
    * - South strip
      - full width
-     - 2.16 to 32.40
-     - return bus, request queues, register ring, clock entry
+     - 2.16 to 43.20
+     - return bus and return register, request queues, register ring,
+       clock entry
    * - East region
-     - 639.63 to 682.78
-     - 32.40 to 252.72
-     - completion queue RAMs, arbiter, write data and AXI registers
+     - 630.72 to 685.80
+     - 43.20 to 261.36
+     - completion queue RAMs, arbiter, east register, write data and AXI
+       registers
 
 The two ``fakeram_256x64`` RAMs of the completion queue stand one above the
 other at the west side of the east region, centred in height and mirrored
@@ -108,15 +110,15 @@ the west and east edges use M4, and pins on the north and south edges M5.
    * - ``rx_*``
      - 707
      - west, M4
-     - y from 105.84 (a third up the bank height) to 282.96
+     - y from 43.20 to 261.36, beside the bank row
    * - ``axi_*``
      - 657
      - east, M4
-     - y from 2.16 to 282.96
+     - y from 2.16 to 301.86
    * - ``ack_*``
      - 258
      - north, M5
-     - x from 490.32 (west edge of ``u_bank3``) to 682.78
+     - x from 485.136 (west edge of ``u_bank3``) to 685.80
    * - ``ring_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
      - 154
      - south, M5
@@ -169,6 +171,41 @@ the bus, and one wire of every bit runs from bank to bank. The step reports
 how many bits it rebuilt, and it leaves a netlist alone that already chains
 the bus.
 
+Boundary registers
+------------------
+
+Three groups of registers are placed by the floorplan's intent before global
+placement and held there while the rest of the top is placed around them.
+``flow/top_place.tcl`` finds them by their connections, so a new netlist
+keeps them in place as long as its structure stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Found as
+     - Box (um)
+   * - broadcast register (643 bits)
+     - the registers that drive, through one inverter or buffer, the nets that
+       every bank reads on its north face
+     - x 308 to 340 at mid-row, the north strip less 3 um on each side
+   * - return register (512 bits)
+     - the registers reached from the last OR of the return bus
+     - x 594.7 to 632.7 beside ``u_bank3``, the south strip
+   * - east register (512 bits)
+     - the registers reached from the return register
+     - x 634.7 to 679.8, y 4.2 to 67.2, behind the return register
+   * - receive skid buffer
+     - the registers reached from the ``rx_`` ports
+     - the west margin beside the bank row
+
+From mid-row the farthest bank pin of the broadcast is about 300 um away
+(the header pins of ``u_bank0``). The skid buffer's 640 bits reach the
+broadcast register over the banks on M6, so the north strip west of mid-row
+carries the broadcast only. Every register is spread over every other
+row of its box and set back to placed before legalization. The boundary
+budgets that these positions serve are derived in the partition notes.
+
 Scan chains
 -----------
 
@@ -182,100 +219,141 @@ Clock tree
 ----------
 
 The banks and RAMs are taken off the clock before the tree is built, so that
-the tree builder does not give them a macro tree of their own. Each is then
-driven by its own buffer from the tree net that brings it closest to its
-target. A RAM aims at the top registers' mean arrival. A bank aims at that
-mean less its clock insertion delay, which ``flow/top_cts.tcl`` reads from the
-``max_clock_tree_path`` arc of the bank's slow-corner view, so that the
-bank's flops and the top's flops are clocked together. The top's own tree
-does not yet meet the 100 ps across the hierarchy, for the reason given in
-the run record of the clock tree against the synthesis clock gates.
+the tree builder does not give them a macro tree of their own. The tree is
+built with levels balanced, so that an ungated leaf gets a buffer where a
+gated one has its gate. Each bank and RAM is then driven by its own buffer
+from the tree net that brings it closest to its target at both corners, judged
+at the worse one. A RAM aims at the top registers' mean arrival at each corner.
+A bank aims at that mean less its insertion delay at the same corner, which
+``flow/top_cts.tcl`` takes as the middle of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the bank's view of that corner (423.7 ps at SS
+and 261.4 ps at FF in the views of run ``bank-11``). Arrivals are compared
+with the 5% derates taken out.
 
-Strip widths at the first global route
---------------------------------------
-
-The strips are proved by a trial global route at the end of ``make
-place-top`` on M2 to M7 with a 25% layer adjustment. Clock nets are left to
-the tree. The run counts the nets that cross each strip at every channel and
-at the east end of the row, by horizontal layer.
-
-The first route overflowed by 2,468 in the south strip, because the
-four-input return ORs stood at the median bank and three wires of every bit
-ran along the strip. With the bus chained at the banks the route had no
-overflow. Scan in the bank's chain order then gave 803 of overflow, since
-that order zigzags across an eighth of the top's 660 um row, and with the
-chains swept by rows the route is clean again.
+The 100 ps of skew across the hierarchy is shared out as 40 ps inside a bank,
+20 ps for the alignment of the banks and 40 ps across the top's own
+registers. After the tree the script reports, at SS and at FF, the spread of
+the top's registers, split by the number of clock gates in front of them, and
+each bank's flops against the top's mean. The tree does not meet its shares
+yet.
 
 .. list-table::
    :header-rows: 1
 
-   * - Netlist
-     - Overflow
-     - Wire length (um)
-   * - four-input return OR
-     - 2,468 (M2 888, M4 1,102, M6 471)
-     - 1,763,359
-   * - return OR chained at the banks
-     - 0
-     - 1,583,291
-   * - with scan, bank chain order
-     - 803 (M2 52, M4 81, M6 670)
-     - 1,876,579
-   * - with scan, chains swept by rows
-     - 0
-     - 1,659,019
-   * - same flow by ``make place-top``, netlist resynthesized
-     - 0
-     - 1,437,700
+   * - After the tree of the 40 um strips
+     - SS
+     - FF
+   * - top's registers, mean and spread (ps)
+     - 1,000.4, 343.1
+     - 622.5, 245.1
+   * - registers behind one clock gate (12,549), spread (ps)
+     - 203.2
+     - 110.7
+   * - registers behind no gate (633), spread (ps)
+     - 333.4
+     - 245.1
+   * - banks' flops from the top's mean (ps)
+     - -74.2 to -17.0
+     - -36.8 to -7.2
+   * - banks apart (ps)
+     - 57.2
+     - 29.6
 
-The last row is the current state. It was built by ``make floorplan-top
-place-top`` from a top netlist of 37,298 cells, with the bank's floorplan
-abstract and no bank timing view. Its route uses 34% of M2, 19% of M3, 39% of
-M4, 14% of M5, 20% of M6 and 0.5% of M7. The cuts of that route are listed
-below as nets against the tracks in the strip.
+Two causes show in the reports. The buffer that drives a bank or RAM adds
+its wire to the tree net it is hung on, which moved the registers' mean by
+60 ps at SS after the macros had been aimed, so a macro needs a branch of
+its own from the root, built with the tree, rather than a tap on a finished
+tree. The latest registers (the skid buffer's header bits at the west edge,
+1,134.5 ps) lie farthest from the clock pin in the middle of the south edge,
+and the registers behind no gate spread over twice as much as the gated ones,
+so balancing levels alone does not hold the 40 ps.
+
+Strip widths
+------------
+
+The strips are sized by routing, not by the cells. In the routed layout of
+run ``top-06`` (30 um strips) the top's cells took 18 to 20% of the strips'
+rows, but the 512-bit broadcast and return buses ran the length of the row
+inside the strips on M4 and M6, while M6 and M7 over the banks stayed almost
+empty.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cut
+   * - Region of run ``top-06``
+     - Cells
      - M2
+     - M3
      - M4
      - M6
-   * - south strip, channel 0-1
-     - 235 / 785
-     - 236 / 630
-     - 160 / 473
-   * - south strip, channel 1-2
-     - 271 / 785
-     - 389 / 630
-     - 262 / 473
-   * - south strip, channel 2-3
-     - 210 / 785
-     - 333 / 630
-     - 248 / 473
-   * - south strip, east end
-     - 300 / 785
-     - 280 / 630
-     - 104 / 473
-   * - north strip, channel 0-1
-     - 281 / 785
-     - 225 / 630
-     - 190 / 472
-   * - north strip, channel 1-2
-     - 214 / 785
-     - 254 / 630
-     - 236 / 472
-   * - north strip, channel 2-3
-     - 270 / 785
-     - 286 / 630
-     - 233 / 472
-   * - north strip, east end
-     - 50 / 785
-     - 8 / 630
-     - 0 / 472
+     - M7
+     - Markers
+   * - north strip
+     - 17.7%
+     - 27.3%
+     - 21.7%
+     - 58.8%
+     - 50.8%
+     - 0.9%
+     - 1,183
+   * - south strip
+     - 19.9%
+     - 24.0%
+     - 21.5%
+     - 51.4%
+     - 46.7%
+     - 0.6%
+     - 1,556
+   * - east region
+     - 29.0%
+     - 12.1%
+     - 35.1%
+     - 11.5%
+     - 0.8%
+     - 3.0%
+     - 651
+   * - over the banks
+     - 0%
+     - 0.3%
+     - 0.3%
+     - 0.6%
+     - 1.4%
+     - 0.5%
+     - 0
 
-The busiest cut, in the south strip between ``u_bank1`` and ``u_bank2``,
-uses 922 of 1,888 horizontal tracks, so both 30 um strips hold their
-traffic with margin, and M7 is almost unused. Note that these figures rest on a floorplan abstract of the bank and
-on a top netlist that was synthesized before the top's RTL was final, so they
-are estimates until the routed bank's views replace them.
+The figures are the routed wire over the region's tracks and the 3,502
+markers left after the second iteration of the detailed route. The global
+route had shown one overflow. In 20 um columns of the strips the markers
+followed the product of bus and cells: 71 markers a column where M4 was
+over 55% and the cells over 15%, against 13 where neither was. Those 28
+columns held 1,996 of the strips' 2,730 markers, and the router spent its
+iterations there (38 and 60 minutes on 12 threads).
+
+The strips are therefore 40 um, and the route stage holds M4 in the strips
+to half its tracks, so that the global route leaves room for the cells' own
+wiring and moves the rest to M6. The trial route at the end of ``make
+place-top`` uses the same settings and counts the nets that cross each band
+at every channel and at the east end of the row, by horizontal layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial route
+     - Overflow (M2, M4, M6)
+     - Wire length (um)
+   * - 30 um strips, M2 and M4 held to 40% in the strips
+     - 79,018 (18,401, 14,248, 45,139)
+     - 2,282,857
+   * - 40 um strips, M4 held to half in the strips
+     - 1,373 (393, 281, 688)
+     - 1,937,635
+   * - as above, skid buffer in the west margin
+     - 845 (218, 162, 463)
+     - 1,993,603
+
+Holding M2 as well sent the buses over the banks, where M6 then overflowed.
+The overflow that is left lies in the north strip at the west side of the
+broadcast register, where the skid buffer's 640 bits arrive and the
+broadcast to the two western banks leaves. Note that these figures rest on
+the bank's floorplan abstract and on a top netlist that is being changed, so
+they are estimates until the routed bank's views replace them.

@@ -206,6 +206,89 @@ it into the completion queue when it reaches the head of the bank's request
 queue, and tags it with the number of bursts granted until then (a burst
 split at 4 KB counts twice).
 
+Timing budgets
+--------------
+
+Every path across the boundary runs from a flip-flop on one side to a
+flip-flop on the other within one cycle, which leaves 913 ps after the 28 ps
+of setup uncertainty. The bank keeps 273 ps of it on each side of its pins
+(an input buffer, a short wire and the port register's setup, or the port
+register's clock-to-output and an output buffer). The other 640 ps lie
+outside the bank, and the bank's constraints count them from the mean clock
+arrival of its own registers.
+
+The 640 ps are not all the top's. The two flip-flops of a boundary path are
+clocked by different trees, so the top keeps a reserve on its side of every
+long port path for the skew between them and for the 5% OCV on their
+unshared clock paths. The top's logic and wire must then fit in what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the reserve
+     - Derivation
+     - ps
+   * - skew within the shares
+     - 20 ps for half the spread inside a bank, 10 ps for half the alignment
+       of the banks, 20 ps for half the spread of the top's own registers
+     - 50
+   * - skew at the hierarchy limit
+     - 100 ps between any two core flip-flops of both levels
+     - 100
+   * - OCV at SS
+     - 5% late on the launching path and 5% early on the capturing path,
+       over about 570 ps of unshared clock path on each side
+     - 57
+   * - reserve
+     - OCV with the skew within the shares, up to OCV with the skew at the
+       limit
+     - 107 to 157
+
+The top therefore designs every long port path to 480 ps at ideal clocks,
+that is 640 ps less a reserve of 160 ps, and the bank's constraints keep
+their 640 ps. At placement every path into or out of a bank must keep at
+least 160 ps of setup slack with ideal clocks, which ``make place-top``
+reports in ``reports/3_place_bank_ports.rpt``. After the tree the same paths
+are timed with propagated clocks and the banks' insertion delays from their
+views, and must meet the whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Long port path
+     - Top registers
+     - Longest distance (um)
+     - Top's budget (ps)
+   * - broadcast, top to bank
+     - broadcast register at mid-row in the north strip
+     - 300 to the farthest bank pin
+     - 480
+   * - return beats, bank to top
+     - return register at the east end of the row, beside ``u_bank3``
+     - about 580 from ``u_bank0``, through three OR stages
+     - 480
+   * - requests, credits and acks
+     - queues beside the arbiter and the ack merge
+     - up to 600
+     - 480
+
+Hold is counted in the bank from a zero delay outside. A bank flip-flop that
+is clocked late captures the top's data late, so the top's side of every path
+into a bank must carry a minimum delay of its own. With the shares met, a bank
+flip-flop is at most 30 ps after the top's mean (20 ps inside the bank and
+10 ps of alignment) and the top's launching flip-flop at most 20 ps before
+it, 50 ps apart. OCV at FF adds 5% of about 350 ps of unshared clock path on
+each side, 35 ps. The hold allowance is therefore 85 ps at FF on the top's
+side of every path into a bank, which the top's clock-to-output covers in
+part and hold repair makes up. A path out of a bank loses hold when the bank
+flip-flop is early by the same amount, so the same 85 ps apply at the top's
+capturing flip-flops.
+
+If the return path from ``u_bank0`` still misses, one more register goes on
+the beat path and the W buffer is resized to the longer round trip. No
+register is added between ``rx_`` and ``axi_aw``, because header to AW is
+already 11 cycles.
+
 Clock gating
 ------------
 
