@@ -352,8 +352,15 @@ at every channel and at the east end of the row, by horizontal layer.
      - 1,993,603
 
 Holding M2 as well sent the buses over the banks, where M6 then overflowed.
-The overflow that is left lies in the north strip at the west side of the
-broadcast register, where the skid buffer's 640 bits arrive and the
-broadcast to the two western banks leaves. Note that these figures rest on
+Of the overflow that is left, five sixths lie in the north strip at the
+west side of the broadcast register (mostly x 300 to 320 um), where the skid
+buffer's 640 bits arrive and the broadcast to the two western banks leaves,
+and the rest over ``u_bank1`` below it. The route stage after the tree did
+not clear it either: after 15 extra iterations the global router began to
+drop the non-default rules of the clock nets there, the copies of one clock
+gate of the broadcast register, one net a round (``GRT-0273``), and it was
+stopped in its fifth round. The broadcast register therefore needs more room
+than one 32 um box of the north strip, for example a box split across the
+channel below it. Note that these figures rest on
 the bank's floorplan abstract and on a top netlist that is being changed, so
 they are estimates until the routed bank's views replace them.
