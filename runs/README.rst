@@ -9,9 +9,10 @@ are estimates. Utilization is cells, taps and macros over the core area.
 
 RTL freeze stands at commit ``7afab43``. Every bank run from ``bank-08`` on
 is made on that RTL. Run ``top-06`` is made on commit ``d0e9a26``, whose
-RTL change has its reason in the record of ``top-05``, and run ``top-07``
-on commit ``499b47c``, whose change has its reason in the record of
-``top-07``.
+RTL change has its reason in the record of ``top-05``, run ``top-07`` on
+commit ``499b47c``, whose change has its reason in the record of
+``top-07``, and run ``top-08`` on commit ``2dbfd50``, whose changes have
+their reasons in the README.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,22 @@ on commit ``499b47c``, whose change has its reason in the record of
      - 0
      - 0
      - 45%
+   * - ``bank-12-outline-46``
+     - ``rxe_bank``
+     - GDS, views and whole sign-off
+     - -48.0 (sign-off, SS, 20 endpoints)
+     - -0.35
+     - -4.0 (sign-off, FF, 2 endpoints)
+     - 0
+     - 2 (M4 shorts)
+     - 46.3%
+   * - ``power-01-idle-ratio``
+     - both levels
+     - idle ratio on runs ``top-06`` and ``bank-11``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+

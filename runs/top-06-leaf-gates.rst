@@ -128,9 +128,11 @@ The router's peak was 24.4 GB. The 3,502 markers left, by class and layer
    133 Metal Spacing M4        119 Lef58CutSpacingTable V3
    106 Short M4
 
-They lie in the strips north, south and east of the bank row, where the
-top's 40,815 cells stand at 75% of the rows after the tree, three times the
-cells that the plan sized the strips for. check_antennas found no
+They lie in the strips north, south and east of the bank row, which hold
+the top's 40,815 cells, three times the cells that the plan sized the strips
+for. The top's design area stands at 75% of its core after the tree, the
+banks included; its own cells and taps take 21.3% of the strips' rows
+(check_targets on the final database). check_antennas found no
 violation. The first thing to fix is room in the strips: fewer top cells
 (the write buffer and the reset fan-out) or wider strips, and timing closed
 before the tree, so that the route gets further iterations on a clean

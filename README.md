@@ -8,61 +8,76 @@ a message is whole. It is built in ASAP7 at 1.0625 GHz as a top level,
 `kagu_rxe`, that holds four copies of one hardened flow bank, `rxe_bank`,
 with 42 SRAM macros.
 
-![The routed flow bank after its timing ECO (run bank-11)](runs/rxe_bank_route.png)
+![The routed flow bank in its 46% outline (run bank-12)](runs/rxe_bank_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have a
-complete whole sign-off report in both modes. The bank (run `bank-11`,
-built from the renamed synthesis of commit `59df091`) passes every check
-but three small misses: setup by 4.5 ps at SS on the reset input's path,
-hold by 0.7 ps at FF on one scan path, and 11 pins of one net over the slew
-limit at FF by up to 11.7 ps. The top (run `top-06`, RTL of commit
-`d0e9a26`) was routed in two detailed-route iterations and leaves 3,502
-router markers. Its first whole sign-off fails on setup (-548 ps at SS),
-hold, slew, LVS shorts, DRC and the pairing of the banks' scan inputs
-(`runs/top-06-leaf-gates.rst`). Since then the top's busy flags load from
-the present state (commit `499b47c`, run `top-07`), and its placement
-meets the period (+4.3 ps); its tree misses by 456 ps at the clock gates
-that `axi_wready` enables.
+**Status: not signed off.** Both levels have been routed to GDS and
+judged by a whole sign-off, and neither passes. The bank (run `bank-12`)
+now stands in the outline that the specification's 46% utilization gives
+(145.584 x 218.16 um, 46.3%, within the 32,000 um2 die cap), with its reset
+capture register at its pin and a fanout limit that splits the net that
+broke the slew limit in run `bank-11`. Its timing ECO made it worse: the
+ECO's second route moves every wire, the clock tree's included, and the
+bank misses setup by 48.0 ps at SS on port paths, hold by 4.0 ps at FF, the
+slew limit on 3 pins and the clock slew limit on one pin, and leaves two M4
+shorts at a register file's pin face (`runs/bank-12-outline-46.rst`). The
+top's last routed run is still `top-06`, whose whole sign-off fails on
+setup (-548 ps), hold, slew, LVS shorts, DRC and the banks' scan pins. Its
+RTL has since been changed for closure (commit `2dbfd50`) and its floorplan
+follows the new bank (commit `696d4b3`); TOP08_STATUS
 
 Figures come from the runs named in the table. The bank's are from run
-`bank-11` (commit `c39ae15`'s flow on the RTL of commit `7afab43`). The
-top's routed figures are from run `top-06` (RTL of commit `d0e9a26`, flow
-and sign-off configuration of commit `171be6c`, bank views of run
-`bank-08` and bank GDS, views and sign-off report of run `bank-10`), its
-placement figures from run `top-07` (commit `499b47c`). The bench,
-mutants and coverage figures are from commit `499b47c`.
+`bank-12` (flow of commit `b18f13c` on the RTL of commit `7afab43`, whole
+sign-off with `--record`). The top's routed figures are from run `top-06`
+(RTL of commit `d0e9a26`, bank views of run `bank-08` and bank GDS of run
+`bank-10`); TOP08_FIGURES The idle ratio is from the final netlists of
+runs `top-06` and `bank-11` (`runs/power-01-idle-ratio.rst`). The bench,
+mutants and coverage figures are from commit `69447c7`.
 
-**RTL freeze** was declared at commit `7afab43`. Two RTL changes have been
-made since, each with its reason from a report. Commit `d0e9a26` removes
-the top's root clock gates and registers the busy terms of the group
-enables, because the payload root gate's enable missed setup by 531.9 ps
-after the tree of run `top-04` (`4_cts_setup.rpt`). Commit `499b47c` loads
-those busy flags from the present state, because `axi_wready`,
-`axi_bvalid` and the write buffer's read pointer reached them 60 to 100 ps
-past the period in the placement of run `top-06` (`3_place_setup.rpt`).
-Each kept every output cycle-identical in every bench run at the time of the change.
+**RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
+not changed since. The top's RTL has changed three times, each with its
+reason from a report. Commit `d0e9a26` removes the top's root clock gates,
+because the payload root gate's enable missed setup by 531.9 ps after the
+tree of run `top-04` (`4_cts_setup.rpt`). Commit `499b47c` loads the busy
+flags from the present state, because `axi_wready`, `axi_bvalid` and the
+write buffer's read pointer reached them 60 to 100 ps past the period in
+the placement of run `top-06` (`3_place_setup.rpt`). Commit `2dbfd50`
+takes every ready input off the clock gate enables (the W, AW and ack
+registers hold through a data mux), because run `top-07`'s tree missed by
+456.4 ps at the gating checks of the gates that `axi_wready` enabled
+(`4_cts_setup.rpt`), gives the synchronized core reset one registered copy
+per region, because its worst placed path ran through eight repeaters to
+`init_taken` (`3_place_setup.rpt`), and links the scan chains through the
+banks, because sign-off's equiv and rtl found the banks' `scan_in` pins tied
+in the RTL and chain-driven in the layout. The first two kept every output
+cycle-identical in every bench run. Of the third, the gate and scan changes
+keep every output cycle-identical in all twelve runs, and the reset copies
+move the reset's effect by one edge, which the specification now states
+(minimum `rst_n` of 33 cycles).
 
 ## Targets and results
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup -4.5 ps at SS on 2 endpoints, hold -0.7 ps at FF on 1 endpoint (open) | sign-off, runs/bank-11-renamed-synthesis.rst |
-| Core clock at SS, top | 941.18 ps | +4.3 ps at placement and -456.4 ps after the tree (run `top-07`); -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-07-present-state-flags.rst, sign-off of run `top-06` |
-| Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-11` |
+| Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup -48.0 ps at SS on 20 port endpoints, hold -4.0 ps at FF on 2 (open) | sign-off, run `bank-12` |
+| Core clock at SS, top | 941.18 ps | TOP08_TIMING; -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-08-closure-rtl.rst, sign-off of run `top-06` |
+| Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-12` |
+| Clock slew at TT, bank | 60 ps | 60.6 ps on 1 of 7,786 pins (open) | sign-off, run `bank-12` |
 | Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
 | Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL |
-| Header to drop | 11 cycles | decided at cycle 7 inside the bank; the re-ack is seen at 12 cycles (open) | bench, doc/interface.rst |
+| Header to drop | 11 cycles | 7 cycles to the bank's discard decision; the re-ack at 12 | check_targets, probe bench |
 | Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 33,457 | bank synthesis |
-| Top's own cells (planned 14,000) | 28,000 | 40,918 (open) | top synthesis, run `top-07` |
-| SLVT share | 35% | 11.9% bank (run `bank-10`), 5.2% top (run `top-06`) | check_targets on final databases |
-| Bank utilization, aspect | 46%, near 1.5 | 45.3%, 1.496 | check_targets on run `bank-09` (45% in run `bank-10`) |
+| Top's own cells | 82,000 | 41,707 | top synthesis, commit `2dbfd50` |
+| Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-12` |
+| Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.28%, 1.499 | check_targets on run `bank-12` |
+| SLVT share | 35% | 12.5% bank (run `bank-12`), 5.2% top (run `top-06`) | check_targets on final databases |
 | Top channels | 12 um | 10.4 um | check_targets on run `top-06`'s final database |
-| Static IR drop, bank | 1.5% | passes | sign-off `ir`, run `bank-11` |
-| DRC, LVS, routing rules, bank | clean | clean | sign-off, run `bank-11` |
+| Static IR drop, bank | 1.5% | passes | sign-off `ir`, run `bank-12` |
+| DRC, LVS, bank | clean | clean | sign-off, run `bank-12` |
+| Routing rules, bank | clean | 2 M4 shorts (open) | sign-off, run `bank-12` |
 | DRC, LVS, routing rules, top | clean | 3,502 router markers; DRC fails 12 rules, LVS 123 shorts (open) | sign-off, run `top-06` |
-| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; passes at the bank | sign-off mutants, commit `499b47c` |
+| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; passes at the bank | sign-off mutants, commits `2dbfd50` and `b18f13c` |
 | Coverage (lines, branches) | 90% | 100%, 99.8% | sign-off coverage, top |
-| Idle power over workload power | 15% | not measured (open) | check_idle_power |
+| Idle power over workload power | 15% | 14.3% | check_idle_power, runs `top-06` and `bank-11` |
 | Skew across the hierarchy | 100 ps | 418.7 ps at SS on the final files of runs `top-06` and `bank-10` (open) | check_hierarchy_timing |
 
 ## Using it
@@ -81,7 +96,7 @@ project needs and does not ship. The ASAP7 platform is read in place from
 | `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top's flow by stage; `TOP_DROUTE_ITERATIONS` bounds the detailed route (run `top-06` used 1, which the router takes as two iterations) |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make signoff` | every level from its netlist to GDS, each level's whole sign-off, then the own checks (hours, outside CI) |
-| `make handoff` | copies each level's GDS, netlist, SPEF, constraints and the bank's LEF and Liberty to `build/handoff` |
+| `make handoff` | writes each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff`, for the base and each revision's build folder (`HANDOFF_VARIANTS`) |
 
 Every stage saves its database in `build/LEVEL/` and restarts from the one
 before. Build outputs go to `build/`, which is best made a link to a cache
@@ -95,52 +110,49 @@ folder, so that each clone starts empty.
 - [doc/floorplan_bank.rst](doc/floorplan_bank.rst), [doc/floorplan_top.rst](doc/floorplan_top.rst): the floorplans
 - [doc/design_review.rst](doc/design_review.rst): review findings and their cover
 - [doc/model.rst](doc/model.rst): the Murphi models
+- [doc/integration.rst](doc/integration.rst): the chip integrator's guide to the top as one block
+- [eco/rev1/README.rst](eco/rev1/README.rst): revision 1 (NACK distance), and eco/rev2 for revision 2 (completion priority), as patches on the base
 - [runs/README.rst](runs/README.rst): the run table and records
 
 ## Closed and open
 
-Closed: the specification and review table, the Python reference model and
-both Murphi models, the full RTL, the self-checking testbench (bench,
-mutants and coverage passing at both levels), constraints by level and
-mode, synthesis, both levels routed to GDS with a complete whole sign-off
-report in both modes, the bank's scripted timing ECO, and the project's own
-checks, each of which reads only final files and was seen to fail on a bad
-input. The top's placement meets the period on the RTL of commit `499b47c`
-(run `top-07`).
+Closed: the specification and review table (rows 22 to 26 added for the
+corrected plan), the Python reference model and both Murphi models, the full
+RTL, the self-checking testbench (bench, mutants and coverage passing at
+both levels, a probe bench that holds header to drop to 11 cycles, and the
+reset tests at the new minimum length), constraints by level and mode,
+synthesis, both levels routed to GDS with a whole sign-off report, the
+bank's outline at 46% and its die-area goal, the idle ratio (14.3%), the
+hand-off views (`make handoff`) with the integration guide, both ECO
+revisions as specification, model, RTL and bench patches whose benches pass
+on the present base, and the project's own checks, each of which reads only
+final files and was seen to fail on a bad input.
 
 Open:
 
-- The bank (run `bank-11`) misses setup by 4.5 ps at SS on the reset
-  input's path, hold by 0.7 ps at FF on one scan path, and the FF slew
-  limit on 11 loads of one net that a single buffer drives into 74 gates.
-  Splitting that net before the route and keeping 5 ps of SS setup on port
-  paths in the ECO's hold step are next.
-- The top's tree misses setup by 456 ps (run `top-07`) at the clock gates
-  whose enables take `axi_wready` through the W register's take and pop,
-  and the synchronized core reset still reaches every gate enable and
-  synchronous reset across the die. A load enable in place of a gate where
-  the enable takes a ready input, and a replicated reset, are next.
-- The top's routed run `top-06` (the RTL before commit `499b47c`) was
-  routed in two detailed-route iterations and fails its first whole
-  sign-off on slack, slew, port skew, LVS shorts, DRC, routing rules and
-  parasitics, all from a route not repaired for timing; on the pairing of
-  the banks' scan inputs in equiv and rtl; and on power and IR, which
-  stopped on a scan port buffer's name (fixed for the next run). Its
-  crossings and constrained failures came from the sign-off configuration
-  and SDC, since corrected. signoff/pending lists each with its figure.
-- The banks' scan inputs are tied to 0 in the RTL and driven by the chains
-  in the layout, and sign-off's `[[inserted]]` takes ports only, so equiv
-  and rtl compare them. Linking the chains through the banks in the RTL is
-  next.
-- The top's own logic is 40,918 cells against 28,000 in its limits (within
-  the 42,000 that the size check allows), and its strips stand at 75% after
-  the tree, where detailed routing took an hour an iteration.
-- The drop is decided 7 cycles after the header inside the bank, within
-  the 11-cycle limit, but no port shows it; the bench sees the re-ack at
-  12 cycles, and check_targets holds that figure to the limit and fails.
-- The idle-power ratio has no figure: Verilator 5.046 stops with an internal
-  error (V3Localize) when it builds the power bench on the top's netlists,
-  and with `-fno-localize` it crashes.
-- The top's whole sign-off was not made with `--record`, so runs/signoff.csv
-  has no row for it.
-- The two functional ECO revisions have not been started.
+- The bank (run `bank-12`) misses setup by 48.0 ps at SS on 20 port paths
+  and hold by 4.0 ps at FF on 2, 3 SS slew pins, one clock pin at 60.6 ps
+  of slew, and leaves two M4 shorts at a register file's pin face. The
+  ECO's second route moves the routed clock tree with every other wire, so
+  its plan and its route disagree by up to 63 ps. The next bank run keeps
+  the tree's wires through the ECO and mends hold with the fewest new nets.
+- The bank's own clock skew is 110 ps at SS (424 to 534 ps in run
+  `bank-11`) against its 40 ps share. Balancing the groups behind the leaf
+  clock gates brought it to 53 ps on the placement, but put the port
+  registers 20 to 60 ps after the register that the port budgets count
+  from at FF; it stays in the flow, off by default (`CLOCK_GROUP_BALANCE`).
+- The top has not been routed since run `top-06`. TOP08_OPEN The strips'
+  router markers of run `top-06` lie where the 512-bit buses take more than
+  55% of M4 over rows of cells, which the wider strips and the M4 limit
+  answer; the trial global route still overflows at the broadcast register.
+- The top's tree misses its shares: the top's own registers spread 343 ps
+  at SS and the banks 57 ps in the trial tree of the floorplan work,
+  against 40 and 20 ps. Flat timing and skew across the hierarchy
+  (check_hierarchy_timing) read the files of run `top-06`.
+- The top's sign-off rows (slack, electrical, clocks, parasitics, DRC, LVS,
+  routing, power, IR, equiv on the banks' scan pins, rtl, levels, record)
+  stay open until the next routed top; signoff/pending lists each with its
+  figure.
+- The ECO revisions have patches and passing benches but no functional ECO
+  on a routed database yet, so neither is signed off, and `make signoff`
+  has not been run from a clean checkout.
