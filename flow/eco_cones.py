@@ -1,0 +1,808 @@
+#!/usr/bin/env python3
+# Functional ECO patch from two netlists
+
+import argparse
+import fnmatch
+import gzip
+import hashlib
+import heapq
+import pathlib
+import random
+import re
+import sys
+
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+# A net is reused by its simulated value only where that value is 1 on at
+# least this many patterns and 0 on as many, because two different functions
+# that are almost never 1 (a wide equality, say) look alike on random
+# patterns.
+MIN_ONES = 8
+
+FLOP = re.compile(r"^(DFFHQN|SDFH)")
+CLOCK_GATE = re.compile(r"^ICG")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+REPEATER = re.compile(r"^(BUF|HB)")
+
+
+def progress(text):
+    print(f"eco_cones: {text}", flush=True)
+
+
+# Liberty functions
+
+def compile_function(text):
+    """A Liberty function as Python source over the dict v of pin values."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[()!*+^&|']|[01]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(M ^ {primary()})"
+        if token == "(":
+            inner = expression()
+            take()
+            value = inner
+        elif token == "0":
+            value = "0"
+        elif token == "1":
+            value = "M"
+        else:
+            value = f"v['{token}']"
+        while peek() == "'":
+            take()
+            value = f"(M ^ {value})"
+        return value
+
+    def term():
+        value = primary()
+        while peek() not in (None, "+", "|", ")", "^"):
+            if peek() in ("*", "&"):
+                take()
+            value = f"({value} & {primary()})"
+        return value
+
+    def xor():
+        value = term()
+        while peek() == "^":
+            take()
+            value = f"({value} ^ {term()})"
+        return value
+
+    def expression():
+        value = xor()
+        while peek() in ("+", "|"):
+            take()
+            value = f"({value} | {xor()})"
+        return value
+
+    source = expression()
+    if position != len(tokens):
+        raise ValueError(f"unparsed Liberty function {text!r}")
+    return source
+
+
+def read_liberty(paths):
+    """Input pins, output functions and pin directions of every cell."""
+    opener_line = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^\")]*?)\"?\s*\)\s*\{")
+    attribute = re.compile(r"^\s*(direction|function)\s*:\s*\"?([^\";]*)\"?\s*;")
+    cells = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        stack = []
+        with opener(path, "rt") as handle:
+            for line in handle:
+                line = re.sub(r"/\*.*?\*/", "", line)
+                group = opener_line.match(line)
+                if group:
+                    kind, name = group.groups()
+                    stack.append([kind, name, {}])
+                    if kind == "cell":
+                        cells[name] = ([], {}, {})
+                    line = line[group.end():]
+                found = attribute.match(line)
+                if found and stack and stack[-1][0] in ("pin", "bus"):
+                    stack[-1][2][found.group(1)] = found.group(2).strip()
+                for _ in range(line.count("{")):
+                    stack.append(["", "", {}])
+                for _ in range(line.count("}")):
+                    kind, name, attributes = stack.pop()
+                    if kind in ("pin", "bus") and stack and stack[-1][0] == "cell":
+                        inputs, outputs, directions = cells[stack[-1][1]]
+                        direction = attributes.get("direction")
+                        directions[name] = direction
+                        if direction == "input":
+                            inputs.append(name)
+                        elif direction == "output":
+                            function = attributes.get("function")
+                            outputs[name] = compile_function(function) if function else None
+    return cells
+
+
+def base_pin(pin):
+    return pin.split("[")[0]
+
+
+# Structural netlists
+
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.inputs = []
+        self.outputs = []
+        self.widths = {}
+        self.instances = {}
+        self.assigns = []
+        text = pathlib.Path(path).read_text()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        body = text[text.index(";") + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = " ".join(statement.split())
+            if not statement:
+                continue
+            declaration = re.match(r"^(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement)
+            if declaration:
+                kind, high, low, names = declaration.groups()
+                for name in re.split(r",\s*", names):
+                    name = net_name(name)
+                    bits = [name] if high is None else \
+                        [f"{name}[{bit}]" for bit in range(int(high), int(low) - (1 if int(high) >= int(low) else -1),
+                                                              -1 if int(high) >= int(low) else 1)]
+                    self.widths[name] = len(bits) if high is not None else 1
+                    if kind == "input":
+                        self.inputs.extend(bits)
+                    elif kind == "output":
+                        self.outputs.extend(bits)
+                continue
+            assign = re.match(r"^assign\s+(.*?)\s*=\s*(.*)$", statement)
+            if assign:
+                left = self.expand(assign.group(1))
+                right = self.expand(assign.group(2))
+                self.assigns.extend(zip(left, right))
+                continue
+            instance = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement)
+            if not instance:
+                raise ValueError(f"{path}: unparsed statement {statement[:120]}")
+            master, name, connections = instance.groups()
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
+                pin_name, expression = pin.groups()
+                nets = self.expand(expression) if expression.strip() else []
+                if len(nets) == 1:
+                    pins[pin_name] = nets[0]
+                else:
+                    for index, net in enumerate(nets):
+                        pins[f"{pin_name}[{len(nets) - 1 - index}]"] = net
+            self.instances[net_name(name)] = (master, pins)
+
+    def expand(self, expression):
+        expression = expression.strip()
+        if expression.startswith("{"):
+            parts = [part for part in re.split(r"\s*,\s*", expression[1:-1].strip()) if part]
+            return [net for part in parts for net in self.expand(part)]
+        constant = re.match(r"^(\d+)'([bh])([0-9a-fA-FxXzZ]+)$", expression)
+        if constant:
+            width, base, digits = constant.groups()
+            value = int(digits, 2 if base == "b" else 16)
+            return [f"1'b{(value >> bit) & 1}" for bit in range(int(width) - 1, -1, -1)]
+        if expression.startswith("\\"):
+            return [net_name(expression)]
+        ranged = re.match(r"^(\S+?)\[(\d+):(\d+)\]$", expression)
+        if ranged:
+            name, high, low = ranged.group(1), int(ranged.group(2)), int(ranged.group(3))
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        name = expression
+        if self.widths.get(name, 1) > 1:
+            return [f"{name}[{bit}]" for bit in range(self.widths[name] - 1, -1, -1)]
+        return [name]
+
+
+# Logic simulation
+
+def leaf_value(key):
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    generator = random.Random(seed)
+    return generator.getrandbits(PATTERNS)
+
+
+class Simulation:
+    """Bit-parallel values of every net, with flip-flop outputs, inputs and
+    macro outputs as named random leaves."""
+
+    def __init__(self, netlist, library, held, renamed=None, common=None):
+        self.netlist = netlist
+        self.library = library
+        self.held = held
+        self.renamed = renamed or {}
+        self.by_name = {}
+        self.driver = {}
+        self.leaf_key = {}
+        for port in netlist.inputs:
+            self.leaf_key[port] = f"port:{port}"
+        for name, (master, pins) in netlist.instances.items():
+            if PHYSICAL.match(master):
+                continue
+            self.by_name[name] = (master, pins)
+            if FLOP.match(master):
+                leaf = (common or {}).get(name) or self.renamed.get(name, name)
+                self.leaf_key[pins["QN"]] = f"flop:{leaf}"
+                continue
+            inputs, outputs, directions = library[master]
+            for pin, net in pins.items():
+                if directions.get(base_pin(pin)) != "output" or not net:
+                    continue
+                if CLOCK_GATE.match(master) or outputs.get(pin) is not None:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.leaf_key[net] = f"macro:{name}/{pin}"
+        self.aliases = dict(netlist.assigns)
+        self.values = {}
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current in self.aliases:
+                source = self.aliases[current]
+                if source not in self.values:
+                    stack.append(source)
+                    continue
+                self.values[current] = self.values[source]
+            elif current.startswith("1'b"):
+                self.values[current] = MASK if current == "1'b1" else 0
+            elif current in self.held:
+                self.values[current] = MASK if self.held[current] else 0
+            elif current in self.leaf_key or current not in self.driver:
+                self.values[current] = leaf_value(self.leaf_key.get(current, f"open:{current}"))
+            else:
+                name, pin = self.driver[current]
+                master, pins = self.by_name[name]
+                if CLOCK_GATE.match(master):
+                    self.values[current] = leaf_value(f"clock:{current}")
+                else:
+                    inputs, outputs, _ = self.library[master]
+                    missing = [pins[input_pin] for input_pin in inputs
+                               if input_pin in pins and pins[input_pin] not in self.values]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    values = {input_pin: self.values[pins[input_pin]] for input_pin in inputs if input_pin in pins}
+                    self.values[current] = eval(outputs[pin], {"M": MASK, "v": values})
+            stack.pop()
+        return self.values[net]
+
+    def clock_enable(self, net):
+        """The product of the clock gate enables between a clock pin and the
+        clock's root, the gates passed, and the root."""
+        enable = MASK
+        gates = []
+        seen = set()
+        while net in self.driver and net not in seen:
+            seen.add(net)
+            name, pin = self.driver[net]
+            master, pins = self.by_name[name]
+            if CLOCK_GATE.match(master):
+                enable &= self.value(pins["ENA"])
+                gates.append(name)
+                net = pins["CLK"]
+            elif REPEATER.match(master) and "A" in pins:
+                net = pins["A"]
+            else:
+                break
+        return enable, tuple(gates), net
+
+
+def flops(netlist, renamed=None):
+    renamed = renamed or {}
+    return {renamed.get(name, name): (master, pins) for name, (master, pins) in netlist.instances.items()
+            if FLOP.match(master)}
+
+
+def next_state(simulation, pins):
+    """The flip-flop's next QN value, with its clock gates as enables."""
+    enable = simulation.clock_enable(pins["CLK"])[0]
+    data = MASK ^ simulation.value(pins["D"])
+    return (enable & data) | ((MASK ^ enable) & simulation.value(pins["QN"]))
+
+
+def entropic(value):
+    ones = bin(value).count("1")
+    return MIN_ONES <= ones <= PATTERNS - MIN_ONES
+
+
+UNNAMED = re.compile(r"^_\d+_$")
+
+
+def pair_unnamed(patched, routed, library, held):
+    """Pairs the patched netlist's unnamed flip-flops with routed ones of the
+    same data and enable, since Yosys numbers them afresh in each run. The
+    unpaired ones read one common value, because they often feed their own
+    data (a counter's copy, say)."""
+    renamed = {}
+    patched_unnamed = sorted(name for name in flops(patched) if UNNAMED.match(name))
+    routed_unnamed = sorted(name for name in flops(routed) if UNNAMED.match(name))
+    for _ in range(8):
+        lone_patched = [name for name in patched_unnamed if name not in renamed]
+        lone_routed = [name for name in routed_unnamed if name not in renamed.values()]
+        if not lone_patched or not lone_routed:
+            break
+        common = {name: "unnamed" for name in lone_patched + lone_routed}
+        patched_simulation = Simulation(patched, library, held, renamed, common)
+        routed_simulation = Simulation(routed, library, held, None, common)
+        patched_flops = flops(patched)
+        routed_flops = flops(routed)
+        candidates = {}
+        for name in lone_routed:
+            pins = routed_flops[name][1]
+            key = (routed_simulation.value(pins["D"]), routed_simulation.clock_enable(pins["CLK"])[0])
+            candidates.setdefault(key, []).append(name)
+        paired = 0
+        for name in lone_patched:
+            pins = patched_flops[name][1]
+            key = (patched_simulation.value(pins["D"]), patched_simulation.clock_enable(pins["CLK"])[0])
+            if len(candidates.get(key, [])) == 1:
+                renamed[name] = candidates.pop(key)[0]
+                progress(f"flip-flop {name} paired with {renamed[name]} by its data and enable")
+                paired += 1
+        if not paired:
+            break
+    for name in patched_unnamed:
+        if name not in renamed:
+            renamed[name] = f"added{name}"
+    return renamed
+
+
+def fan_in(simulation, nets, depth):
+    """Nets within depth gates ahead of the given ones."""
+    found = set()
+    frontier = list(nets)
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            if net in found:
+                continue
+            found.add(net)
+            if net in simulation.driver and net not in simulation.leaf_key:
+                master, pins = simulation.by_name[simulation.driver[net][0]]
+                if CLOCK_GATE.match(master):
+                    continue
+                following.extend(pins[pin] for pin in simulation.library[master][0] if pin in pins)
+        frontier = following
+    return found
+
+
+def rectify(routed, simulation, patched, library, targets, ranked, realize, cost_of, commands, depth):
+    """Moves the loads of routed nets to patched nets where that mends end
+    points, and returns the end point nets so mended."""
+    def is_gate(master):
+        return master in library and library[master][1] and not CLOCK_GATE.match(master) and not FLOP.match(master) \
+            and all(source is not None for source in library[master][1].values())
+
+    loads = {}
+    for name, (master, pins) in simulation.by_name.items():
+        if not is_gate(master):
+            continue
+        for pin in library[master][0]:
+            if pin in pins:
+                loads.setdefault(pins[pin], []).append(name)
+    end_points = set()
+    for name, (master, pins) in simulation.by_name.items():
+        if is_gate(master):
+            continue
+        for pin, net in pins.items():
+            if library[master][2].get(base_pin(pin)) == "input":
+                end_points.add(net)
+    end_points |= set(routed.outputs) | {right for left, right in routed.assigns}
+
+    level = {}
+
+    def level_of(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in level:
+                stack.pop()
+                continue
+            driver = simulation.driver.get(current)
+            master, pins = simulation.by_name[driver[0]] if driver else (None, None)
+            if driver is None or current in simulation.leaf_key or not is_gate(master):
+                level[current] = 0
+                stack.pop()
+                continue
+            inputs = [pins[pin] for pin in library[master][0] if pin in pins]
+            missing = [net for net in inputs if net not in level]
+            if missing:
+                stack.extend(missing)
+                continue
+            level[current] = 1 + max((level[net] for net in inputs), default=0)
+            stack.pop()
+        return level[net]
+
+    def gate_level(name):
+        master, pins = simulation.by_name[name]
+        return max(level_of(pins[pin]) for pin in library[master][1] if pin in pins)
+
+    def value_in(overlay, net):
+        return overlay[net] if net in overlay else simulation.value(net)
+
+    cut = set()
+
+    def substitute(net, value):
+        """The values that change when a net takes a new value."""
+        overlay = {net: value}
+        queue = [(gate_level(name), name) for name in set(loads.get(net, []))]
+        heapq.heapify(queue)
+        queued = {name for _, name in queue}
+        while queue:
+            _, name = heapq.heappop(queue)
+            master, pins = simulation.by_name[name]
+            inputs, outputs, _ = library[master]
+            values = {pin: value_in(overlay, pins[pin]) for pin in inputs if pin in pins}
+            for pin, source in outputs.items():
+                if pin not in pins or pins[pin] in cut:
+                    continue
+                result = eval(source, {"M": MASK, "v": values})
+                if result != simulation.value(pins[pin]):
+                    overlay[pins[pin]] = result
+                    for load in loads.get(pins[pin], []):
+                        if load not in queued:
+                            queued.add(load)
+                            heapq.heappush(queue, (gate_level(load), load))
+        return overlay
+
+    def behind(net):
+        """The end points that a net reaches."""
+        found = set()
+        seen = {net}
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            if current in end_points:
+                found.add(current)
+            for name in loads.get(current, []):
+                master, pins = simulation.by_name[name]
+                for pin in library[master][1]:
+                    if pin in pins and pins[pin] not in seen and pins[pin] not in cut:
+                        seen.add(pins[pin])
+                        frontier.append(pins[pin])
+        return found
+
+    mended = set()
+    candidates = [net for net in sorted(fan_in(simulation, targets, depth))
+                  if net in simulation.driver and net not in simulation.leaf_key and net not in end_points
+                  and is_gate(simulation.by_name[simulation.driver[net][0]][0])]
+    reach = {net: behind(net) for net in candidates}
+    while True:
+        open_targets = {net: source for net, source in targets.items() if net not in mended}
+        if not open_targets:
+            break
+        sources = [net for net in sorted(fan_in(patched, open_targets.values(), depth))
+                   if entropic(patched.value(net))]
+        difference = {net: simulation.value(net) ^ patched.value(source) for net, source in open_targets.items()}
+        best = None
+        tried = 0
+        for x in candidates:
+            if x in cut:
+                continue
+            reached = [net for net in reach[x] if net in difference]
+            if not reached:
+                continue
+            x_value = simulation.value(x)
+            for y in sources:
+                change = x_value ^ patched.value(y)
+                # Some target behind x must differ only where x changes
+                if not change or not any(difference[net] & ~change & MASK == 0 for net in reached):
+                    continue
+                cost = cost_of(y)
+                if cost >= 10 ** 6 or (best and cost > best[0]):
+                    continue
+                tried += 1
+                overlay = substitute(x, patched.value(y))
+                fixed = []
+                broken = False
+                for net, value in overlay.items():
+                    if net in end_points:
+                        if net in open_targets and value == patched.value(open_targets[net]):
+                            fixed.append(net)
+                        else:
+                            broken = True
+                            break
+                if broken or not fixed:
+                    continue
+                if best is None or (cost, -len(fixed)) < (best[0], -len(best[3])):
+                    best = (cost, x, y, fixed, overlay)
+        progress(f"{len(candidates)} routed and {len(sources)} patched nets searched, {tried} substitutions tried")
+        if best is None:
+            break
+        cost, x, y, fixed, overlay = best
+        progress(f"loads of {x} move to patched {y}: {len(fixed)} end points mended, {cost} cells")
+        commands.append(("move", x, realize(y)))
+        for changed, value in overlay.items():
+            old = simulation.value(changed)
+            for key in (old, MASK ^ old):
+                if ranked.get(key, (0, "", True))[1] == changed:
+                    del ranked[key]
+            simulation.values[changed] = value
+        cut.add(x)
+        mended.update(fixed)
+        reach = {net: behind(net) for net in candidates if net not in cut}
+    return mended
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the functional patch of a routed netlist")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="netlist written from the base's routed database")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--out", required=True, help="patch file for flow/eco_functional.tcl")
+    parser.add_argument("--limit", type=int, default=200, help="most cells the patch may add")
+    parser.add_argument("--depth", type=int, default=10, help="gate levels searched for nets to move")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
+                        help="outputs that layout drives, which are not compared")
+    arguments = parser.parse_args()
+
+    # Read the cells and both netlists
+    progress("reading Liberty")
+    library = read_liberty(arguments.liberty)
+    progress(f"{len(library)} cells read")
+    progress(f"reading {arguments.patched}")
+    patched = Netlist(arguments.patched)
+    progress(f"reading {arguments.routed}")
+    routed = Netlist(arguments.routed)
+    for netlist in (patched, routed):
+        unknown = sorted({master for master, _ in netlist.instances.values()
+                          if master not in library and not PHYSICAL.match(master)})
+        if unknown:
+            raise SystemExit(f"eco_cones: {netlist.path} has cells without Liberty: {' '.join(unknown)}")
+
+    # Hold scan and test inputs at their functional values
+    held = {"scan_en": 0, "test_mode": 0}
+
+    # Pair the flip-flops
+    renamed = pair_unnamed(patched, routed, library, held)
+    patched_flops = flops(patched, renamed)
+    routed_flops = flops(routed)
+    patched_simulation = Simulation(patched, library, held, renamed)
+    routed_simulation = Simulation(routed, library, held)
+    progress(f"flip-flops: {len(patched_flops)} patched, {len(routed_flops)} routed")
+
+    # Compare every end point
+    # An end point whose function changes only on rare input values can look
+    # unchanged here. Sign-off's equivalence check of the result finds that.
+    added_flops = sorted(set(patched_flops) - set(routed_flops))
+    removed_flops = sorted(set(routed_flops) - set(patched_flops))
+    changed_flops = []
+    moved_clocks = []
+    for name in sorted(set(patched_flops) & set(routed_flops)):
+        patched_pins = patched_flops[name][1]
+        routed_pins = routed_flops[name][1]
+        if next_state(patched_simulation, patched_pins) == next_state(routed_simulation, routed_pins):
+            continue
+        changed_flops.append(name)
+        if patched_simulation.clock_enable(patched_pins["CLK"])[0] != \
+                routed_simulation.clock_enable(routed_pins["CLK"])[0]:
+            moved_clocks.append(name)
+    compared_outputs = [port for port in patched.outputs
+                        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.inserted)]
+    changed_outputs = [port for port in compared_outputs
+                       if port in routed.outputs and patched_simulation.value(port) != routed_simulation.value(port)]
+    missing_outputs = [port for port in patched.outputs if port not in routed.outputs]
+    if missing_outputs:
+        raise SystemExit(f"eco_cones: outputs not in the routed netlist: {' '.join(missing_outputs)}")
+    changed_macro_pins = []
+    for name, (master, pins) in patched_simulation.by_name.items():
+        if not master.startswith("fake"):
+            continue
+        directions = library[master][2]
+        routed_pins = routed_simulation.by_name[name][1]
+        for pin, net in pins.items():
+            if directions.get(base_pin(pin)) != "input" or base_pin(pin).lower().endswith("clk"):
+                continue
+            if patched_simulation.value(net) != routed_simulation.value(routed_pins[pin]):
+                changed_macro_pins.append((name, pin))
+    progress(f"end points changed: {len(changed_flops)} flip-flops ({len(moved_clocks)} with a new enable), "
+             f"{len(changed_outputs)} outputs, {len(changed_macro_pins)} macro pins; "
+             f"flip-flops added {len(added_flops)}, removed {len(removed_flops)}")
+    for name in changed_flops + added_flops:
+        progress(f"  flip-flop {name}")
+
+    # Index the routed data nets by value
+    # A net ahead of the fewest repeaters is preferred, so that a new load
+    # does not sit behind hold delay cells.
+    clock_roots = {routed_simulation.clock_enable(pins["CLK"])[2] for _, pins in routed_flops.values()}
+    progress(f"clock roots: {' '.join(sorted(clock_roots))}")
+    ranked = {}
+    routed_nets = set(routed_simulation.driver) | set(routed_simulation.leaf_key)
+    for net in sorted(routed_nets):
+        _, gates, root = routed_simulation.clock_enable(net)
+        if gates or root in clock_roots:
+            continue
+        value = routed_simulation.value(net)
+        if not entropic(value):
+            continue
+        rank = 0
+        if net in routed_simulation.driver:
+            master = routed_simulation.by_name[routed_simulation.driver[net][0]][0]
+            rank = 2 if master.startswith("HB") else 1 if REPEATER.match(master) else 0
+        for key, polarity in ((value, True), (MASK ^ value, False)):
+            if key not in ranked or (not ranked[key][2] and polarity) or \
+                    (ranked[key][2] == polarity and rank < ranked[key][0]):
+                ranked[key] = (rank, net, polarity)
+    progress(f"{len(ranked)} routed values indexed")
+
+    # Copy the cones
+    commands = []
+    counts = {"cells": 0, "nets": 0, "reused": 0, "inverted": 0}
+    realized = {}
+
+    def new_net():
+        counts["nets"] += 1
+        return f"{arguments.prefix}_net_{counts['nets']}"
+
+    def new_cell():
+        counts["cells"] += 1
+        return f"{arguments.prefix}_cell_{counts['cells']}"
+
+    added_flop_nets = {name: new_net() for name in added_flops}
+
+    def realize(net):
+        """A routed net with the patched net's value, made where none exists."""
+        if net in realized:
+            return realized[net]
+        key = patched_simulation.leaf_key.get(net, "")
+        value = patched_simulation.value(net)
+        if key.startswith("flop:"):
+            name = key[len("flop:"):]
+            result = routed_flops[name][1]["QN"] if name in routed_flops else added_flop_nets[name]
+        elif key.startswith("port:"):
+            result = key[len("port:"):]
+        elif net.startswith("1'b"):
+            result = new_net()
+            master = "TIEHIx1_ASAP7_75t_L" if net == "1'b1" else "TIELOx1_ASAP7_75t_L"
+            commands.append(("cell", new_cell(), master, (("H" if net == "1'b1" else "L", result),)))
+        elif entropic(value) and ranked.get(value, (0, "", False))[2]:
+            result = ranked[value][1]
+            counts["reused"] += 1
+        elif entropic(value) and value in ranked:
+            result = new_net()
+            counts["inverted"] += 1
+            commands.append(("cell", new_cell(), "INVx1_ASAP7_75t_R", (("A", ranked[value][1]), ("Y", result))))
+        elif net in patched_simulation.driver:
+            name, pin = patched_simulation.driver[net]
+            master, pins = patched_simulation.by_name[name]
+            if CLOCK_GATE.match(master):
+                raise SystemExit(f"eco_cones: a data cone reaches the clock gate {name}")
+            inputs, outputs, _ = library[master]
+            connections = [(input_pin, realize(pins[input_pin])) for input_pin in inputs if input_pin in pins]
+            result = new_net()
+            connections.append((pin, result))
+            commands.append(("cell", new_cell(), master, tuple(connections)))
+        else:
+            raise SystemExit(f"eco_cones: no source for net {net} ({key or 'undriven'})")
+        realized[net] = result
+        return result
+
+    def cost_of(net, seen=None):
+        """Cells that realize() would add for a patched net."""
+        seen = set() if seen is None else seen
+        if net in realized or net in seen:
+            return 0
+        seen.add(net)
+        key = patched_simulation.leaf_key.get(net, "")
+        value = patched_simulation.value(net)
+        if key.startswith(("flop:", "port:")):
+            return 0
+        if net.startswith("1'b"):
+            return 1
+        if entropic(value) and value in ranked:
+            return 0 if ranked[value][2] else 1
+        if net not in patched_simulation.driver:
+            return 10 ** 6
+        name, _ = patched_simulation.driver[net]
+        master, pins = patched_simulation.by_name[name]
+        if CLOCK_GATE.match(master):
+            return 10 ** 6
+        return 1 + sum(cost_of(pins[pin], seen) for pin in library[master][0] if pin in pins)
+
+    # Add flip-flops on the clock leaves of routed ones with the same enable
+    # The flow script picks the nearest flip-flop of the group named
+    routed_by_enable = {}
+    for name, (master, pins) in sorted(routed_flops.items()):
+        routed_by_enable.setdefault(routed_simulation.clock_enable(pins["CLK"])[0], []).append(name)
+    groups = {}
+
+    def sibling_group(name, pins):
+        enable = patched_simulation.clock_enable(pins["CLK"])[0]
+        if enable not in routed_by_enable:
+            raise SystemExit(f"eco_cones: no routed flip-flop shares the clock enable of {name}")
+        if enable not in groups:
+            groups[enable] = f"group_{len(groups) + 1}"
+            commands.append(("siblings", groups[enable], tuple(routed_by_enable[enable])))
+        return groups[enable]
+
+    for name in added_flops:
+        master, pins = patched_flops[name]
+        group = sibling_group(name, pins)
+        scan_master = re.sub(r"^DFFHQN", "SDFH", master)
+        counts["cells"] += 1
+        commands.append(("flop", name, scan_master, realize(pins["D"]), added_flop_nets[name], group))
+    for name in moved_clocks:
+        commands.append(("clock", name, sibling_group(name, patched_flops[name][1])))
+
+    # Name the changed end points for the slack report
+    for name in changed_flops:
+        commands.append(("end", name, "D"))
+    for name, pin in changed_macro_pins:
+        commands.append(("end", name, pin))
+
+    # Look for routed nets whose loads can take a patched net instead
+    # A net qualifies when, with the patched value in its place, every end
+    # point behind it matches the patched netlist. The cheapest such nets
+    # are taken one at a time, which often leaves only a small new cone to
+    # copy in front of an existing one.
+    targets = {}
+    for name in changed_flops:
+        if name not in moved_clocks:
+            targets[routed_flops[name][1]["D"]] = patched_flops[name][1]["D"]
+    for name, pin in changed_macro_pins:
+        targets[routed_simulation.by_name[name][1][pin]] = patched_simulation.by_name[name][1][pin]
+    rectified = rectify(routed, routed_simulation, patched_simulation, library, targets, ranked, realize, cost_of,
+                        commands, arguments.depth)
+    progress(f"{len(rectified)} of {len(targets)} end points mended by moving loads to patched nets")
+
+    # Copy the rest of the changed end points' cones
+    for name in changed_flops:
+        if routed_flops[name][1]["D"] not in rectified:
+            commands.append(("connect", name, "D", realize(patched_flops[name][1]["D"])))
+    for port in changed_outputs:
+        commands.append(("port", port, realize(port)))
+    for name, pin in changed_macro_pins:
+        if routed_simulation.by_name[name][1][pin] not in rectified:
+            commands.append(("connect", name, pin, realize(patched_simulation.by_name[name][1][pin])))
+    for name in removed_flops:
+        commands.append(("remove", name))
+
+    progress(f"patch: {counts['cells']} cells and {counts['nets']} nets added, {counts['reused']} routed nets "
+             f"reused and {counts['inverted']} inverted")
+    if counts["cells"] > arguments.limit:
+        raise SystemExit(f"eco_cones: the patch adds {counts['cells']} cells, over the limit of {arguments.limit}")
+    with open(arguments.out, "w") as handle:
+        handle.write(f"# Generated by flow/eco_cones.py from {arguments.patched} and {arguments.routed}\n")
+        moves = sum(1 for command in commands if command[0] == "move")
+        handle.write(f"summary {counts['cells']} {len(changed_flops)} {len(changed_outputs) + len(changed_macro_pins)} "
+                     f"{len(added_flops)} {len(removed_flops)} {moves}\n")
+        for command in commands:
+            fields = []
+            for field in command:
+                if isinstance(field, tuple):
+                    items = [" ".join("{" + part + "}" for part in item) if isinstance(item, tuple)
+                             else "{" + item + "}" for item in field]
+                    fields.append("{" + " ".join("{" + item + "}" if " " in item else item for item in items) + "}")
+                else:
+                    fields.append("{" + str(field) + "}")
+            handle.write(" ".join(fields) + "\n")
+    progress(f"wrote {arguments.out}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

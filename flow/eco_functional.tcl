@@ -1,0 +1,691 @@
+# Functional ECO on a routed database
+
+source flow/common.tcl
+set_thread_count $::env(ECO_THREADS)
+set design $::env(ECO_DESIGN)
+set base_dir $::env(ECO_BASE)
+set build_dir $::env(ECO_BUILD)
+set prefix $::env(ECO_PREFIX)
+set reports $build_dir/reports
+file mkdir $reports
+set ::clock_tree_built 1
+
+# Top level settings
+# The top reads the hardened bank's timing views and routes up to M7.
+if { $design eq "kagu_rxe" } {
+  set max_layer M7
+  set views $::env(BANK_VIEWS)
+}
+
+# Read the base's final database and parasitics
+read_corners $corners
+if { $design eq "kagu_rxe" } {
+  foreach corner $corners {
+    read_liberty -corner $corner $views/rxe_bank_$corner.lib
+  }
+}
+read_db $base_dir/6_final.odb
+set_platform_rc
+set_repair_cells
+source flow/eco_common.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach corner $corners {
+  read_spef -corner $corner $base_dir/6_final.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Connect the supplies of every cell
+# global_connect skips don't-touch instances, so they are released for it.
+proc connect_supplies { } {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if { [$inst isDoNotTouch] } {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Index instances and nets by their names without escapes
+proc plain { name } {
+  return [string map {\\ {}} $name]
+}
+proc escaped { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+set insts [dict create]
+set before [dict create]
+set fillers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lappend fillers $inst
+    continue
+  }
+  dict set insts [plain [$inst getName]] $inst
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  dict set nets [plain [$net getName]] $net
+}
+puts "Base: [dict size $insts] cells, [llength $fillers] fillers, [dict size $nets] nets"
+
+proc find_inst { name } {
+  if { ![dict exists $::insts $name] } {
+    error "no instance $name in the base database"
+  }
+  return [dict get $::insts $name]
+}
+
+# A net of the patch, created on first use
+proc find_net { name } {
+  if { ![dict exists $::nets $name] } {
+    if { ![string match $::prefix* $name] } {
+      error "no net $name in the base database"
+    }
+    dict set ::nets $name [odb::dbNet_create $::block [escaped $name]]
+  }
+  return [dict get $::nets $name]
+}
+
+# Read the patch
+set patch_file $build_dir/eco_patch.txt
+set channel [open $patch_file]
+set commands {}
+foreach line [split [read $channel] \n] {
+  if { $line eq "" || [string index $line 0] eq "#" } {
+    continue
+  }
+  lappend commands $line
+}
+close $channel
+puts "Patch $patch_file: [expr { [llength $commands] - 1 }] commands"
+
+# Record the slack of the end points that change
+set end_pins {}
+foreach command $commands {
+  lassign $command kind name pin
+  if { $kind eq "end" } {
+    lappend end_pins [pin_name [[find_inst $name] findITerm $pin]]
+  }
+}
+proc end_point_slack { pins } {
+  set slacks [dict create]
+  foreach pin $pins {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1]
+    dict set slacks $pin [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
+  }
+  return $slacks
+}
+set slack_before [dict create]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  dict set slack_before $corner [list \
+    [expr { [sta::worst_slack_scene $scene max] * 1e12 }] \
+    [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
+}
+set end_slack_before [end_point_slack $end_pins]
+report_corners "the base"
+
+# Start the incremental global route
+# The router notes every net whose pins change from here on. Its layers and
+# adjustments are those of the level's own route.
+set_routing_layers -signal ${min_layer}-${max_layer} -clock ${min_clock_layer}-${max_layer}
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-${max_layer} [expr { $design eq "kagu_rxe" ? 0.15 : 0.25 }]
+global_route -start_incremental
+
+set touched [dict create]
+proc touch { net } {
+  if { $net ne "NULL" } {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+# Connect a pin, noting both nets
+proc attach { iterm net } {
+  touch [$iterm getNet]
+  if { [$iterm getNet] ne "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# The pin ahead of an end point's own repeaters
+# Hold delay cells and buffers that feed only this end point stay in front of
+# it, so the new logic connects ahead of them.
+proc source_pin { iterm } {
+  while { 1 } {
+    set net [$iterm getNet]
+    if { [llength [$net getBTerms]] || [llength [$net getITerms]] != 2 } {
+      return $iterm
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      return $iterm
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+# Apply the patch
+set seeds {}
+set added {}
+set added_flops {}
+set removed {}
+set groups [dict create]
+foreach command $commands {
+  set kind [lindex $command 0]
+  switch $kind {
+    summary {
+      lassign $command kind cell_count flops others new_flops gone moves
+      puts "Patch adds $cell_count cells for $flops changed flip-flops and $others other end points, with $moves moved net loads, $new_flops new flip-flops and $gone removed"
+    }
+    siblings {
+      dict set groups [lindex $command 1] [lindex $command 2]
+    }
+    end {
+      # Read above for the slack report
+    }
+    cell {
+      lassign $command kind name master connections
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [escaped $name]]
+      if { $inst eq "NULL" } {
+        error "cannot create $name of $master"
+      }
+      dict set insts $name $inst
+      foreach connection $connections {
+        lassign $connection pin net_name
+        if { $net_name ne "" } {
+          attach [$inst findITerm $pin] [find_net $net_name]
+        }
+      }
+      lappend added $inst
+    }
+    flop {
+      lassign $command kind name master data output group
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [escaped $name]]
+      if { $inst eq "NULL" } {
+        error "cannot create flip-flop $name of $master"
+      }
+      dict set insts $name $inst
+      attach [$inst findITerm D] [find_net $data]
+      attach [$inst findITerm QN] [find_net $output]
+      lappend added $inst
+      lappend added_flops [list $inst $group]
+    }
+    connect {
+      lassign $command kind name pin net_name
+      set iterm [source_pin [[find_inst $name] findITerm $pin]]
+      lappend seeds [[$iterm getNet] getName]
+      attach $iterm [find_net $net_name]
+    }
+    move {
+      # Move every load of a base net to a patched one
+      lassign $command kind from net_name
+      set old [find_net $from]
+      set new [find_net $net_name]
+      foreach pin [$old getITerms] {
+        if { [$pin isInputSignal] } {
+          attach $pin $new
+        }
+      }
+      if { [llength [$old getBTerms]] } {
+        error "net $from drives a port and cannot be moved"
+      }
+      lappend seeds [$old getName]
+    }
+    port {
+      lassign $command kind port net_name
+      set bterm [$block findBTerm $port]
+      set pins [[$bterm getNet] getITerms]
+      if { [llength $pins] != 1 || ![regexp {^BUF} [[[lindex $pins 0] getInst] getMaster] getName]] } {
+        error "output $port has no buffer of its own to rewire"
+      }
+      set iterm [source_pin [[[lindex $pins 0] getInst] findITerm A]]
+      lappend seeds [[$iterm getNet] getName]
+      attach $iterm [find_net $net_name]
+    }
+    clock {
+      lassign $command kind name group
+      lappend added_flops [list [find_inst $name] $group moved]
+    }
+    remove {
+      # Bridge the scan chain around the flip-flop
+      lassign $command kind name
+      set inst [find_inst $name]
+      set chain [[$inst findITerm SI] getNet]
+      foreach pin [[[$inst findITerm QN] getNet] getITerms] {
+        if { [[$pin getMTerm] getName] eq "SI" } {
+          attach $pin $chain
+        }
+      }
+      foreach pin [$inst getITerms] {
+        if { [$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND} } {
+          touch [$pin getNet]
+          lappend seeds [[$pin getNet] getName]
+        }
+      }
+      lappend removed [$inst getName]
+      dict unset insts $name
+      odb::dbInst_destroy $inst
+    }
+    default {
+      error "unknown patch command $kind"
+    }
+  }
+}
+
+# Sweep the gates that drive nothing
+# Only logic behind the rewired pins is swept. A gate goes once none of its
+# outputs has a load, and its inputs are looked at in turn.
+proc loads { net } {
+  set count [llength [$net getBTerms]]
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+set swept 0
+while { [llength $seeds] } {
+  set net [$block findNet [lindex $seeds end]]
+  set seeds [lrange $seeds 0 end-1]
+  if { $net eq "NULL" || [loads $net] } {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver [$pin getInst]
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if { [[$driver getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} $master] } {
+    continue
+  }
+  set busy 0
+  foreach pin [$driver getITerms] {
+    if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" && [loads [$pin getNet]] } {
+      set busy 1
+    }
+  }
+  if { $busy } {
+    continue
+  }
+  set outputs {}
+  foreach pin [$driver getITerms] {
+    if { [$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$pin isInputSignal] } {
+      touch [$pin getNet]
+      lappend seeds [[$pin getNet] getName]
+    } else {
+      lappend outputs [$pin getNet]
+    }
+  }
+  lappend removed [$driver getName]
+  dict unset insts [plain [$driver getName]]
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+      dict unset touched [$output getName]
+      dict unset nets [plain [$output getName]]
+      odb::dbNet_destroy $output
+    }
+  }
+  incr swept
+}
+puts "Swept $swept gates that drove nothing"
+
+# Place the new cells where their connections are
+# Each new cell goes to the mean place of the placed pins on its nets, in
+# rounds, so that cells between new cells follow their neighbours.
+proc pin_place { iterm } {
+  set inst [$iterm getInst]
+  if { ![$inst isPlaced] && ![dict exists $::places [$inst getName]] } {
+    return ""
+  }
+  if { [$inst isPlaced] } {
+    return [$inst getLocation]
+  }
+  return [dict get $::places [$inst getName]]
+}
+proc spread { cells } {
+  for { set round 0 } { $round < 12 } { incr round } {
+    set moved 0
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} } {
+          continue
+        }
+        # A wide net counts only by its driver, so a new load of a long net
+        # does not drag the cell to the net's middle
+        set others [$net getITerms]
+        foreach other $others {
+          if { [$other getInst] eq $inst || ([llength $others] > 8 && ![$other isOutputSignal]) } {
+            continue
+          }
+          set place [pin_place $other]
+          if { $place ne "" } {
+            lappend xs [lindex $place 0]
+            lappend ys [lindex $place 1]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [[lindex [$bterm getBPins] 0] getBBox]
+          lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+      if { [llength $xs] } {
+        set place [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+          [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
+        if { ![dict exists $::places [$inst getName]] || [dict get $::places [$inst getName]] ne $place } {
+          dict set ::places [$inst getName] $place
+          incr moved
+        }
+      }
+    }
+    if { $moved == 0 } {
+      break
+    }
+  }
+}
+set places [dict create]
+spread $added
+
+# Put each new flip-flop beside the nearest one of its clock enable
+# The flip-flop takes that one's clock leaf, so it is placed at its side to
+# keep the leaf's wire and skew as they are. The logic then follows.
+proc nearest_sibling { inst place group } {
+  lassign $place x y
+  set nearest ""
+  set distance 1e18
+  foreach name [dict get $::groups $group] {
+    if { ![dict exists $::insts $name] } {
+      continue
+    }
+    set other [dict get $::insts $name]
+    if { $other eq $inst } {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set d [expr { abs($ox - $x) + abs($oy - $y) }]
+    if { $d < $distance } {
+      set distance $d
+      set nearest $other
+    }
+  }
+  if { $nearest eq "" } {
+    error "no flip-flop of group $group for [$inst getName]"
+  }
+  return $nearest
+}
+set siblings [dict create]
+set logic $added
+foreach entry $added_flops {
+  lassign $entry inst group kind
+  if { $kind eq "moved" } {
+    set place [$inst getLocation]
+  } else {
+    set place [dict get $places [$inst getName]]
+  }
+  set nearest [nearest_sibling $inst $place $group]
+  dict set siblings [$inst getName] $nearest
+  if { $kind ne "moved" } {
+    dict set places [$inst getName] [$nearest getLocation]
+    set logic [lsearch -all -inline -exact -not $logic $inst]
+  }
+}
+spread $logic
+set core [$block getCoreArea]
+foreach inst $added {
+  if { ![dict exists $places [$inst getName]] } {
+    error "no place found for [$inst getName]"
+  }
+  lassign [dict get $places [$inst getName]] x y
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Join each flip-flop to its neighbour's clock leaf and scan chain
+# The flip-flop takes the leaf net and scan enable of the flip-flop beside it,
+# and enters the scan chain just ahead of it.
+set chained {}
+foreach entry $added_flops {
+  lassign $entry inst group kind
+  set nearest [dict get $siblings [$inst getName]]
+  attach [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
+  puts "Flip-flop [$inst getName] on clock net [[[$nearest findITerm CLK] getNet] getName] beside [$nearest getName]"
+  if { $kind ne "moved" } {
+    attach [$inst findITerm SE] [[$nearest findITerm SE] getNet]
+    attach [$inst findITerm SI] [[$nearest findITerm SI] getNet]
+    attach [$nearest findITerm SI] [[$inst findITerm QN] getNet]
+    lappend chained [list [$inst getName] [$nearest getName]]
+  }
+}
+
+# Free the rows under the new cells
+# Only fillers near a new cell are taken out. Those that the new cells do
+# not cover are put back under their own names after legalization.
+set window [expr { 4 * $dbu }]
+set buckets [dict create]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set box [list [expr { $x - $window }] [expr { $y - $window }] [expr { $x + $window }] [expr { $y + $window }]]
+  for { set row [expr { ($y - $window) / $window }] } { $row <= ($y + $window) / $window } { incr row } {
+    dict lappend buckets $row $box
+  }
+}
+set taken {}
+foreach filler $fillers {
+  lassign [$filler getLocation] x y
+  if { ![dict exists $buckets [expr { $y / $window }]] } {
+    continue
+  }
+  foreach box [dict get $buckets [expr { $y / $window }]] {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      lappend taken [list [$filler getName] [[$filler getMaster] getName] $x $y [$filler getOrient]]
+      odb::dbInst_destroy $filler
+      break
+    }
+  }
+}
+puts "Fillers taken out near the new cells: [llength $taken]"
+
+# Legalize the new cells only
+# Every other cell is locked for the placer, then given back its status.
+set held {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# Put back the fillers that no new cell covers
+set boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+foreach entry $taken {
+  lassign $entry name master x y orient
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set height [[[ord::get_db] findMaster $master] getHeight]
+  set free 1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0 } {
+      set free 0
+      break
+    }
+  }
+  if { $free } {
+    set filler [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    $filler setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "Fillers put back: $restored of [llength $taken]"
+connect_supplies
+
+# Route the changed nets again
+# Their old wires go, so that the detailed router routes them afresh over
+# the rest of the routed bank.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "Nets to route: $rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Fill the gaps left around the new cells
+set filler_masters {}
+foreach flavor $vt_flavors {
+  lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement -prefix ${prefix}_FILLER_ $filler_masters
+
+connect_supplies
+check_placement -verbose
+check_supplies
+
+# Write the revised database, DEF and netlists
+# They are written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+
+# Extract and time the revision
+read_extracted $build_dir/6_final.spef
+report_corners "the revision"
+set end_slack_after [end_point_slack [dict keys $end_slack_before]]
+
+# Count the changes against the base
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set after [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    continue
+  }
+  set name [$inst getName]
+  dict set after $name 1
+  if { ![dict exists $before $name] } {
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if { $master ne [[$inst getMaster] getName] } {
+    dict incr counts resized
+  }
+  if { $location ne [$inst getLocation] } {
+    dict incr counts moved
+  }
+}
+dict for {name record} $before {
+  if { ![dict exists $after $name] } {
+    dict incr counts removed
+  }
+}
+
+# Write the change report
+set channel [open $reports/eco_functional.rpt w]
+puts $channel "Functional ECO of $design from $base_dir/6_final.odb"
+puts $channel ""
+puts $channel [format "%-28s %8s" "Change" "Count"]
+foreach key {added removed resized moved} {
+  puts $channel [format "%-28s %8d" "Cells $key" [dict get $counts $key]]
+}
+puts $channel [format "%-28s %8d" "Cells swept" $swept]
+puts $channel [format "%-28s %8d" "Flip-flops chained" [llength $chained]]
+puts $channel [format "%-28s %8d" "Nets rerouted" $rerouted]
+puts $channel [format "%-28s %8d" "Cells added plus moved" [expr { [dict get $counts added] + [dict get $counts moved] }]]
+puts $channel ""
+puts $channel [format "%-10s %14s %14s %14s %14s" "Corner" "Setup before" "Setup after" "Hold before" "Hold after"]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  lassign [dict get $slack_before $corner] setup hold
+  puts $channel [format "%-10s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner $setup \
+    [expr { [sta::worst_slack_scene $scene max] * 1e12 }] $hold [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
+}
+puts $channel ""
+puts $channel "Setup slack at each rewired end point, worst corner"
+foreach pin [dict keys $end_slack_before] {
+  set old [dict get $end_slack_before $pin]
+  set new [dict get $end_slack_after $pin]
+  puts $channel [format "%-60s %10s %10s" $pin \
+    [expr { $old eq "none" ? "none" : [format %.1f [expr { $old * 1e12 }]] }] \
+    [expr { $new eq "none" ? "none" : [format %.1f [expr { $new * 1e12 }]] }]]
+}
+puts $channel ""
+puts $channel "Scan chain joins"
+foreach pair $chained {
+  puts $channel "  [lindex $pair 0] ahead of [lindex $pair 1]"
+}
+
+# List the removed cells for the sign-off configuration's frozen table
+puts $channel ""
+puts $channel "Cells removed, as the frozen table's exceptions"
+foreach name [lsort $removed] {
+  puts $channel "  \"[plain $name]\","
+}
+close $channel
+puts [exec cat $reports/eco_functional.rpt]
+
+# Stream the GDS
+puts "Streaming $build_dir/6_final.gds"
+if { $design eq "kagu_rxe" } {
+  set lefs [list $views/rxe_bank.lef $platform_dir/lef/fakeram_256x64.lef]
+  exec klayout -zz -r flow/stream.py -rd def=$build_dir/6_final.def -rd gds=$build_dir/6_final.gds \
+    -rd top=$design -rd lefs=[join $lefs] -rd merge=$::env(BANK_GDS) >@ stdout 2>@ stderr
+} else {
+  exec klayout -zz -r flow/stream.py -rd def=$build_dir/6_final.def \
+    -rd gds=$build_dir/6_final.gds -rd top=$design >@ stdout 2>@ stderr
+}

@@ -1,0 +1,102 @@
+# Functional ECO revisions
+
+ECO_THREADS ?= 4
+# Free memory, in GB, that a revision's detailed route waits for
+ECO_MEMORY_GB ?= 24
+ECO_LIMIT ?= 200
+ECO_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY := $(foreach vt,LVT RVT SLVT, \
+  $(ECO_KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ECO_KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64,$(ECO_KIT_LIB)/$(macro).lib)
+ECO_SOURCES := rtl designs design.json flow/synth.tcl tb tests model constraints doc
+
+.PRECIOUS: build/%/src/applied build/%/rxe_bank/1_synth.v build/%/kagu_rxe/1_synth.v \
+  build/%/rxe_bank/eco_patch.txt build/%/kagu_rxe/eco_patch.txt
+
+.PHONY: eco-rev1-bank eco-rev1-top eco-rev2-top eco-sources-rev1 eco-sources-rev2
+
+eco-rev1-bank: build/rev1/rxe_bank/6_final.odb
+eco-rev1-top: build/rev1/kagu_rxe/6_final.odb
+eco-rev2-top: build/rev2/kagu_rxe/6_final.odb
+eco-sources-rev1: build/rev1/src/applied
+eco-sources-rev2: build/rev2/src/applied
+
+# Patch a copy of the sources
+# The revision's own apply script runs where there is one, else each patch
+# in eco/REV is applied in name order. The copy's design descriptions then
+# name the copy's files, so that synthesis and sign-off read the patched RTL
+# and bench.
+build/%/src/applied: $(wildcard eco/*/*) flow/eco_designs.py
+	@echo "Patching a copy of the sources for $*"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r --parents $(ECO_SOURCES) $(@D)
+	@if [ -x eco/$*/apply ]; then \
+	  eco/$*/apply $(@D) || exit 1; \
+	else \
+	  patches=$$(ls eco/$*/*.patch 2>/dev/null); \
+	  test -n "$$patches" || { echo "eco/$* holds no patch"; exit 1; }; \
+	  for patch in $$patches; do \
+	    echo "Applying $$patch"; patch -s -p1 -d $(@D) < $$patch || exit 1; \
+	  done; \
+	fi
+	@python3 flow/eco_designs.py $(@D)
+	@touch $@
+
+# Synthesize the patched RTL with the base's script
+build/%/rxe_bank/1_synth.v: build/%/src/applied
+	@mkdir -p $(@D)
+	@echo "Synthesizing the $* bank, log $(@D)/synth.log"
+	@cd build/$*/src && SYNTH_DESIGN=designs/rxe_bank.json SYNTH_RESULTS=$(abspath $(@D)) \
+	  $(SYNTH_YOSYS) -q -l $(abspath $(@D))/synth.log || { rm -f $(abspath $@); exit 1; }
+
+build/%/kagu_rxe/1_synth.v: build/%/src/applied
+	@mkdir -p $(@D)
+	@echo "Synthesizing the $* top, log $(@D)/synth.log"
+	@cd build/$*/src && SYNTH_DESIGN=design.json SYNTH_RESULTS=$(abspath $(@D)) SYNTH_BLACKBOXES=rxe_bank \
+	  $(SYNTH_YOSYS) -q -l $(abspath $(@D))/synth.log || { rm -f $(abspath $@); exit 1; }
+
+# The bank views that each revision's top reads
+ECO_BANK_rev1 := build/rev1/rxe_bank
+ECO_BANK_rev2 := build/rxe_bank
+
+# Compare the patched netlist with the base's routed one
+build/%/rxe_bank/eco_patch.txt: build/%/rxe_bank/1_synth.v build/rxe_bank/6_final.v flow/eco_cones.py
+	@echo "Finding the $* bank's changed cones, log $(@D)/eco_cones.log"
+	@python3 flow/eco_cones.py --patched $< --routed build/rxe_bank/6_final.v --liberty $(ECO_LIBERTY) \
+	  --prefix eco_$* --limit $(ECO_LIMIT) --out $@ > $(@D)/eco_cones.log 2>&1 \
+	  || { tail -5 $(@D)/eco_cones.log; rm -f $@; exit 1; }
+	@tail -2 $(@D)/eco_cones.log
+
+build/%/kagu_rxe/eco_patch.txt: build/%/kagu_rxe/1_synth.v build/kagu_rxe/6_final.v flow/eco_cones.py
+	@echo "Finding the $* top's changed cones, log $(@D)/eco_cones.log"
+	@python3 flow/eco_cones.py --patched $< --routed build/kagu_rxe/6_final.v \
+	  --liberty $(ECO_LIBERTY) $(ECO_BANK_$*)/views/rxe_bank_ss.lib \
+	  --prefix eco_$* --limit $(ECO_LIMIT) --out $@ > $(@D)/eco_cones.log 2>&1 \
+	  || { tail -5 $(@D)/eco_cones.log; rm -f $@; exit 1; }
+	@tail -2 $(@D)/eco_cones.log
+
+# Put the patch into the base's routed database
+# The detailed route of a bank takes up to 23 GB, so the step waits for
+# that much free memory before it starts.
+define eco_step
+	@mkdir -p $(@D)/logs
+	@until [ $$(awk '/MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO_MEMORY_GB) ]; do \
+	  echo "Waiting for $(ECO_MEMORY_GB) GB of free memory"; sleep 60; done
+	@echo "Running flow/eco_functional.tcl, log $(@D)/logs/6_final.log"
+	@( env ECO_DESIGN=$(1) ECO_BASE=build/$(1) ECO_BUILD=$(@D) ECO_PREFIX=eco_$(2) ECO_THREADS=$(ECO_THREADS) \
+	    BANK_VIEWS=$(ECO_BANK_$(2))/views BANK_GDS=$(ECO_BANK_$(2))/6_final.gds CORNERS="ss ff" \
+	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_functional.tcl; \
+	  echo $$? > $(@D)/logs/6_final.status ) 2>&1 | tee $(@D)/logs/6_final.log > /dev/null
+	@grep -E '^(Patch|Swept|Flip-flop|Fillers|Nets to route|Cells|Report|  (ss|ff):)' $(@D)/logs/6_final.log || true
+	@exit $$(cat $(@D)/logs/6_final.status)
+endef
+
+build/%/rxe_bank/6_final.odb: build/%/rxe_bank/eco_patch.txt build/rxe_bank/6_final.odb flow/eco_functional.tcl
+	$(call eco_step,rxe_bank,$*)
+
+build/%/kagu_rxe/6_final.odb: build/%/kagu_rxe/eco_patch.txt build/kagu_rxe/6_final.odb flow/eco_functional.tcl
+	$(call eco_step,kagu_rxe,$*)
