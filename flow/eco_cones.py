@@ -2,6 +2,7 @@
 # Functional ECO patch from two netlists
 
 import argparse
+import copy
 import fnmatch
 import gzip
 import hashlib
@@ -255,12 +256,16 @@ class Simulation:
         self.values = {}
 
     def value(self, net):
+        # The search stack outgrows the netlist only through a loop
         stack = [net]
+        limit = 4 * len(self.driver) + 10000
         while stack:
             current = stack[-1]
             if current in self.values:
                 stack.pop()
                 continue
+            if len(stack) > limit:
+                raise ValueError(f"combinational loop through net {current}")
             if current in self.aliases:
                 source = self.aliases[current]
                 if source not in self.values:
@@ -390,7 +395,7 @@ def fan_in(simulation, nets, depth):
     return found
 
 
-def rectify(routed, simulation, patched, library, targets, ranked, realize, cost_of, commands, depth):
+def rectify(routed, simulation, patched, library, targets, ranked, realize, cost_of, commands, depth, banned):
     """Moves the loads of routed nets to patched nets where that mends end
     points, and returns the end point nets so mended."""
     def is_gate(master):
@@ -486,6 +491,20 @@ def rectify(routed, simulation, patched, library, targets, ranked, realize, cost
                         frontier.append(pins[pin])
         return found
 
+    def downstream(net):
+        """Every net that a net reaches through logic, itself included."""
+        seen = {net}
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            for name in loads.get(current, []):
+                master, pins = simulation.by_name[name]
+                for pin in library[master][1]:
+                    if pin in pins and pins[pin] not in seen:
+                        seen.add(pins[pin])
+                        frontier.append(pins[pin])
+        return seen
+
     mended = set()
     candidates = [net for net in sorted(fan_in(simulation, targets, depth))
                   if net in simulation.driver and net not in simulation.leaf_key and net not in end_points
@@ -506,6 +525,8 @@ def rectify(routed, simulation, patched, library, targets, ranked, realize, cost
             reached = [net for net in reach[x] if net in difference]
             if not reached:
                 continue
+            banned.clear()
+            banned.update(downstream(x))
             x_value = simulation.value(x)
             for y in sources:
                 change = x_value ^ patched.value(y)
@@ -535,6 +556,8 @@ def rectify(routed, simulation, patched, library, targets, ranked, realize, cost
             break
         cost, x, y, fixed, overlay = best
         progress(f"loads of {x} move to patched {y}: {len(fixed)} end points mended, {cost} cells")
+        banned.clear()
+        banned.update(downstream(x))
         commands.append(("move", x, realize(y)))
         for changed, value in overlay.items():
             old = simulation.value(changed)
@@ -546,6 +569,73 @@ def rectify(routed, simulation, patched, library, targets, ranked, realize, cost
         mended.update(fixed)
         reach = {net: behind(net) for net in candidates if net not in cut}
     return mended
+
+
+def check_patch(routed, patched, patched_simulation, patched_flops, outputs, library, held, commands):
+    """The end points at which the routed netlist with the patch applied
+    differs from the patched synthesis."""
+    result = copy.copy(routed)
+    instances = dict(routed.instances)
+    groups = {}
+    moves = {}
+    for command in commands:
+        kind = command[0]
+        if kind == "siblings":
+            groups[command[1]] = command[2]
+        elif kind == "cell":
+            _, name, master, connections = command
+            instances[name] = (master, dict(connections))
+        elif kind == "flop":
+            _, name, master, data, output, group = command
+            clock = instances[groups[group][0]][1]["CLK"]
+            instances[name] = (master, {"CLK": clock, "D": data, "QN": output, "SE": "scan_en"})
+        elif kind == "clock":
+            _, name, group = command
+            master, pins = instances[name]
+            instances[name] = (master, dict(pins, CLK=instances[groups[group][0]][1]["CLK"]))
+        elif kind == "move":
+            moves[command[1]] = command[2]
+        elif kind == "connect":
+            _, name, pin, net = command
+            master, pins = instances[name]
+            instances[name] = (master, dict(pins, **{pin: net}))
+        elif kind == "remove":
+            del instances[command[1]]
+    for name, (master, pins) in list(instances.items()):
+        if PHYSICAL.match(master):
+            continue
+        if FLOP.match(master):
+            inputs = ("D", "CLK", "SE", "SI")
+        else:
+            inputs = [pin for pin in pins if library[master][2].get(base_pin(pin)) == "input"]
+        if any(pins.get(pin) in moves for pin in inputs):
+            instances[name] = (master, {pin: moves.get(net, net) if pin in inputs else net
+                                        for pin, net in pins.items()})
+    result.instances = instances
+    result.assigns = [(left, moves.get(right, right)) for left, right in routed.assigns]
+    for command in commands:
+        if command[0] == "port":
+            result.assigns = [(left, right) for left, right in result.assigns if left != command[1]]
+            result.assigns.append((command[1], command[2]))
+    simulation = Simulation(result, library, held)
+    mismatches = []
+    for name, (master, pins) in patched_flops.items():
+        if name not in instances:
+            mismatches.append(f"flip-flop {name}, missing")
+        elif next_state(simulation, instances[name][1]) != next_state(patched_simulation, pins):
+            mismatches.append(f"flip-flop {name}")
+    for name, (master, pins) in patched_simulation.by_name.items():
+        if not master.startswith("fake"):
+            continue
+        for pin, net in pins.items():
+            if library[master][2].get(base_pin(pin)) == "input" and not base_pin(pin).lower().endswith("clk") \
+                    and simulation.value(instances[name][1][pin]) != patched_simulation.value(net):
+                mismatches.append(f"macro pin {name}/{pin}")
+    for port in outputs:
+        if simulation.value(port) != patched_simulation.value(port):
+            mismatches.append(f"output {port}")
+    progress(f"patched routed netlist simulated: {len(mismatches)} end points differ from the patched synthesis")
+    return mismatches
 
 
 def main():
@@ -667,7 +757,7 @@ def main():
 
     def realize(net):
         """A routed net with the patched net's value, made where none exists."""
-        if net in realized:
+        if net in realized and realized[net] not in banned:
             return realized[net]
         key = patched_simulation.leaf_key.get(net, "")
         value = patched_simulation.value(net)
@@ -680,10 +770,10 @@ def main():
             result = new_net()
             master = "TIEHIx1_ASAP7_75t_L" if net == "1'b1" else "TIELOx1_ASAP7_75t_L"
             commands.append(("cell", new_cell(), master, (("H" if net == "1'b1" else "L", result),)))
-        elif entropic(value) and ranked.get(value, (0, "", False))[2]:
+        elif entropic(value) and ranked.get(value, (0, "", False))[2] and ranked[value][1] not in banned:
             result = ranked[value][1]
             counts["reused"] += 1
-        elif entropic(value) and value in ranked:
+        elif entropic(value) and value in ranked and ranked[value][1] not in banned:
             result = new_net()
             counts["inverted"] += 1
             commands.append(("cell", new_cell(), "INVx1_ASAP7_75t_R", (("A", ranked[value][1]), ("Y", result))))
@@ -702,10 +792,14 @@ def main():
         realized[net] = result
         return result
 
+    # Routed nets that the cone being copied must not read, because they lie
+    # behind the net whose loads it takes
+    banned = set()
+
     def cost_of(net, seen=None):
         """Cells that realize() would add for a patched net."""
         seen = set() if seen is None else seen
-        if net in realized or net in seen:
+        if (net in realized and realized[net] not in banned) or net in seen:
             return 0
         seen.add(net)
         key = patched_simulation.leaf_key.get(net, "")
@@ -714,7 +808,7 @@ def main():
             return 0
         if net.startswith("1'b"):
             return 1
-        if entropic(value) and value in ranked:
+        if entropic(value) and value in ranked and ranked[value][1] not in banned:
             return 0 if ranked[value][2] else 1
         if net not in patched_simulation.driver:
             return 10 ** 6
@@ -767,7 +861,8 @@ def main():
     for name, pin in changed_macro_pins:
         targets[routed_simulation.by_name[name][1][pin]] = patched_simulation.by_name[name][1][pin]
     rectified = rectify(routed, routed_simulation, patched_simulation, library, targets, ranked, realize, cost_of,
-                        commands, arguments.depth)
+                        commands, arguments.depth, banned)
+    banned.clear()
     progress(f"{len(rectified)} of {len(targets)} end points mended by moving loads to patched nets")
 
     # Copy the rest of the changed end points' cones
@@ -786,6 +881,15 @@ def main():
              f"reused and {counts['inverted']} inverted")
     if counts["cells"] > arguments.limit:
         raise SystemExit(f"eco_cones: the patch adds {counts['cells']} cells, over the limit of {arguments.limit}")
+
+    # Simulate the patched routed netlist against the patched synthesis
+    mismatches = check_patch(routed, patched, patched_simulation, patched_flops, compared_outputs, library, held,
+                             commands)
+    if mismatches:
+        for mismatch in mismatches[:20]:
+            progress(f"  mismatch at {mismatch}")
+        raise SystemExit(f"eco_cones: the patched routed netlist differs from the patched synthesis "
+                         f"at {len(mismatches)} end points")
     with open(arguments.out, "w") as handle:
         handle.write(f"# Generated by flow/eco_cones.py from {arguments.patched} and {arguments.routed}\n")
         moves = sum(1 for command in commands if command[0] == "move")

@@ -488,34 +488,17 @@ foreach entry $added_flops {
   }
 }
 
-# Free the rows under the new cells
-# Only fillers near a new cell are taken out. Those that the new cells do
-# not cover are put back under their own names after legalization.
-set window [expr { 4 * $dbu }]
-set buckets [dict create]
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  set box [list [expr { $x - $window }] [expr { $y - $window }] [expr { $x + $window }] [expr { $y + $window }]]
-  for { set row [expr { ($y - $window) / $window }] } { $row <= ($y + $window) / $window } { incr row } {
-    dict lappend buckets $row $box
-  }
-}
+# Take the fill out
+# The fillers are noted and taken out for legalization and routing, which
+# the router then does in a fraction of the memory. Every filler that no new
+# cell covers is put back under its own name after the route.
 set taken {}
 foreach filler $fillers {
-  lassign [$filler getLocation] x y
-  if { ![dict exists $buckets [expr { $y / $window }]] } {
-    continue
-  }
-  foreach box [dict get $buckets [expr { $y / $window }]] {
-    lassign $box x0 y0 x1 y1
-    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
-      lappend taken [list [$filler getName] [[$filler getMaster] getName] $x $y [$filler getOrient]]
-      odb::dbInst_destroy $filler
-      break
-    }
-  }
+  lappend taken [list [$filler getName] [[$filler getMaster] getName] [$filler getLocation] [$filler getOrient]]
+  odb::dbInst_destroy $filler
 }
-puts "Fillers taken out near the new cells: [llength $taken]"
+unset fillers
+puts "Fillers taken out: [llength $taken]"
 
 # Legalize the new cells only
 # Every other cell is locked for the placer, then given back its status.
@@ -536,35 +519,46 @@ foreach inst $added {
   }
 }
 
-# Put back the fillers that no new cell covers
-set boxes {}
-foreach inst $added {
+# Route the neighbours' data nets again
+# A new cell can take the only access point of a pin beside it, and the
+# detailed router then stops with DRT-1231 on a net that was not touched.
+# The data nets of every cell within a micron of a new cell are routed again,
+# and so are those of pins that stopped an earlier try.
+set reach [expr { $dbu }]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $added $inst] >= 0 || [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    continue
+  }
   set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-foreach entry $taken {
-  lassign $entry name master x y orient
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set height [[[ord::get_db] findMaster $master] getHeight]
-  set free 1
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if { $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0 } {
-      set free 0
+  foreach new $added {
+    set new_box [$new getBBox]
+    if { [$box xMin] <= [$new_box xMax] + $reach && [$box xMax] >= [$new_box xMin] - $reach
+         && [$box yMin] <= [$new_box yMax] + $reach && [$box yMax] >= [$new_box yMin] - $reach } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" } {
+          touch [$iterm getNet]
+        }
+      }
+      incr neighbours
       break
     }
   }
-  if { $free } {
-    set filler [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $filler setOrient $orient
-    $filler setLocation $x $y
-    $filler setPlacementStatus PLACED
-    incr restored
-  }
 }
-puts "Fillers put back: $restored of [llength $taken]"
-connect_supplies
+puts "Cells beside the new cells: $neighbours"
+set stopped_pins $build_dir/eco_access_pins.txt
+if { [file exists $stopped_pins] } {
+  set channel [open $stopped_pins]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      error "no instance for pin $pin of $stopped_pins"
+    }
+    touch [[$inst findITerm [file tail $pin]] getNet]
+    puts "Routing again the net of $pin, which stopped an earlier try"
+  }
+  close $channel
+}
 
 # Route the changed nets again
 # Their old wires go, so that the detailed router routes them afresh over
@@ -585,6 +579,54 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 
+# Count the router's markers
+set markers 0
+if { [file exists $reports/eco_drc.rpt] } {
+  set channel [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "Router markers: $markers"
+
+# Put back the fillers that no new cell covers
+set window [expr { 4 * $dbu }]
+set buckets [dict create]
+foreach inst $added {
+  set box [$inst getBBox]
+  for { set row [expr { [$box yMin] / $window - 1 }] } { $row <= [$box yMax] / $window + 1 } { incr row } {
+    dict lappend buckets $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set masters [dict create]
+set restored 0
+foreach entry $taken {
+  lassign $entry name master location orient
+  lassign $location x y
+  if { ![dict exists $masters $master] } {
+    set cell [[ord::get_db] findMaster $master]
+    dict set masters $master [list $cell [$cell getWidth] [$cell getHeight]]
+  }
+  lassign [dict get $masters $master] cell width height
+  set free 1
+  if { [dict exists $buckets [expr { $y / $window }]] } {
+    foreach box [dict get $buckets [expr { $y / $window }]] {
+      lassign $box x0 y0 x1 y1
+      if { $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0 } {
+        set free 0
+        break
+      }
+    }
+  }
+  if { $free } {
+    set filler [odb::dbInst_create $block $cell $name]
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    $filler setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "Fillers put back: $restored of [llength $taken]"
+
 # Fill the gaps left around the new cells
 set filler_masters {}
 foreach flavor $vt_flavors {
@@ -592,6 +634,7 @@ foreach flavor $vt_flavors {
 }
 filler_placement -prefix ${prefix}_FILLER_ $filler_masters
 
+# Connect the supplies and check the placement
 connect_supplies
 check_placement -verbose
 check_supplies
@@ -646,6 +689,7 @@ foreach key {added removed resized moved} {
 puts $channel [format "%-28s %8d" "Cells swept" $swept]
 puts $channel [format "%-28s %8d" "Flip-flops chained" [llength $chained]]
 puts $channel [format "%-28s %8d" "Nets rerouted" $rerouted]
+puts $channel [format "%-28s %8d" "Router markers" $markers]
 puts $channel [format "%-28s %8d" "Cells added plus moved" [expr { [dict get $counts added] + [dict get $counts moved] }]]
 puts $channel ""
 puts $channel [format "%-10s %14s %14s %14s %14s" "Corner" "Setup before" "Setup after" "Hold before" "Hold after"]
@@ -688,4 +732,9 @@ if { $design eq "kagu_rxe" } {
 } else {
   exec klayout -zz -r flow/stream.py -rd def=$build_dir/6_final.def \
     -rd gds=$build_dir/6_final.gds -rd top=$design >@ stdout 2>@ stderr
+}
+
+# Fail on a route that left markers, after the files are written for study
+if { $markers } {
+  error "the detailed route left $markers markers, see $reports/eco_drc.rpt"
 }

@@ -64,16 +64,20 @@ ECO_BANK_rev1 := build/rev1/rxe_bank
 ECO_BANK_rev2 := build/rxe_bank
 
 # Compare the patched netlist with the base's routed one
+# The comparison is held to 8 GB, so that a fault in it cannot take the
+# memory of a detailed route running beside it.
+ECO_CONES := ulimit -v 8000000 && python3 flow/eco_cones.py
+
 build/%/rxe_bank/eco_patch.txt: build/%/rxe_bank/1_synth.v build/rxe_bank/6_final.v flow/eco_cones.py
 	@echo "Finding the $* bank's changed cones, log $(@D)/eco_cones.log"
-	@python3 flow/eco_cones.py --patched $< --routed build/rxe_bank/6_final.v --liberty $(ECO_LIBERTY) \
+	@$(ECO_CONES) --patched $< --routed build/rxe_bank/6_final.v --liberty $(ECO_LIBERTY) \
 	  --prefix eco_$* --limit $(ECO_LIMIT) --out $@ > $(@D)/eco_cones.log 2>&1 \
 	  || { tail -5 $(@D)/eco_cones.log; rm -f $@; exit 1; }
 	@tail -2 $(@D)/eco_cones.log
 
 build/%/kagu_rxe/eco_patch.txt: build/%/kagu_rxe/1_synth.v build/kagu_rxe/6_final.v flow/eco_cones.py
 	@echo "Finding the $* top's changed cones, log $(@D)/eco_cones.log"
-	@python3 flow/eco_cones.py --patched $< --routed build/kagu_rxe/6_final.v \
+	@$(ECO_CONES) --patched $< --routed build/kagu_rxe/6_final.v \
 	  --liberty $(ECO_LIBERTY) $(ECO_BANK_$*)/views/rxe_bank_ss.lib \
 	  --prefix eco_$* --limit $(ECO_LIMIT) --out $@ > $(@D)/eco_cones.log 2>&1 \
 	  || { tail -5 $(@D)/eco_cones.log; rm -f $@; exit 1; }
@@ -81,17 +85,28 @@ build/%/kagu_rxe/eco_patch.txt: build/%/kagu_rxe/1_synth.v build/kagu_rxe/6_fina
 
 # Put the patch into the base's routed database
 # The detailed route of a bank takes up to 23 GB, so the step waits for
-# that much free memory before it starts.
+# that much free memory before it starts. Where the router stops on a pin
+# without access (DRT-1231), the step runs again with that pin's net routed
+# afresh too, up to three times.
 define eco_step
 	@mkdir -p $(@D)/logs
-	@until [ $$(awk '/MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO_MEMORY_GB) ]; do \
-	  echo "Waiting for $(ECO_MEMORY_GB) GB of free memory"; sleep 60; done
-	@echo "Running flow/eco_functional.tcl, log $(@D)/logs/6_final.log"
-	@( env ECO_DESIGN=$(1) ECO_BASE=build/$(1) ECO_BUILD=$(@D) ECO_PREFIX=eco_$(2) ECO_THREADS=$(ECO_THREADS) \
-	    BANK_VIEWS=$(ECO_BANK_$(2))/views BANK_GDS=$(ECO_BANK_$(2))/6_final.gds CORNERS="ss ff" \
-	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_functional.tcl; \
-	  echo $$? > $(@D)/logs/6_final.status ) 2>&1 | tee $(@D)/logs/6_final.log > /dev/null
-	@grep -E '^(Patch|Swept|Flip-flop|Fillers|Nets to route|Cells|Report|  (ss|ff):)' $(@D)/logs/6_final.log || true
+	@rm -f $(@D)/eco_access_pins.txt
+	@for attempt in 1 2 3; do \
+	  until [ $$(awk '/MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO_MEMORY_GB) ]; do \
+	    echo "Waiting for $(ECO_MEMORY_GB) GB of free memory"; sleep 60; done; \
+	  echo "Running flow/eco_functional.tcl, try $$attempt, log $(@D)/logs/6_final.log"; \
+	  ( env ECO_DESIGN=$(1) ECO_BASE=build/$(1) ECO_BUILD=$(@D) ECO_PREFIX=eco_$(2) ECO_THREADS=$(ECO_THREADS) \
+	      BANK_VIEWS=$(ECO_BANK_$(2))/views BANK_GDS=$(ECO_BANK_$(2))/6_final.gds CORNERS="ss ff" \
+	      openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_functional.tcl; \
+	    echo $$? > $(@D)/logs/6_final.status ) > $(@D)/logs/6_final.log 2>&1; \
+	  cp $(@D)/logs/6_final.log $(@D)/logs/6_final_try$$attempt.log; \
+	  grep -E '^(Patch|Swept|Flip-flop|Fillers|Cells beside|Nets to route|Report|  (ss|ff):)' $(@D)/logs/6_final.log; \
+	  test $$(cat $(@D)/logs/6_final.status) -eq 0 && break; \
+	  pins=$$(grep -o 'Pin [^ ]* does not have access point' $(@D)/logs/6_final.log | cut -d' ' -f2); \
+	  test -n "$$pins" || break; \
+	  echo "Pins without access: $$pins"; \
+	  echo "$$pins" >> $(@D)/eco_access_pins.txt; \
+	done
 	@exit $$(cat $(@D)/logs/6_final.status)
 endef
 
