@@ -329,6 +329,12 @@ def next_state(simulation, pins):
     return (enable & data) | ((MASK ^ enable) & simulation.value(pins["QN"]))
 
 
+def is_block(library, master):
+    """A macro or hardened block, whose outputs the simulation takes as leaves."""
+    return master in library and not FLOP.match(master) and not CLOCK_GATE.match(master) \
+        and all(function is None for function in library[master][1].values())
+
+
 def entropic(value):
     ones = bin(value).count("1")
     return MIN_ONES <= ones <= PATTERNS - MIN_ONES
@@ -571,7 +577,7 @@ def rectify(routed, simulation, patched, library, targets, ranked, realize, cost
     return mended
 
 
-def check_patch(routed, patched, patched_simulation, patched_flops, outputs, library, held, commands):
+def check_patch(routed, patched, patched_simulation, patched_flops, outputs, library, held, commands, inserted):
     """The end points at which the routed netlist with the patch applied
     differs from the patched synthesis."""
     result = copy.copy(routed)
@@ -625,10 +631,11 @@ def check_patch(routed, patched, patched_simulation, patched_flops, outputs, lib
         elif next_state(simulation, instances[name][1]) != next_state(patched_simulation, pins):
             mismatches.append(f"flip-flop {name}")
     for name, (master, pins) in patched_simulation.by_name.items():
-        if not master.startswith("fake"):
+        if not is_block(library, master):
             continue
         for pin, net in pins.items():
             if library[master][2].get(base_pin(pin)) == "input" and not base_pin(pin).lower().endswith("clk") \
+                    and not any(fnmatch.fnmatchcase(f"{name}/{pin}", pattern) for pattern in inserted) \
                     and simulation.value(instances[name][1][pin]) != patched_simulation.value(net):
                 mismatches.append(f"macro pin {name}/{pin}")
     for port in outputs:
@@ -647,8 +654,8 @@ def main():
     parser.add_argument("--out", required=True, help="patch file for flow/eco_functional.tcl")
     parser.add_argument("--limit", type=int, default=200, help="most cells the patch may add")
     parser.add_argument("--depth", type=int, default=10, help="gate levels searched for nets to move")
-    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
-                        help="outputs that layout drives, which are not compared")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*", "*/scan_in*"],
+                        help="outputs and block pins (INSTANCE/PIN) that scan stitching drives at layout")
     arguments = parser.parse_args()
 
     # Read the cells and both netlists
@@ -701,12 +708,13 @@ def main():
         raise SystemExit(f"eco_cones: outputs not in the routed netlist: {' '.join(missing_outputs)}")
     changed_macro_pins = []
     for name, (master, pins) in patched_simulation.by_name.items():
-        if not master.startswith("fake"):
+        if not is_block(library, master):
             continue
         directions = library[master][2]
         routed_pins = routed_simulation.by_name[name][1]
         for pin, net in pins.items():
-            if directions.get(base_pin(pin)) != "input" or base_pin(pin).lower().endswith("clk"):
+            if directions.get(base_pin(pin)) != "input" or base_pin(pin).lower().endswith("clk") \
+                    or any(fnmatch.fnmatchcase(f"{name}/{pin}", pattern) for pattern in arguments.inserted):
                 continue
             if patched_simulation.value(net) != routed_simulation.value(routed_pins[pin]):
                 changed_macro_pins.append((name, pin))
@@ -884,7 +892,7 @@ def main():
 
     # Simulate the patched routed netlist against the patched synthesis
     mismatches = check_patch(routed, patched, patched_simulation, patched_flops, compared_outputs, library, held,
-                             commands)
+                             commands, arguments.inserted)
     if mismatches:
         for mismatch in mismatches[:20]:
             progress(f"  mismatch at {mismatch}")

@@ -501,7 +501,10 @@ unset fillers
 puts "Fillers taken out: [llength $taken]"
 
 # Legalize the new cells only
-# Every other cell is locked for the placer, then given back its status.
+# Every other cell is locked for the placer, then given back its status. A
+# new cell keeps one site clear on each side, because one that abutted a
+# routed cell took the only access point of a pin beside it, and the
+# detailed router stopped with DRT-1231 on that pin.
 set held {}
 foreach inst [$block getInsts] {
   if { [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
@@ -509,6 +512,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set_placement_padding -instances [get_cells [lmap inst $added { plain [$inst getName] }]] -left 1 -right 1
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -519,33 +523,10 @@ foreach inst $added {
   }
 }
 
-# Route the neighbours' data nets again
-# A new cell can take the only access point of a pin beside it, and the
-# detailed router then stops with DRT-1231 on a net that was not touched.
-# The data nets of every cell within a micron of a new cell are routed again,
-# and so are those of pins that stopped an earlier try.
-set reach [expr { $dbu }]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if { [lsearch -exact $added $inst] >= 0 || [[$inst getMaster] getType] eq "CORE_SPACER" } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach new $added {
-    set new_box [$new getBBox]
-    if { [$box xMin] <= [$new_box xMax] + $reach && [$box xMax] >= [$new_box xMin] - $reach
-         && [$box yMin] <= [$new_box yMax] + $reach && [$box yMax] >= [$new_box yMin] - $reach } {
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" } {
-          touch [$iterm getNet]
-        }
-      }
-      incr neighbours
-      break
-    }
-  }
-}
-puts "Cells beside the new cells: $neighbours"
+# Keep the placed patch, so that a route that fails can be studied
+write_db $build_dir/6_eco_placed.odb
+
+# Route again the nets of pins that stopped an earlier try
 set stopped_pins $build_dir/eco_access_pins.txt
 if { [file exists $stopped_pins] } {
   set channel [open $stopped_pins]
