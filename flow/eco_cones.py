@@ -345,12 +345,29 @@ UNNAMED = re.compile(r"^_\d+_$")
 
 def pair_unnamed(patched, routed, library, held):
     """Pairs the patched netlist's unnamed flip-flops with routed ones of the
-    same data and enable, since Yosys numbers them afresh in each run. The
-    unpaired ones read one common value, because they often feed their own
-    data (a counter's copy, say)."""
+    same data and enable, since Yosys numbers them afresh in each run. Those
+    of one number in both are taken first where that holds. The unpaired
+    ones read one common value, because they often feed their own data (a
+    counter's copy, say), and flip-flops that still look alike are paired in
+    the order of their numbers."""
+    def number(name):
+        return int(name.strip("_"))
+
+    patched_unnamed = sorted((name for name in flops(patched) if UNNAMED.match(name)), key=number)
+    routed_unnamed = sorted((name for name in flops(routed) if UNNAMED.match(name)), key=number)
     renamed = {}
-    patched_unnamed = sorted(name for name in flops(patched) if UNNAMED.match(name))
-    routed_unnamed = sorted(name for name in flops(routed) if UNNAMED.match(name))
+    same = set(patched_unnamed) & set(routed_unnamed)
+    if same:
+        patched_simulation = Simulation(patched, library, held)
+        routed_simulation = Simulation(routed, library, held)
+        for name in sorted(same, key=number):
+            patched_pins = flops(patched)[name][1]
+            routed_pins = flops(routed)[name][1]
+            if patched_simulation.value(patched_pins["D"]) == routed_simulation.value(routed_pins["D"]) and \
+                    patched_simulation.clock_enable(patched_pins["CLK"])[0] == \
+                    routed_simulation.clock_enable(routed_pins["CLK"])[0]:
+                renamed[name] = name
+        progress(f"{len(renamed)} unnamed flip-flops keep their numbers")
     for _ in range(8):
         lone_patched = [name for name in patched_unnamed if name not in renamed]
         lone_routed = [name for name in routed_unnamed if name not in renamed.values()]
@@ -366,14 +383,19 @@ def pair_unnamed(patched, routed, library, held):
             pins = routed_flops[name][1]
             key = (routed_simulation.value(pins["D"]), routed_simulation.clock_enable(pins["CLK"])[0])
             candidates.setdefault(key, []).append(name)
-        paired = 0
+        wanted = {}
         for name in lone_patched:
             pins = patched_flops[name][1]
             key = (patched_simulation.value(pins["D"]), patched_simulation.clock_enable(pins["CLK"])[0])
-            if len(candidates.get(key, [])) == 1:
-                renamed[name] = candidates.pop(key)[0]
-                progress(f"flip-flop {name} paired with {renamed[name]} by its data and enable")
-                paired += 1
+            wanted.setdefault(key, []).append(name)
+        paired = 0
+        for key, names in wanted.items():
+            partners = candidates.get(key, [])
+            if len(partners) == len(names):
+                for name, partner in zip(names, partners):
+                    renamed[name] = partner
+                    progress(f"flip-flop {name} paired with {partner} by its data and enable")
+                    paired += 1
         if not paired:
             break
     for name in patched_unnamed:
@@ -540,7 +562,7 @@ def rectify(routed, simulation, patched, library, targets, ranked, realize, cost
                 if not change or not any(difference[net] & ~change & MASK == 0 for net in reached):
                     continue
                 cost = cost_of(y)
-                if cost >= 10 ** 6 or (best and cost > best[0]):
+                if cost >= 10 ** 6:
                     continue
                 tried += 1
                 overlay = substitute(x, patched.value(y))
@@ -555,7 +577,15 @@ def rectify(routed, simulation, patched, library, targets, ranked, realize, cost
                             break
                 if broken or not fixed:
                     continue
-                if best is None or (cost, -len(fixed)) < (best[0], -len(best[3])):
+                # A move must cost less than copying the cones of the end
+                # points that it mends
+                banned.clear()
+                seen = set()
+                direct = sum(cost_of(open_targets[net], seen) for net in fixed)
+                banned.update(downstream(x))
+                if cost >= direct:
+                    continue
+                if best is None or cost / len(fixed) < best[0] / len(best[3]):
                     best = (cost, x, y, fixed, overlay)
         progress(f"{len(candidates)} routed and {len(sources)} patched nets searched, {tried} substitutions tried")
         if best is None:
@@ -833,23 +863,104 @@ def main():
         routed_by_enable.setdefault(routed_simulation.clock_enable(pins["CLK"])[0], []).append(name)
     groups = {}
 
-    def sibling_group(name, pins):
-        enable = patched_simulation.clock_enable(pins["CLK"])[0]
-        if enable not in routed_by_enable:
-            raise SystemExit(f"eco_cones: no routed flip-flop shares the clock enable of {name}")
+    def group_of(enable):
         if enable not in groups:
             groups[enable] = f"group_{len(groups) + 1}"
             commands.append(("siblings", groups[enable], tuple(routed_by_enable[enable])))
         return groups[enable]
 
+    def cell(master, connections, output):
+        net = new_net()
+        commands.append(("cell", new_cell(), master, tuple(connections) + ((output, net),)))
+        return net
+
+    # A clock enable that no routed leaf has becomes a load enable
+    # The flip-flop then stays on, or moves to, the leaf of the tightest routed
+    # enable that covers the new one, and takes the new data only while the
+    # new enable is high.
+    enable_nets = {}
+
+    def enable_net(pins):
+        gates = patched_simulation.clock_enable(pins["CLK"])[1]
+        if gates not in enable_nets:
+            nets = [realize(patched_simulation.by_name[gate][1]["ENA"]) for gate in gates]
+            net = nets[0]
+            for other in nets[1:]:
+                net = cell("AND2x2_ASAP7_75t_R", (("A", net), ("B", other)), "Y")
+            enable_nets[gates] = (net, cell("INVx1_ASAP7_75t_R", (("A", net),), "Y"))
+        return enable_nets[gates]
+
+    def held_data(pins, output):
+        enable, disable = enable_net(pins)
+        state = cell("INVx1_ASAP7_75t_R", (("A", output),), "Y")
+        data = realize(pins["D"])
+        return cell("AO22x1_ASAP7_75t_R", (("A1", enable), ("A2", data), ("B1", disable), ("B2", state)), "Y")
+
+    def clocking(name, pins, current, output):
+        """The enable group to join, if any, and the data net of a flip-flop."""
+        enable = patched_simulation.clock_enable(pins["CLK"])[0]
+        if enable in routed_by_enable:
+            return group_of(enable), realize(pins["D"])
+        if current is not None and enable & ~current & MASK == 0:
+            return None, held_data(pins, output)
+        covering = [other for other in routed_by_enable if enable & ~other & MASK == 0]
+        if not covering:
+            raise SystemExit(f"eco_cones: no routed clock enable covers the new one of {name}")
+        tightest = min(covering, key=lambda other: bin(other).count("1"))
+        return group_of(tightest), held_data(pins, output)
+
+    # Give a routed clock gate the patched enable where that serves
+    # Where every flip-flop behind a gate enable's net has the same new
+    # enable, and the patched gate nearest to them gives it with the routed
+    # gates above, the gate's enable pin takes the patched enable net and
+    # the clock tree stays as it is.
+    gate_targets = {}
+    by_enable_net = {}
+    for name, (master, pins) in routed_flops.items():
+        gates = routed_simulation.clock_enable(pins["CLK"])[1]
+        if gates:
+            by_enable_net.setdefault(routed_simulation.by_name[gates[0]][1]["ENA"], []).append(name)
+    for net, names in sorted(by_enable_net.items()):
+        if not all(name in moved_clocks for name in names):
+            continue
+        sources = set()
+        fits = True
+        for name in names:
+            patched_gates = patched_simulation.clock_enable(patched_flops[name][1]["CLK"])[1]
+            routed_gates = routed_simulation.clock_enable(routed_flops[name][1]["CLK"])[1]
+            if not patched_gates:
+                fits = False
+                break
+            source = patched_simulation.by_name[patched_gates[0]][1]["ENA"]
+            upper = MASK
+            for gate in routed_gates[1:]:
+                upper &= routed_simulation.value(routed_simulation.by_name[gate][1]["ENA"])
+            if patched_simulation.value(source) & upper != \
+                    patched_simulation.clock_enable(patched_flops[name][1]["CLK"])[0]:
+                fits = False
+                break
+            sources.add(patched_simulation.value(source))
+            gate_targets.setdefault(net, source)
+        if fits and len(sources) == 1:
+            moved_clocks = [name for name in moved_clocks if name not in names]
+        else:
+            gate_targets.pop(net, None)
+    if gate_targets:
+        progress(f"{len(gate_targets)} clock gate enables take patched nets")
+
+    flop_data = {}
     for name in added_flops:
         master, pins = patched_flops[name]
-        group = sibling_group(name, pins)
+        group, data = clocking(name, pins, None, added_flop_nets[name])
         scan_master = re.sub(r"^DFFHQN", "SDFH", master)
         counts["cells"] += 1
-        commands.append(("flop", name, scan_master, realize(pins["D"]), added_flop_nets[name], group))
+        commands.append(("flop", name, scan_master, data, added_flop_nets[name], group))
     for name in moved_clocks:
-        commands.append(("clock", name, sibling_group(name, patched_flops[name][1])))
+        pins = patched_flops[name][1]
+        current = routed_simulation.clock_enable(routed_flops[name][1]["CLK"])[0]
+        group, flop_data[name] = clocking(name, pins, current, routed_flops[name][1]["QN"])
+        if group is not None:
+            commands.append(("clock", name, group))
 
     # Name the changed end points for the slack report
     for name in changed_flops:
@@ -868,19 +979,30 @@ def main():
             targets[routed_flops[name][1]["D"]] = patched_flops[name][1]["D"]
     for name, pin in changed_macro_pins:
         targets[routed_simulation.by_name[name][1][pin]] = patched_simulation.by_name[name][1][pin]
+    targets.update(gate_targets)
+    targets = {net: source for net, source in targets.items()
+               if routed_simulation.value(net) != patched_simulation.value(source)}
     rectified = rectify(routed, routed_simulation, patched_simulation, library, targets, ranked, realize, cost_of,
                         commands, arguments.depth, banned)
     banned.clear()
     progress(f"{len(rectified)} of {len(targets)} end points mended by moving loads to patched nets")
 
     # Copy the rest of the changed end points' cones
+    for net, source in gate_targets.items():
+        if net in targets and net not in rectified:
+            enable = realize(source)
+            for name, (master, pins) in sorted(routed_simulation.by_name.items()):
+                if CLOCK_GATE.match(master) and pins.get("ENA") == net:
+                    commands.append(("connect", name, "ENA", enable))
     for name in changed_flops:
-        if routed_flops[name][1]["D"] not in rectified:
+        if name in flop_data:
+            commands.append(("connect", name, "D", flop_data[name]))
+        elif routed_flops[name][1]["D"] in targets and routed_flops[name][1]["D"] not in rectified:
             commands.append(("connect", name, "D", realize(patched_flops[name][1]["D"])))
     for port in changed_outputs:
         commands.append(("port", port, realize(port)))
     for name, pin in changed_macro_pins:
-        if routed_simulation.by_name[name][1][pin] not in rectified:
+        if routed_simulation.by_name[name][1][pin] in targets and routed_simulation.by_name[name][1][pin] not in rectified:
             commands.append(("connect", name, pin, realize(patched_simulation.by_name[name][1][pin])))
     for name in removed_flops:
         commands.append(("remove", name))
