@@ -182,6 +182,7 @@ proc source_pin { iterm } {
 
 # Apply the patch
 set seeds {}
+set holes {}
 set added {}
 set added_flops {}
 set removed {}
@@ -274,11 +275,11 @@ foreach command $commands {
       }
       foreach pin [$inst getITerms] {
         if { [$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND} } {
-          touch [$pin getNet]
           lappend seeds [[$pin getNet] getName]
         }
       }
       lappend removed [$inst getName]
+      lappend holes [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] getWidth] [$inst getOrient]]
       dict unset insts $name
       odb::dbInst_destroy $inst
     }
@@ -290,7 +291,10 @@ foreach command $commands {
 
 # Sweep the gates that drive nothing
 # Only logic behind the rewired pins is swept. A gate goes once none of its
-# outputs has a load, and its inputs are looked at in turn.
+# outputs has a load, and its inputs are looked at in turn. The nets that
+# only lose a load keep their wires, whose stub to the removed pin is left
+# open, because a net routed again that way stopped the router with DRT-1231
+# at a pin that routed wires around it left without access.
 proc loads { net } {
   set count [llength [$net getBTerms]]
   foreach pin [$net getITerms] {
@@ -335,13 +339,13 @@ while { [llength $seeds] } {
       continue
     }
     if { [$pin isInputSignal] } {
-      touch [$pin getNet]
       lappend seeds [[$pin getNet] getName]
     } else {
       lappend outputs [$pin getNet]
     }
   }
   lappend removed [$driver getName]
+  lappend holes [list $master [$driver getLocation] [[$driver getMaster] getWidth] [$driver getOrient]]
   dict unset insts [plain [$driver getName]]
   odb::dbInst_destroy $driver
   foreach output $outputs {
@@ -526,17 +530,34 @@ foreach inst $added {
 # Keep the placed patch, so that a route that fails can be studied
 write_db $build_dir/6_eco_placed.odb
 
-# Route again the nets of pins that stopped an earlier try
+# Route again the nets around pins that stopped an earlier try
+# The data nets of every cell within a micron of such a pin are routed
+# afresh with it, so that the router can reach the pin again.
 set stopped_pins $build_dir/eco_access_pins.txt
 if { [file exists $stopped_pins] } {
   set channel [open $stopped_pins]
+  set reach $dbu
   foreach pin [split [string trim [read $channel]] \n] {
-    set inst [$block findInst [file dirname $pin]]
-    if { $inst eq "NULL" } {
-      error "no instance for pin $pin of $stopped_pins"
+    set stopped [$block findInst [file dirname $pin]]
+    if { $stopped eq "NULL" } {
+      puts "No instance for pin $pin of $stopped_pins"
+      continue
     }
-    touch [[$inst findITerm [file tail $pin]] getNet]
-    puts "Routing again the net of $pin, which stopped an earlier try"
+    set box [$stopped getBBox]
+    set count 0
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if { [$other xMin] <= [$box xMax] + $reach && [$other xMax] >= [$box xMin] - $reach
+           && [$other yMin] <= [$box yMax] + $reach && [$other yMax] >= [$box yMin] - $reach } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" } {
+            touch [$iterm getNet]
+            incr count
+          }
+        }
+      }
+    }
+    puts "Routing again $count pins' nets around $pin, which stopped an earlier try"
   }
   close $channel
 }
@@ -580,6 +601,7 @@ foreach inst $added {
 }
 set masters [dict create]
 set restored 0
+set covered {}
 foreach entry $taken {
   lassign $entry name master location orient
   lassign $location x y
@@ -604,16 +626,48 @@ foreach entry $taken {
     $filler setLocation $x $y
     $filler setPlacementStatus PLACED
     incr restored
+  } else {
+    lappend covered [list $master $x $y $width $orient]
   }
 }
 puts "Fillers put back: $restored of [llength $taken]"
 
-# Fill the gaps left around the new cells
-set filler_masters {}
-foreach flavor $vt_flavors {
-  lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+# Fill the sites that the new cells leave free
+# Each free site under a filler taken out, or where a removed cell stood,
+# gets a one-site filler of the flavor that stood there. The placer's own
+# filler step is not used, because its row map still holds the rows as they
+# were before the fillers came back.
+foreach hole $holes {
+  lassign $hole master location width orient
+  set flavor R
+  regexp {_ASAP7_75t_(L|R|SL)$} $master match flavor
+  lappend covered [list FILLERxp5_ASAP7_75t_$flavor {*}$location $width $orient]
 }
-filler_placement -prefix ${prefix}_FILLER_ $filler_masters
+set added_fill 0
+foreach entry $covered {
+  lassign $entry master x y width orient
+  set site_filler [[ord::get_db] findMaster [regsub {^FILLER(xp5)?_} $master FILLERxp5_]]
+  set site [$site_filler getWidth]
+  for { set left $x } { $left < $x + $width } { incr left $site } {
+    set free 1
+    set row [expr { $y / $window }]
+    foreach box [expr { [dict exists $buckets $row] ? [dict get $buckets $row] : {} }] {
+      lassign $box x0 y0 x1 y1
+      if { $left < $x1 && $left + $site > $x0 && $y < $y1 && $y + [$site_filler getHeight] > $y0 } {
+        set free 0
+        break
+      }
+    }
+    if { $free } {
+      set filler [odb::dbInst_create $block $site_filler ${prefix}_FILLER_$added_fill]
+      $filler setOrient $orient
+      $filler setLocation $left $y
+      $filler setPlacementStatus PLACED
+      incr added_fill
+    }
+  }
+}
+puts "One-site fillers added beside the new cells: $added_fill"
 
 # Connect the supplies and check the placement
 connect_supplies

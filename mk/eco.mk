@@ -86,11 +86,11 @@ build/%/kagu_rxe/eco_patch.txt: build/%/kagu_rxe/1_synth.v build/kagu_rxe/6_fina
 # Put the patch into the base's routed database
 # The detailed route of a bank takes up to 23 GB, so the step waits for
 # that much free memory before it starts. Where the router stops on a pin
-# without access (DRT-1231), the step runs again with that pin's net routed
-# afresh too, up to three times.
+# without access (DRT-1231), the step runs again with the nets around that
+# pin routed afresh too, up to three times. The pins are kept for later runs
+# of the same revision.
 define eco_step
 	@mkdir -p $(@D)/logs
-	@rm -f $(@D)/eco_access_pins.txt
 	@for attempt in 1 2 3; do \
 	  until [ $$(awk '/MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO_MEMORY_GB) ]; do \
 	    echo "Waiting for $(ECO_MEMORY_GB) GB of free memory"; sleep 60; done; \
