@@ -85,12 +85,12 @@ reason = "every burst starts on a 64-byte boundary, so the low six address bits 
 
 # Routed base, kept but for the patch
 # The patch copies the changed registers' cones into the base's routed
-# database, so the logic and netlist change by design and are not kept.
+# database, so the logic and netlist change by design and are not kept. The
+# gates that the patch sweeps count as removed from the placement, and the
+# ECO report lists them for this table.
 [frozen]
 start = "build/kagu_rxe/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_rev1_*", "FILLER_*"]
-reason = "eco_rev1_* are the patch's own cells and nets; fillers under and beside the new cells are taken out and the gaps refilled"
 
 # Patch size
 [[goal]]

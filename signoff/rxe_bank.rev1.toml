@@ -84,12 +84,14 @@ reason = "Yosys memory_dff folds each read pointer into the read port of its mem
 
 # Routed base, kept but for the patch
 # The patch copies the changed registers' cones into the base's routed
-# database, so the logic and netlist change by design and are not kept.
+# database, so the logic and netlist change by design and are not kept. The
+# gates that the patch sweeps count as removed from the placement, and the
+# ECO report lists them for this table.
 [frozen]
 start = "build/rxe_bank/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_rev1_*", "FILLER_*"]
-reason = "eco_rev1_* are the patch's own cells and nets; fillers under and beside the new cells are taken out and the gaps refilled"
+except = ["cfg_q*"]
+reason = "cfg_q* are the configuration register's flip-flops that the NACK distance brings back, which join existing clock leaves"
 
 # Patch size
 [[goal]]
