@@ -735,13 +735,14 @@ foreach corner $corners {
     [expr { [sta::worst_slack_scene $scene max] * 1e12 }] $hold [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
 }
 puts $channel ""
-puts $channel "Setup slack at each rewired end point, worst corner"
+# The timer gives path slack in the constraints' unit, ps
+puts $channel "Setup slack in ps at each changed end point, worst corner, before and after"
 foreach pin [dict keys $end_slack_before] {
   set old [dict get $end_slack_before $pin]
   set new [dict get $end_slack_after $pin]
   puts $channel [format "%-60s %10s %10s" $pin \
-    [expr { $old eq "none" ? "none" : [format %.1f [expr { $old * 1e12 }]] }] \
-    [expr { $new eq "none" ? "none" : [format %.1f [expr { $new * 1e12 }]] }]]
+    [expr { $old eq "none" ? "none" : [format %.1f $old] }] \
+    [expr { $new eq "none" ? "none" : [format %.1f $new] }]]
 }
 puts $channel ""
 puts $channel "Scan chain joins"
