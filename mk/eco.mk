@@ -26,7 +26,7 @@ eco-sources-rev1: build/rev1/src/applied
 eco-sources-rev2: build/rev2/src/applied
 
 # Patch a copy of the sources
-# The revision's own apply script runs where there is one, else each patch
+# The revision's own apply.sh runs where there is one, else each patch
 # in eco/REV is applied in name order. The copy's design descriptions then
 # name the copy's files, so that synthesis and sign-off read the patched RTL
 # and bench.
@@ -34,8 +34,8 @@ build/%/src/applied: $(wildcard eco/*/*) flow/eco_designs.py
 	@echo "Patching a copy of the sources for $*"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp -r --parents $(ECO_SOURCES) $(@D)
-	@if [ -x eco/$*/apply ]; then \
-	  eco/$*/apply $(@D) || exit 1; \
+	@if [ -x eco/$*/apply.sh ]; then \
+	  eco/$*/apply.sh $(@D) || exit 1; \
 	else \
 	  patches=$$(ls eco/$*/*.patch 2>/dev/null); \
 	  test -n "$$patches" || { echo "eco/$* holds no patch"; exit 1; }; \
