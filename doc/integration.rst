@@ -423,22 +423,25 @@ or in its status. The figures come from the runs named.
      - Figure
      - Run
    * - Bank setup and hold
-     - setup -4.5 ps at SS on 2 endpoints from ``rst_n`` to ``bank_rst_n``,
-       hold -0.7 ps at FF on one scan path into ``lookup_ack_record[54]``
-     - ``bank-11``
+     - setup -48.0 ps at SS on 20 port endpoints into ``data_q`` and
+       ``header_q``, hold -4.0 ps at FF on 2 endpoints into ``header_q``
+     - ``bank-12``
    * - Bank slew
-     - 11 pins over the 320 ps limit at FF, worst 331.7 ps, all loads of
-       one net that a BUFx24 drives into 74 gates
-     - ``bank-11``
+     - 3 pins over the 320 ps limit at SS, worst 361 ps; one register clock
+       pin at 60.6 ps of slew at TT against 60 ps
+     - ``bank-12``
+   * - Bank routing
+     - 2 M4 shorts at the west pin face of a register file
+     - ``bank-12``
    * - Top setup and hold
      - setup -548 ps at SS from ``u_bank0`` ``wb_beat_data`` into the write
        data register (5,141 endpoints), hold -162 ps at FF into the banks'
        ``in_data``
      - ``top-06``
    * - Top setup after the clock tree
-     - -456.4 ps at the clock gates that ``axi_wready`` enables (placement
-       met the period by 4.3 ps)
-     - ``top-07``
+     - -488.7 ps at the clock gates of the ack group, whose enable comes from
+       a register clocked 282 ps after them (placement -148.4 ps)
+     - ``top-08``
    * - Flat timing across the hierarchy
      - setup -564.9 ps at SS and -258.9 ps at FF in functional mode, hold
        -145.1 ps at SS and -184.2 ps at FF (-148.0 and -184.2 ps in scan

@@ -207,4 +207,22 @@ their reasons in the README.
      - not run
      - not run
      - not run
+   * - ``top-08-closure-rtl``
+     - ``kagu_rxe``
+     - clock tree
+     - -148.4 (placement), -488.7 (tree)
+     - -297 (tree)
+     - -15.7 (tree)
+     - 1,089 (trial)
+     - not run
+     - 68%
+   * - ``eco-01-rev1-bank``
+     - ``rxe_bank`` revision 1
+     - functional ECO, routed
+     - -150.7
+     - not read
+     - -73.3 (SS), -50.5 (FF)
+     - 0
+     - 2 (the base's M4 shorts)
+     - not read
 

@@ -47,3 +47,39 @@ the skid buffer now stands in the west margin and the register that drives
 register's data mux (-13.7 ps) and the skid into ``in_wake[3]`` (-8.6 ps).
 The bank port paths keep 66 to 72 ps at ideal clocks, short of the 160 ps
 reserve of doc/partition.rst for skew and OCV.
+
+After the tree and its repair the top misses setup by 488.7 ps at SS (TNS
+-297 ns) and hold by 15.7 ps. The worst paths end at the gating checks of
+the copies of the ack group's clock gate, whose enable comes from
+``ack_busy``. That register is one of the 640 with no gate on their clock,
+which the tree reaches through a chain of 18 ``BUFx12`` delay buffers at
+the root so that they meet the banks' internal insertion. ``ack_busy`` is
+clocked at 1,165.6 ps, 282 ps after the gate copy's own clock (883.0 ps
+after the edge), and its enable then crosses the die through about 500 ps
+of repeaters to reach the gate at 2,232.0 ps, against the gate's clock at
+1,824.2 ps in the next cycle. The gates' enables need registers clocked no
+later than the gates, near them, and the tree must give the gates and the
+registers that feed them the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew share after the tree
+     - Limit
+     - SS
+     - FF
+   * - Top's own registers of ``clk`` (640 ungated, 12,549 behind one gate)
+     - 40 ps
+     - 313.5 ps (821.0 to 1,134.5 ps)
+     - 232.0 ps (478.0 to 710.0 ps)
+   * - Bank alignment, each bank's flip-flops against the top's mean
+     - 20 ps
+     - 21.9 ps (-52.7 to -30.8 ps)
+     - 40.9 ps (+5.2 to -35.7 ps)
+   * - Registers of ``ring_clk``
+     - none set
+     - 8.7 ps
+     - not read
+
+The tree stage was the last one run. There is no global or detailed route
+of this run, and no sign-off.

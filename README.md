@@ -23,15 +23,19 @@ shorts at a register file's pin face (`runs/bank-12-outline-46.rst`). The
 top's last routed run is still `top-06`, whose whole sign-off fails on
 setup (-548 ps), hold, slew, LVS shorts, DRC and the banks' scan pins. Its
 RTL has since been changed for closure (commit `2dbfd50`) and its floorplan
-follows the new bank (commit `696d4b3`); TOP08_STATUS
+follows the new bank (commit `696d4b3`); run `top-08` on both reaches the
+tree, where it misses setup by 488.7 ps at the gating checks of a gate whose
+enable comes from a register clocked 282 ps after it
+(`runs/top-08-closure-rtl.rst`).
 
 Figures come from the runs named in the table. The bank's are from run
 `bank-12` (flow of commit `b18f13c` on the RTL of commit `7afab43`, whole
 sign-off with `--record`). The top's routed figures are from run `top-06`
 (RTL of commit `d0e9a26`, bank views of run `bank-08` and bank GDS of run
-`bank-10`); TOP08_FIGURES The idle ratio is from the final netlists of
+`bank-10`); its placement and tree figures from run `top-08` (commit `2dbfd50`'s
+RTL, the floorplan of commit `696d4b3`, bank views of run `bank-12`). The idle ratio is from the final netlists of
 runs `top-06` and `bank-11` (`runs/power-01-idle-ratio.rst`). The bench,
-mutants and coverage figures are from commit `69447c7`.
+mutants and coverage figures are from CI on commit `41bba7a`.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed three times, each with its
@@ -59,7 +63,7 @@ move the reset's effect by one edge, which the specification now states
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup -48.0 ps at SS on 20 port endpoints, hold -4.0 ps at FF on 2 (open) | sign-off, run `bank-12` |
-| Core clock at SS, top | 941.18 ps | TOP08_TIMING; -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-08-closure-rtl.rst, sign-off of run `top-06` |
+| Core clock at SS, top | 941.18 ps | -148.4 ps at placement and -488.7 ps after the tree (run `top-08`); -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-08-closure-rtl.rst, sign-off of run `top-06` |
 | Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-12` |
 | Clock slew at TT, bank | 60 ps | 60.6 ps on 1 of 7,786 pins (open) | sign-off, run `bank-12` |
 | Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
@@ -75,7 +79,7 @@ move the reset's effect by one edge, which the specification now states
 | DRC, LVS, bank | clean | clean | sign-off, run `bank-12` |
 | Routing rules, bank | clean | 2 M4 shorts (open) | sign-off, run `bank-12` |
 | DRC, LVS, routing rules, top | clean | 3,502 router markers; DRC fails 12 rules, LVS 123 shorts (open) | sign-off, run `top-06` |
-| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; passes at the bank | sign-off mutants, commits `2dbfd50` and `b18f13c` |
+| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; passes at the bank | sign-off mutants in CI, commit `41bba7a` |
 | Coverage (lines, branches) | 90% | 100%, 99.8% | sign-off coverage, top |
 | Idle power over workload power | 15% | 14.3% | check_idle_power, runs `top-06` and `bank-11` |
 | Skew across the hierarchy | 100 ps | 418.7 ps at SS on the final files of runs `top-06` and `bank-10` (open) | check_hierarchy_timing |
@@ -141,18 +145,27 @@ Open:
   clock gates brought it to 53 ps on the placement, but put the port
   registers 20 to 60 ps after the register that the port budgets count
   from at FF; it stays in the flow, off by default (`CLOCK_GROUP_BALANCE`).
-- The top has not been routed since run `top-06`. TOP08_OPEN The strips'
-  router markers of run `top-06` lie where the 512-bit buses take more than
-  55% of M4 over rows of cells, which the wider strips and the M4 limit
-  answer; the trial global route still overflows at the broadcast register.
-- The top's tree misses its shares: the top's own registers spread 343 ps
-  at SS and the banks 57 ps in the trial tree of the floorplan work,
-  against 40 and 20 ps. Flat timing and skew across the hierarchy
-  (check_hierarchy_timing) read the files of run `top-06`.
+- The top has not been routed since run `top-06`. Run `top-08` places at
+  -148.4 ps (`rx_tvalid` to `rx_tready` through 212 ps of one repeater's
+  wire) and misses by 488.7 ps after the tree, where the gates' enables
+  come from registers clocked behind the delay chain that aligns the top
+  with the banks. The strips' router markers of run `top-06` lie where the
+  512-bit buses take more than 55% of M4 over rows of cells, which the
+  wider strips and the M4 limit answer; the trial global route of run
+  `top-08` still overflows (1,089), at the broadcast register.
+- The top's tree misses its shares (run `top-08`): the top's own registers
+  spread 313.5 ps at SS and 232.0 ps at FF, and the banks' flip-flops 21.9
+  and 40.9 ps, against 40 and 20 ps. Flat timing and skew across the
+  hierarchy (check_hierarchy_timing) still read the files of runs `top-06`
+  and `bank-10`.
 - The top's sign-off rows (slack, electrical, clocks, parasitics, DRC, LVS,
   routing, power, IR, equiv on the banks' scan pins, rtl, levels, record)
   stay open until the next routed top; signoff/pending lists each with its
   figure.
-- The ECO revisions have patches and passing benches but no functional ECO
-  on a routed database yet, so neither is signed off, and `make signoff`
-  has not been run from a clean checkout.
+- The ECO revisions have patches and passing benches. Revision 1's
+  functional ECO on the bank of run `bank-12` (`runs/eco-01-rev1-bank.rst`)
+  added 53 cells and routed 90 nets, but it took SS setup to -150.7 ps in
+  DECIDE's retry registers and FF hold to -50.5 ps, and the stage repairs
+  no timing yet. The top's ECOs and revision 2's were not run, neither
+  revision is signed off, and `make signoff` has not been run from a clean
+  checkout.
