@@ -83,3 +83,10 @@ registers that feed them the same latency.
 
 The tree stage was the last one run. There is no global or detailed route
 of this run, and no sign-off.
+
+.. figure:: kagu_rxe_cts.png
+
+   Run ``top-08`` after the tree: the skid buffer in the west margin, the
+   broadcast register at mid-row in the north strip, the return and east
+   registers beside ``u_bank3`` and in the east region, and the write side
+   in the south strip.
