@@ -79,7 +79,7 @@ move the reset's effect by one edge, which the specification now states
 | DRC, LVS, bank | clean | clean | sign-off, run `bank-12` |
 | Routing rules, bank | clean | 2 M4 shorts (open) | sign-off, run `bank-12` |
 | DRC, LVS, routing rules, top | clean | 3,502 router markers; DRC fails 12 rules, LVS 123 shorts (open) | sign-off, run `top-06` |
-| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; passes at the bank | sign-off mutants in CI, commit `41bba7a` |
+| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; 26/30, 17/20 bank | sign-off mutants in CI, commit `41bba7a` |
 | Coverage (lines, branches) | 90% | 100%, 99.8% | sign-off coverage, top |
 | Idle power over workload power | 15% | 14.3% | check_idle_power, runs `top-06` and `bank-11` |
 | Skew across the hierarchy | 100 ps | 418.7 ps at SS on the final files of runs `top-06` and `bank-10` (open) | check_hierarchy_timing |
