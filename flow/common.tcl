@@ -174,10 +174,9 @@ proc load_stage { name } {
 
 # Read a stage after the tree with its wires estimated first
 # The port budgets count from the register nearest the registers' mean clock
-# arrival, which the constraints choose when they are read. Read before any
-# parasitics, the choice was 50 ps off the mean at FF on the balanced tree of
-# run bank-12, and the port step put delay cells on 528 endpoints that
-# sign-off would not fault.
+# arrival, which the constraints choose when they are read. Sign-off reads its
+# parasitics first, and read before any parasitics the choice sat 8 ps
+# earlier at FF on the tree of run bank-12.
 proc load_stage_wired { name } {
   puts "Reading $::build_dir/$name.odb"
   read_corners $::corners

@@ -292,7 +292,6 @@ if { $cts_step eq "port_read" } {
   set ::clock_tree_built 1
   load_stage_wired $port_stage
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
   file mkdir $build_dir/reports
   puts "Report for $port_stage, corner $corners alone"
   report_tns
@@ -314,7 +313,6 @@ if { $cts_step eq "port_read" } {
   load_stage_wired $port_stage
   set_propagated_clock [all_clocks]
   set_repair_cells
-  estimate_parasitics -placement
   set ss_slacks [read_port_slacks $build_dir/reports/port_slack_[file tail $port_stage]_ss.txt]
   report_port_paths "before the delay cells"
   set ::port_hold_count [next_port_hold_index]
@@ -411,6 +409,40 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
   -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Nets of a clock tree below a net, through its buffers
+proc tree_nets { root } {
+  set found [list $root]
+  set queue [list $root]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if { [$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        set out [[$inst findITerm Y] getNet]
+        if { $out ne "NULL" && $out ni $found } {
+          lappend found $out
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_of { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc pin_name { pin } {
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
 # Balance the gated groups
 # The tree builder takes each leaf clock gate's clock pin as a sink and
 # builds the gate's own subtree after it, so groups behind a deep gate came
@@ -425,15 +457,11 @@ proc clock_group_of { inst } {
   set net [[$inst findITerm CLK] getNet]
   set leaf $net
   for { set depth 0 } { $depth < 40 } { incr depth } {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if { [$pin isOutputSignal] } {
-        set driver [$pin getInst]
-      }
-    }
-    if { $driver eq "" } {
+    set output [driver_of $net]
+    if { $output eq "" } {
       return ""
     }
+    set driver [$output getInst]
     if { [string match ICG* [[$driver getMaster] getName]] } {
       if { $driver eq $::root_gate_inst } {
         return net:[$leaf getName]
@@ -510,15 +538,6 @@ if { [info exists ::env(CLOCK_GROUP_BALANCE)] && $::env(CLOCK_GROUP_BALANCE) eq 
   dict for {group pins} $groups {
     set target [expr { max($target, [mean_arrival $pins]) }]
   }
-  proc driver_inst { net } {
-    foreach pin [$net getITerms] {
-      if { [$pin isOutputSignal] } {
-        return [$pin getInst]
-      }
-    }
-    return ""
-  }
-
   set clock_group_buffers 0
   set group_step 20.0
   set heads [dict create]
@@ -537,9 +556,9 @@ if { [info exists ::env(CLOCK_GROUP_BALANCE)] && $::env(CLOCK_GROUP_BALANCE) eq 
       } elseif { [string match gate:* $group] } {
         set pins [list [[$block findInst [string range $group 5 end]] findITerm CLK]]
       } else {
-        set leaf_driver [driver_inst [$block findNet [string range $group 4 end]]]
-        if { $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]] } {
-          set pins [list [$leaf_driver findITerm A]]
+        set leaf_driver [driver_of [$block findNet [string range $group 4 end]]]
+        if { $leaf_driver ne "" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]] } {
+          set pins [list [[$leaf_driver getInst] findITerm A]]
         } else {
           set pins [dict get $groups $group]
         }
@@ -557,40 +576,6 @@ if { [info exists ::env(CLOCK_GROUP_BALANCE)] && $::env(CLOCK_GROUP_BALANCE) eq 
     }
     estimate_parasitics -placement
   }
-}
-
-# Nets of a clock tree below a net, through its buffers
-proc tree_nets { root } {
-  set found [list $root]
-  set queue [list $root]
-  while { [llength $queue] } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      if { [$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
-        set out [[$inst findITerm Y] getNet]
-        if { $out ne "NULL" && $out ni $found } {
-          lappend found $out
-          lappend queue $out
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc driver_of { net } {
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      return $pin
-    }
-  }
-  return ""
-}
-
-proc pin_name { pin } {
-  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
 # Hang the macros on the register tree
