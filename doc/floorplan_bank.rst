@@ -135,6 +135,12 @@ Every macro has a hard keep-out of 2 um: rows are cut around it and each row
 end gets an endcap. Taps stand every 25 um along the rows, so every cell is
 within 12.5 um of a tap.
 
+An M5 routing obstruction 1 um wide covers the pin face of every register
+file. M5 over a file can only come down in a street, because the file blocks
+M1 to M4, and without the obstruction the router ran vertical wires on the
+first M5 tracks inside the face and dropped vias onto the file's M4
+obstruction (the M4 shorts of runs ``bank-11`` and ``bank-12``).
+
 Pins
 ----
 

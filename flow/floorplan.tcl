@@ -150,6 +150,35 @@ repair_tie_fanout -separation 2 [tie_pin TIEHIx1_ASAP7_75t_L H]
 # Power grid
 source flow/pdn.tcl
 
+# Block M5 along each register file's pin face
+# A file blocks M1 to M4 from 0.1 um inside its pin face, and the bank routes
+# up to M5 only, so an M5 wire over a file can come down only in a street.
+# The global router still counted the M5 tracks just inside the face as
+# channel capacity, and the detailed router ran vertical wires there and
+# dropped V4 onto the file's M4 obstruction: every M4 short of runs bank-11
+# and bank-12 is such a via at x = 33.036 um, the first M5 track over the
+# east column. A strip of 1 um of M5 over each face keeps those tracks out.
+# It is made after the power grid, whose M5 straps may cross it.
+set face_strip 1.0
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set strip [ord::microns_to_dbu $face_strip]
+  if { [$inst getOrient] eq "MY" } {
+    set x0 [expr { [$box xMax] - $strip }]
+    set x1 [$box xMax]
+  } else {
+    set x0 [$box xMin]
+    set x1 [expr { [$box xMin] + $strip }]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+  puts [format "M5 kept off the pin face of %s from x = %.3f to %.3f um" [$inst getName] \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+}
+
 # Free M5 tracks along the north and south edges
 # Signal pins take M5 tracks that keep 0.072 um from every supply strap, which
 # is the spacing that the 0.12 um straps require.
