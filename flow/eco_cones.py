@@ -755,10 +755,27 @@ def main():
         progress(f"  flip-flop {name}")
 
     # Index the routed data nets by value
-    # A net ahead of the fewest repeaters is preferred, so that a new load
-    # does not sit behind hold delay cells.
+    # Each net is ranked by the repeaters and inverters between it and the
+    # gate or flip-flop that makes its value, a hold delay cell counting as
+    # four. A copy behind hold delay cells in front of a macro arrived up to
+    # 200 ps after the flip-flop's own output, so the earliest copy is taken
+    # even where its polarity costs a new inverter, which counts as one.
     clock_roots = {routed_simulation.clock_enable(pins["CLK"])[2] for _, pins in routed_flops.values()}
     progress(f"clock roots: {' '.join(sorted(clock_roots))}")
+
+    def lateness(net):
+        rank = 0
+        while net in routed_simulation.driver and net not in routed_simulation.leaf_key:
+            master, pins = routed_simulation.by_name[routed_simulation.driver[net][0]]
+            if master.startswith("HB"):
+                rank += 4
+            elif REPEATER.match(master) or master.startswith("INV"):
+                rank += 1
+            else:
+                break
+            net = pins["A"]
+        return rank
+
     ranked = {}
     routed_nets = set(routed_simulation.driver) | set(routed_simulation.leaf_key)
     for net in sorted(routed_nets):
@@ -768,14 +785,10 @@ def main():
         value = routed_simulation.value(net)
         if not entropic(value):
             continue
-        rank = 0
-        if net in routed_simulation.driver:
-            master = routed_simulation.by_name[routed_simulation.driver[net][0]][0]
-            rank = 2 if master.startswith("HB") else 1 if REPEATER.match(master) else 0
-        for key, polarity in ((value, True), (MASK ^ value, False)):
-            if key not in ranked or (not ranked[key][2] and polarity) or \
-                    (ranked[key][2] == polarity and rank < ranked[key][0]):
-                ranked[key] = (rank, net, polarity)
+        rank = lateness(net)
+        for key, polarity, cost in ((value, True, rank), (MASK ^ value, False, rank + 1)):
+            if key not in ranked or cost < ranked[key][0] or (cost == ranked[key][0] and polarity and not ranked[key][2]):
+                ranked[key] = (cost, net, polarity)
     progress(f"{len(ranked)} routed values indexed")
 
     # Copy the cones
