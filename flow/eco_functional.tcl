@@ -30,6 +30,12 @@ set_repair_cells
 source flow/eco_common.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Set up wire estimates, then read the extraction over them
+# The estimator serves the nets that the patch changes. Estimating single
+# nets crashed the tool (in computeAverageCutResistance) until one estimate
+# of the whole block had been made.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $base_dir/6_final.spef
 }
@@ -132,6 +138,47 @@ foreach corner $corners {
 }
 set end_slack_before [end_point_slack $end_pins]
 report_corners "the base"
+
+# Note the base's hold misses
+# The repair after the patch mends only hold paths that the patch makes or
+# worsens. The margins are those of the base's own timing ECO, 12 ps and
+# 16 ps on paths from an input port.
+set hold_margin 12.0
+set port_hold_margin 16.0
+set base_hold [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max $port_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+  dict set base_hold [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
+puts "Base end points under the hold margin: [dict size $base_hold]"
+
+# Note the setup slack at the drivers of the base nets that the patch reads
+set tap_slack [dict create]
+foreach command $commands {
+  if { [lindex $command 0] ne "cell" } {
+    continue
+  }
+  foreach connection [lindex $command 3] {
+    set net_name [lindex $connection 1]
+    if { $net_name eq "" || [string match $prefix* $net_name] || [dict exists $tap_slack $net_name] } {
+      continue
+    }
+    dict set tap_slack $net_name 1e6
+    foreach pin [[find_net $net_name] getITerms] {
+      if { [$pin isOutputSignal] } {
+        dict set tap_slack $net_name [get_property [get_pins [pin_name $pin]] slack_max]
+      }
+    }
+  }
+}
+
+# Note the base's setup end points near the limit
+# The patch loads some of the base's nets, such as the outputs of the
+# write-back registers that the head search also reads, so these are
+# compared after the patch.
+set base_setup [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 100.0 -group_path_count 5000 -endpoint_path_count 1] {
+  dict set base_setup [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
 
 # Start the incremental global route
 # The router notes every net whose pins change from here on. Its layers and
@@ -359,6 +406,53 @@ while { [llength $seeds] } {
 }
 puts "Swept $swept gates that drove nothing"
 
+# Shield the base's critical nets from the patch's loads
+# A base net that the patch reads and whose driver has less than 100 ps of
+# setup slack gets a buffer beside its driver, and the patch's pins move
+# behind it. Loaded directly, the outputs of the write-back registers, which
+# the LOOP stage also reads through its forwarding, lost 13 to 27 ps on 149
+# of the base's LOOP paths.
+set tap_limit 100.0
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+set tap_cells {}
+dict for {net_name slack} $tap_slack {
+  if { $slack >= $tap_limit } {
+    continue
+  }
+  set net [find_net $net_name]
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver [$pin getInst]
+    } elseif { [dict exists $new_names [[$pin getInst] getName]] } {
+      lappend loads $pin
+    }
+  }
+  if { $driver eq "" || ![llength $loads] } {
+    continue
+  }
+  set taps [llength $tap_cells]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${prefix}_tap_$taps]
+  set tap_net [odb::dbNet_create $block ${prefix}_tap_net_$taps]
+  dict set nets ${prefix}_tap_net_$taps $tap_net
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm Y] $tap_net
+  foreach pin $loads {
+    attach $pin $tap_net
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend tap_cells $buffer
+  dict set insts ${prefix}_tap_$taps $buffer
+  puts [format "Net %s (%.1f ps at its driver %s): %d patch loads behind %s" $net_name $slack \
+    [$driver getName] [llength $loads] ${prefix}_tap_$taps]
+}
+puts "Critical nets shielded: [llength $tap_cells]"
+
 # Place the new cells where their connections are
 # Each new cell goes to the mean place of the placed pins on its nets, in
 # rounds, so that cells between new cells follow their neighbours.
@@ -446,6 +540,28 @@ proc nearest_sibling { inst place group } {
   }
   return $nearest
 }
+
+# A new flip-flop is placed by the loads of its output alone. Its data
+# comes from a port in the bank (cfg_q), whose path has setup room for the
+# hold delay cells that it needs anyway, while its output feeds the patch's
+# setup paths. Counted with the port, one such flip-flop went 80 um away
+# from the logic that it feeds.
+proc load_place { inst } {
+  set xs {}
+  set ys {}
+  foreach pin [[[$inst findITerm QN] getNet] getITerms] {
+    set place [expr { [$pin isInputSignal] ? [pin_place $pin] : "" }]
+    if { $place ne "" } {
+      lappend xs [lindex $place 0]
+      lappend ys [lindex $place 1]
+    }
+  }
+  if { ![llength $xs] } {
+    return [dict get $::places [$inst getName]]
+  }
+  return [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+    [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
+}
 set siblings [dict create]
 set logic $added
 foreach entry $added_flops {
@@ -453,7 +569,7 @@ foreach entry $added_flops {
   if { $kind eq "moved" } {
     set place [$inst getLocation]
   } else {
-    set place [dict get $places [$inst getName]]
+    set place [load_place $inst]
   }
   set nearest [nearest_sibling $inst $place $group]
   dict set siblings [$inst getName] $nearest
@@ -474,6 +590,7 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+lappend added {*}$tap_cells
 
 # Join each flip-flop to its neighbour's clock leaf and scan chain
 # The flip-flop takes the leaf net and scan enable of the flip-flop beside it,
@@ -504,6 +621,182 @@ foreach filler $fillers {
 unset fillers
 puts "Fillers taken out: [llength $taken]"
 
+# Estimate the wires of the changed nets
+# The base's extracted parasitics of a net whose pins changed no longer
+# fit it, and new nets have none, so each such net gets a Steiner estimate
+# from the placed pins. Every other net keeps the base's extraction.
+proc estimate_touched { } {
+  set missing 0
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set timer_net [get_nets -quiet [plain $name]]
+    if { $timer_net eq "" } {
+      incr missing
+      continue
+    }
+    est::estimate_parasitic_net $timer_net
+  }
+  if { $missing } {
+    error "$missing changed nets not found by the timer"
+  }
+  # The timer keeps the delays that it computed before the estimate
+  sta::delays_invalid
+}
+estimate_touched
+report_corners "the patch as placed"
+set end_slack_placed [end_point_slack $end_pins]
+
+# Swap the patch's setup paths to SLVT
+# The logic cells on the worst path into each changed end point under the
+# margin go to SLVT, one path an end point a round, so that no more cells
+# than needed get faster and shorten hold paths into the register files.
+# A swap keeps the footprint, so it needs no new placement. Paths that the
+# patch does not reach are the base's and are left alone, unlike
+# swap_to_slvt, which takes every path of the bank. The margin allows for
+# the route, which estimated wires do not show. A cell whose output has
+# less than 30 ps of hold slack is kept, because the swap speeds its short
+# paths too. Swapped, the last gates in front of the context files took
+# their write data under the hold margin, and the delay cells then needed
+# cost 90 ps of setup each at the macro pins.
+set setup_margin 30.0
+set hold_guard 30.0
+set swapped [dict create]
+for { set round 0 } { $round < 6 } { incr round } {
+  set cells {}
+  foreach pin $end_pins {
+    foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay max -slack_max $setup_margin \
+        -group_path_count 1 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set point_pin [get_property $point pin]
+        if { ![get_property $point_pin is_port] } {
+          lappend cells [[sta::sta_to_db_pin $point_pin] getInst]
+        }
+      }
+    }
+  }
+  set count 0
+  foreach inst [lsort -unique $cells] {
+    set master [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || [regexp {^(SDF|ICG|HB)} $master] || ![regexp {_ASAP7_75t_(L|R)$} $master] } {
+      continue
+    }
+    set short 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [get_property [get_pins [pin_name $iterm]] slack_min] < $hold_guard } {
+        set short 1
+      }
+    }
+    set faster [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
+    if { !$short && $faster ne "NULL" } {
+      $inst swapMaster $faster
+      dict set swapped [$inst getName] $master
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    break
+  }
+  estimate_touched
+}
+puts "Cells swapped to SLVT on the patch's paths: [dict size $swapped]"
+report_corners "the SLVT swaps"
+
+# Mend the hold paths that the patch makes
+# Each data pin under the margin whose slack the patch made or worsened
+# gets a delay cell in front of it, in up to three rounds. The smallest
+# delay cell that reaches the margin is taken, or the largest that keeps
+# 8 ps of setup slack at SS. A plain buffer comes first, because the
+# smallest HB cell alone gave one port register 22 ps more hold than it
+# needed at the cost of its setup. A pin whose setup slack has no room for the
+# smallest one is left and reported.
+set setup_keep 8.0
+set delay_masters {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc worst_slack { pin kind } {
+  set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1]
+  return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6 }]
+}
+set delay_cells 0
+set hold_mended {}
+set hold_left {}
+for { set round 0 } { $round < 3 } { incr round } {
+  set endpoints [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $port_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set margin [expr { [get_property [get_property $path_end startpoint] is_port] ? $port_hold_margin : $hold_margin }]
+    if { [get_property [get_property $path_end endpoint] is_port] || $slack >= $margin || $name in $hold_left } {
+      continue
+    }
+    if { [dict exists $base_hold $name] && $slack >= [dict get $base_hold $name] - 1.0 } {
+      continue
+    }
+    dict set endpoints $name [list $slack $margin]
+  }
+  dict for {name entry} $endpoints {
+    lassign $entry slack margin
+    set pin [get_pins $name]
+    set db_pin [sta::sta_to_db_pin $pin]
+    set box [$db_pin getBBox]
+    set cell_name ${prefix}_hold_$delay_cells
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] $cell_name]
+    set net [odb::dbNet_create $block ${prefix}_hold_net_$delay_cells]
+    set source [$db_pin getNet]
+    attach [$inst findITerm A] $source
+    attach $db_pin $net
+    attach [$inst findITerm Y] $net
+    $inst setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $inst setPlacementStatus PLACED
+    set kept ""
+    foreach master $delay_masters {
+      if { [[$inst getMaster] getName] ne $master } {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      # Read right after an edit, the timer gave this pin's slack up to
+      # 130 ps off, so the changed nets are estimated and every delay is
+      # computed again before each reading
+      estimate_touched
+      if { [worst_slack $pin max] < $setup_keep } {
+        break
+      }
+      set kept $master
+      if { [worst_slack $pin min] >= $margin } {
+        break
+      }
+    }
+    if { $kept eq "" } {
+      # Take the cell out again, since its setup room is spent
+      attach $db_pin $source
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      dict unset touched ${prefix}_hold_net_$delay_cells
+      estimate_touched
+      lappend hold_left $name
+      puts [format "Hold at %s (%.1f ps) left: setup slack %.1f ps" $name $slack [worst_slack $pin max]]
+      continue
+    }
+    if { [[$inst getMaster] getName] ne $kept } {
+      $inst swapMaster [[ord::get_db] findMaster $kept]
+      estimate_touched
+    }
+    lappend added $inst
+    dict set insts $cell_name $inst
+    set line [format "%s %.1f ps, %s %s, hold %.1f ps, setup %.1f ps" $name $slack $kept $cell_name \
+      [worst_slack $pin min] [worst_slack $pin max]]
+    lappend hold_mended $line
+    puts "Hold at $line"
+    incr delay_cells
+  }
+  puts "Hold round $round: [dict size $endpoints] end points"
+  if { [dict size $endpoints] == 0 } {
+    break
+  }
+}
+puts "Delay cells added: $delay_cells"
+report_corners "the hold delay cells"
+
 # Legalize the new cells only
 # Every other cell is locked for the placer, then given back its status. A
 # new cell keeps one site clear on each side, because one that abutted a
@@ -529,6 +822,113 @@ foreach inst $added {
 
 # Keep the placed patch, so that a route that fails can be studied
 write_db $build_dir/6_eco_placed.odb
+estimate_touched
+report_corners "the legalized patch"
+set end_slack_legal [end_point_slack $end_pins]
+
+# Count the changes against the base
+proc count_changes { } {
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set after [dict create]
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+      continue
+    }
+    set name [$inst getName]
+    dict set after $name 1
+    if { ![dict exists $::before $name] } {
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $::before $name] master location
+    if { $master ne [[$inst getMaster] getName] } {
+      dict incr counts resized
+    }
+    if { $location ne [$inst getLocation] } {
+      dict incr counts moved
+    }
+  }
+  dict for {name record} $::before {
+    if { ![dict exists $after $name] } {
+      dict incr counts removed
+    }
+  }
+  return $counts
+}
+
+# Report the placed patch on estimated wires
+set channel [open $reports/eco_placed.rpt w]
+puts $channel "Placed functional ECO of $design from $base_dir/6_final.odb, new and changed nets estimated"
+puts $channel ""
+set counts [count_changes]
+foreach key {added removed resized moved} {
+  puts $channel [format "%-28s %8d" "Cells $key" [dict get $counts $key]]
+}
+puts $channel [format "%-28s %8d" "Cells swapped to SLVT" [dict size $swapped]]
+puts $channel [format "%-28s %8d" "Hold delay cells" $delay_cells]
+puts $channel [format "%-28s %8d" "Hold end points left" [llength $hold_left]]
+puts $channel [format "%-28s %8d" "Cells added plus moved" [expr { [dict get $counts added] + [dict get $counts moved] }]]
+puts $channel ""
+puts $channel [format "%-10s %14s %14s %14s %14s" "Corner" "Setup base" "Setup placed" "Hold base" "Hold placed"]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  lassign [dict get $slack_before $corner] setup hold
+  puts $channel [format "%-10s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner $setup \
+    [expr { [sta::worst_slack_scene $scene max] * 1e12 }] $hold [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
+}
+puts $channel ""
+puts $channel "Setup slack in ps at each changed end point: base, patch as placed, repaired and legalized"
+foreach pin $end_pins {
+  set values {}
+  foreach table [list $end_slack_before $end_slack_placed $end_slack_legal] {
+    set value [dict get $table $pin]
+    lappend values [expr { $value eq "none" ? "none" : [format %.1f $value] }]
+  }
+  puts $channel [format "%-60s %10s %10s %10s" $pin {*}$values]
+}
+puts $channel ""
+puts $channel "Hold end points mended, worst corner: slack before, delay cell, hold and setup slack after"
+foreach line $hold_mended {
+  puts $channel "  $line"
+}
+foreach name $hold_left {
+  puts $channel "  $name left"
+}
+puts $channel ""
+puts $channel "Base setup end points under 100 ps that the patch worsened by more than 2 ps"
+set worsened 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 100.0 -group_path_count 5000 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  if { [dict exists $base_setup $pin] && $slack < [dict get $base_setup $pin] - 2.0 } {
+    puts $channel [format "%-60s %10.1f %10.1f" $pin [dict get $base_setup $pin] $slack]
+    incr worsened
+  }
+}
+puts $channel "End points worsened: $worsened"
+puts $channel ""
+close $channel
+set new_pins {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend new_pins [pin_name $iterm]
+    }
+  }
+}
+report_checks -corner ss -path_delay max -through [get_pins $new_pins] -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $reports/eco_placed.rpt
+report_checks -corner ff -path_delay min -through [get_pins $new_pins] -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $reports/eco_placed.rpt
+report_checks -corner ff -path_delay min -to [get_pins [lmap entry $added_flops { pin_name [[lindex $entry 0] findITerm D] }]] \
+  -group_path_count 8 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $reports/eco_placed.rpt
+puts [exec head -60 $reports/eco_placed.rpt]
+
+# Stop here where only the placed patch is wanted
+if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed" } {
+  puts "Stopped after the placed patch (ECO_STOP=placed), report $reports/eco_placed.rpt"
+  exit
+}
 
 # Route again the nets around pins that stopped an earlier try
 # The data nets of every cell within a micron of such a pin are routed
@@ -687,31 +1087,7 @@ report_corners "the revision"
 set end_slack_after [end_point_slack [dict keys $end_slack_before]]
 
 # Count the changes against the base
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-set after [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
-    continue
-  }
-  set name [$inst getName]
-  dict set after $name 1
-  if { ![dict exists $before $name] } {
-    dict incr counts added
-    continue
-  }
-  lassign [dict get $before $name] master location
-  if { $master ne [[$inst getMaster] getName] } {
-    dict incr counts resized
-  }
-  if { $location ne [$inst getLocation] } {
-    dict incr counts moved
-  }
-}
-dict for {name record} $before {
-  if { ![dict exists $after $name] } {
-    dict incr counts removed
-  }
-}
+set counts [count_changes]
 
 # Write the change report
 set channel [open $reports/eco_functional.rpt w]

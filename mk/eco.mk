@@ -3,6 +3,8 @@
 ECO_THREADS ?= 4
 # Free memory, in GB, that a revision's detailed route waits for
 ECO_MEMORY_GB ?= 24
+# Free memory, in GB, for a stage that stops before the route
+ECO_PLACED_MEMORY_GB ?= 14
 ECO_LIMIT ?= 200
 ECO_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY := $(foreach vt,LVT RVT SLVT, \
@@ -17,9 +19,10 @@ ECO_SOURCES := rtl designs design.json flow/synth.tcl tb tests model constraints
 .PRECIOUS: build/%/src/applied build/%/rxe_bank/1_synth.v build/%/kagu_rxe/1_synth.v \
   build/%/rxe_bank/eco_patch.txt build/%/kagu_rxe/eco_patch.txt
 
-.PHONY: eco-rev1-bank eco-rev1-top eco-rev2-top eco-sources-rev1 eco-sources-rev2
+.PHONY: eco-rev1-bank eco-rev1-top eco-rev2-top eco-sources-rev1 eco-sources-rev2 eco-rev1-bank-placed
 
 eco-rev1-bank: build/rev1/rxe_bank/6_final.odb
+eco-rev1-bank-placed: build/rev1/rxe_bank/6_eco_placed.odb
 eco-rev1-top: build/rev1/kagu_rxe/6_final.odb
 eco-rev2-top: build/rev2/kagu_rxe/6_final.odb
 eco-sources-rev1: build/rev1/src/applied
@@ -59,6 +62,10 @@ build/%/kagu_rxe/1_synth.v: build/%/src/applied
 	@cd build/$*/src && SYNTH_DESIGN=design.json SYNTH_RESULTS=$(abspath $(@D)) SYNTH_BLACKBOXES=rxe_bank \
 	  $(SYNTH_YOSYS) -q -l $(abspath $(@D))/synth.log || { rm -f $(abspath $@); exit 1; }
 
+# Final databases that the revisions start from
+ECO_BASE_rxe_bank ?= build/rxe_bank
+ECO_BASE_kagu_rxe ?= build/kagu_rxe
+
 # The bank views that each revision's top reads
 ECO_BANK_rev1 := build/rev1/rxe_bank
 ECO_BANK_rev2 := build/rxe_bank
@@ -68,16 +75,16 @@ ECO_BANK_rev2 := build/rxe_bank
 # memory of a detailed route running beside it.
 ECO_CONES := ulimit -v 8000000 && python3 flow/eco_cones.py
 
-build/%/rxe_bank/eco_patch.txt: build/%/rxe_bank/1_synth.v build/rxe_bank/6_final.v flow/eco_cones.py
+build/%/rxe_bank/eco_patch.txt: build/%/rxe_bank/1_synth.v $(ECO_BASE_rxe_bank)/6_final.v flow/eco_cones.py
 	@echo "Finding the $* bank's changed cones, log $(@D)/eco_cones.log"
-	@$(ECO_CONES) --patched $< --routed build/rxe_bank/6_final.v --liberty $(ECO_LIBERTY) \
+	@$(ECO_CONES) --patched $< --routed $(ECO_BASE_rxe_bank)/6_final.v --liberty $(ECO_LIBERTY) \
 	  --prefix eco_$* --limit $(ECO_LIMIT) --out $@ > $(@D)/eco_cones.log 2>&1 \
 	  || { tail -5 $(@D)/eco_cones.log; rm -f $@; exit 1; }
 	@tail -2 $(@D)/eco_cones.log
 
-build/%/kagu_rxe/eco_patch.txt: build/%/kagu_rxe/1_synth.v build/kagu_rxe/6_final.v flow/eco_cones.py
+build/%/kagu_rxe/eco_patch.txt: build/%/kagu_rxe/1_synth.v $(ECO_BASE_kagu_rxe)/6_final.v flow/eco_cones.py
 	@echo "Finding the $* top's changed cones, log $(@D)/eco_cones.log"
-	@$(ECO_CONES) --patched $< --routed build/kagu_rxe/6_final.v \
+	@$(ECO_CONES) --patched $< --routed $(ECO_BASE_kagu_rxe)/6_final.v \
 	  --liberty $(ECO_LIBERTY) $(ECO_BANK_$*)/views/rxe_bank_ss.lib \
 	  --prefix eco_$* --limit $(ECO_LIMIT) --out $@ > $(@D)/eco_cones.log 2>&1 \
 	  || { tail -5 $(@D)/eco_cones.log; rm -f $@; exit 1; }
@@ -95,7 +102,7 @@ define eco_step
 	  until [ $$(awk '/MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO_MEMORY_GB) ]; do \
 	    echo "Waiting for $(ECO_MEMORY_GB) GB of free memory"; sleep 60; done; \
 	  echo "Running flow/eco_functional.tcl, try $$attempt, log $(@D)/logs/6_final.log"; \
-	  ( env ECO_DESIGN=$(1) ECO_BASE=build/$(1) ECO_BUILD=$(@D) ECO_PREFIX=eco_$(2) ECO_THREADS=$(ECO_THREADS) \
+	  ( env ECO_DESIGN=$(1) ECO_BASE=$(ECO_BASE_$(1)) ECO_BUILD=$(@D) ECO_PREFIX=eco_$(2) ECO_THREADS=$(ECO_THREADS) \
 	      BANK_VIEWS=$(ECO_BANK_$(2))/views BANK_GDS=$(ECO_BANK_$(2))/6_final.gds CORNERS="ss ff" \
 	      openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_functional.tcl; \
 	    echo $$? > $(@D)/logs/6_final.status ) > $(@D)/logs/6_final.log 2>&1; \
@@ -110,8 +117,21 @@ define eco_step
 	@exit $$(cat $(@D)/logs/6_final.status)
 endef
 
-build/%/rxe_bank/6_final.odb: build/%/rxe_bank/eco_patch.txt build/rxe_bank/6_final.odb flow/eco_functional.tcl
+build/%/rxe_bank/6_final.odb: build/%/rxe_bank/eco_patch.txt $(ECO_BASE_rxe_bank)/6_final.odb flow/eco_functional.tcl
 	$(call eco_step,rxe_bank,$*)
 
-build/%/kagu_rxe/6_final.odb: build/%/kagu_rxe/eco_patch.txt build/kagu_rxe/6_final.odb flow/eco_functional.tcl
+build/%/kagu_rxe/6_final.odb: build/%/kagu_rxe/eco_patch.txt $(ECO_BASE_kagu_rxe)/6_final.odb flow/eco_functional.tcl
 	$(call eco_step,kagu_rxe,$*)
+
+# Stop after the legalized patch
+# The stage repairs and reports the patch's timing on estimated wires and
+# writes 6_eco_placed.odb, so a repair can be judged without the route.
+build/%/rxe_bank/6_eco_placed.odb: build/%/rxe_bank/eco_patch.txt $(ECO_BASE_rxe_bank)/6_final.odb flow/eco_functional.tcl
+	@mkdir -p $(@D)/logs
+	@until [ $$(awk '/MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO_PLACED_MEMORY_GB) ]; do \
+	  echo "Waiting for $(ECO_PLACED_MEMORY_GB) GB of free memory"; sleep 60; done
+	@echo "Running flow/eco_functional.tcl up to the placed patch, log $(@D)/logs/6_eco_placed.log"
+	@env ECO_DESIGN=rxe_bank ECO_BASE=$(ECO_BASE_rxe_bank) ECO_BUILD=$(@D) ECO_PREFIX=eco_$* ECO_THREADS=$(ECO_THREADS) \
+	  ECO_STOP=placed CORNERS="ss ff" openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_functional.tcl \
+	  > $(@D)/logs/6_eco_placed.log 2>&1 || { tail -5 $(@D)/logs/6_eco_placed.log; rm -f $@; exit 1; }
+	@grep -E '^(Patch|Swept|Flip-flop|Report|  (ss|ff):|Cells swapped|Hold round|Delay cells)' $(@D)/logs/6_eco_placed.log
