@@ -541,12 +541,19 @@ proc nearest_sibling { inst place group } {
   return $nearest
 }
 
-# A new flip-flop is placed by the loads of its output alone. Its data
-# comes from a port in the bank (cfg_q), whose path has setup room for the
-# hold delay cells that it needs anyway, while its output feeds the patch's
-# setup paths. Counted with the port, one such flip-flop went 80 um away
-# from the logic that it feeds.
-proc load_place { inst } {
+# A new flip-flop whose data comes straight from an input port (cfg_q) is
+# placed at the port, so that its hold path runs over a short wire. On the
+# placed patch of run eco-01, the estimate of a 100 um port wire gave up to
+# 30 ps more FF hold slack than the routed and extracted wire. Any other new
+# flip-flop is placed by the loads of its output.
+proc flop_place { inst } {
+  set data [[$inst findITerm D] getNet]
+  foreach bterm [$data getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
   set xs {}
   set ys {}
   foreach pin [[[$inst findITerm QN] getNet] getITerms] {
@@ -563,22 +570,56 @@ proc load_place { inst } {
     [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
 }
 set siblings [dict create]
+set flop_places [dict create]
 set logic $added
 foreach entry $added_flops {
   lassign $entry inst group kind
   if { $kind eq "moved" } {
     set place [$inst getLocation]
   } else {
-    set place [load_place $inst]
+    set place [flop_place $inst]
   }
   set nearest [nearest_sibling $inst $place $group]
   dict set siblings [$inst getName] $nearest
   if { $kind ne "moved" } {
-    dict set places [$inst getName] [$nearest getLocation]
+    dict set flop_places [$inst getName] [$nearest getLocation]
+    dict unset places [$inst getName]
     set logic [lsearch -all -inline -exact -not $logic $inst]
   }
 }
+
+# Place the logic again without the new flip-flops
+# A flip-flop at its port would pull the logic that it feeds away from the
+# registers of the critical paths, so the logic follows its other pins.
 spread $logic
+set places [dict merge $places $flop_places]
+
+# Drive the logic from a flip-flop at a port through a buffer
+# Its output runs about 100 um to the logic, where the SDFHx1 output alone
+# took 172 ps and left a 292 ps slew at SS on estimated wires.
+set drive_cells {}
+foreach entry $added_flops {
+  lassign $entry inst group kind
+  if { $kind eq "moved" || ![llength [[[$inst findITerm D] getNet] getBTerms]] } {
+    continue
+  }
+  set output [[$inst findITerm QN] getNet]
+  set index [llength $drive_cells]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${prefix}_drive_$index]
+  set drive_net [odb::dbNet_create $block ${prefix}_drive_net_$index]
+  dict set nets ${prefix}_drive_net_$index $drive_net
+  foreach pin [$output getITerms] {
+    if { [$pin isInputSignal] } {
+      attach $pin $drive_net
+    }
+  }
+  attach [$buffer findITerm A] $output
+  attach [$buffer findITerm Y] $drive_net
+  $buffer setLocation {*}[dict get $flop_places [$inst getName]]
+  $buffer setPlacementStatus PLACED
+  lappend drive_cells $buffer
+  dict set insts ${prefix}_drive_$index $buffer
+}
 set core [$block getCoreArea]
 foreach inst $added {
   if { ![dict exists $places [$inst getName]] } {
@@ -590,7 +631,7 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-lappend added {*}$tap_cells
+lappend added {*}$tap_cells {*}$drive_cells
 
 # Join each flip-flop to its neighbour's clock leaf and scan chain
 # The flip-flop takes the leaf net and scan enable of the flip-flop beside it,
