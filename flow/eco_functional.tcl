@@ -173,7 +173,7 @@ foreach command $commands {
 
 # Note the base's setup end points near the limit
 # The patch loads some of the base's nets, such as the outputs of the
-# write-back registers that the head search also reads, so these are
+# write-back registers that LOOP and HEAD also read, so these are
 # compared after the patch.
 set base_setup [dict create]
 foreach path_end [find_timing_paths -path_delay max -slack_max 100.0 -group_path_count 5000 -endpoint_path_count 1] {
