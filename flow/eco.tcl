@@ -15,7 +15,7 @@ file mkdir $build_dir/reports
 source flow/eco_common.tcl
 
 # Read the filled bank
-read_extracted $build_dir/6_1_fill.spef
+read_parasitics $build_dir/6_1_fill.spef
 read_constraints
 set_propagated_clock [all_clocks]
 report_corners "the filled bank"
@@ -37,8 +37,65 @@ proc location_um { inst } {
   return [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 
+# Record every net's pins
+# A net is routed again only when a pin joins or leaves it, or a cell on it
+# changes footprint or place. A change of threshold flavor keeps the pins.
+proc pin_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set pins_before [$net getName] [pin_signature $net]
+  }
+}
+
+# Give the changed nets estimated wires
+# An edit takes the extracted parasitics off every net whose pins it
+# changes, and the timer then read those wires as zero: a hold cell at the
+# far end of a 130 um input wire planned at 13 ps read 93 ps at FF after the
+# route, and its path 63 ps worse at SS (run bank-12). Those nets are
+# estimated from placement and every other net keeps its extraction.
+proc refresh_parasitics { } {
+  set changed {}
+  foreach net [$::block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [pin_signature $net] } {
+      lappend changed $name
+    }
+  }
+  set listing $::build_dir/eco_changed_nets.txt
+  set channel [open $listing w]
+  puts $channel [join $changed \n]
+  close $channel
+  puts [exec python3 flow/spef_keep.py $::build_dir/6_1_fill.spef $::build_dir/eco_kept.spef $listing]
+  estimate_parasitics -placement
+  read_parasitics $::build_dir/eco_kept.spef
+  puts "Parasitics: [llength $changed] changed nets estimated from placement, the rest extracted"
+}
+
 # Take the fill out
 remove_fillers
+
+# Start the incremental global route
+# The router notes every net whose pins change from here on, and routes only
+# those nets at the end, over the bank's wires. The clock tree keeps its
+# wires, apart from the leaf nets that the ECO's clock buffers split.
+set_routing_layers -signal ${min_layer}-${max_layer} -clock ${min_clock_layer}-${max_layer}
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-${max_layer} 0.25
+global_route -start_incremental
 
 # Buffer every output port driven by logic
 # Scan chains end on a flip-flop, which then meets the port with no buffer.
@@ -111,6 +168,7 @@ set input_gate [clock_gate_of $header_register]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [pin_name [$input_gate findITerm CLK]]] \
   -location [location_um $input_gate] -buffer_name input_clock_delay -net_name input_clock_delay_net
 puts "Input registers' gate [$input_gate getName] delayed by input_clock_delay"
+refresh_parasitics
 
 # Delay the early port registers
 # Sign-off holds every port register within 5% of the period of the port
@@ -217,7 +275,16 @@ dict for {net sinks} $long_wires {
 }
 
 # Mend setup by threshold flavor
+refresh_parasitics
 swap_to_slvt 3.0
+
+# Size the cells of the paths that flavor swaps left short
+# Run bank-13's DECIDE path into decide_head_moved stayed 1.5 ps short with
+# every cell already SLVT. Only sizes change, and each resized cell is placed
+# and routed again with the ECO's own cells.
+refresh_parasitics
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -max_passes 20
 report_corners "the flavor swaps"
 
 # Mend hold endpoint by endpoint
@@ -232,6 +299,7 @@ set hold_margin 12.0
 set port_hold_margin 16.0
 set setup_keep 8.0
 set delay_cells 0
+refresh_parasitics
 for { set round 0 } { $round < 3 } { incr round } {
   # Path ends go stale once the netlist changes, so the pins are named first
   set endpoints [dict create]
@@ -246,6 +314,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
   }
   set mended 0
+  set delay_pins {}
   dict for {name slack} $endpoints {
     set pin [get_pins $name]
     set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
@@ -277,6 +346,16 @@ for { set round 0 } { $round < 3 } { incr round } {
       puts [format "Hold at %s (%.1f ps) left: setup slack %.1f ps" $name $slack $room]
       continue
     }
+    lappend delay_pins $name
+  }
+
+  # Insert the delay cells
+  # The driver swaps above are database edits, which leave nets for the
+  # estimator to update, and insert_buffer refuses to start on such a state
+  # (EST-0104), so the wires are estimated again first.
+  refresh_parasitics
+  foreach name $delay_pins {
+    set pin [get_pins $name]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
@@ -286,6 +365,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     incr mended
   }
   puts "Hold round $round: $mended delay cells"
+  refresh_parasitics
   if { $mended == 0 } {
     break
   }
@@ -297,38 +377,97 @@ report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_hold_
 
 # Legalize only the new and changed cells
 # Every cell that kept its footprint and place is locked, so that only the
-# ECO's cells move.
+# ECO's cells move. A new cell keeps one site clear on each side, because in
+# the functional ECO one that abutted a routed cell took the only access
+# point of a pin beside it, and the detailed router stopped with DRT-1231.
 set locked {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [dict get $before $name] eq [footprint $inst] \
       && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif { ![dict exists $before $name] || [dict get $before $name] ne [footprint $inst] } {
+    lappend changed $name
   }
+}
+if { [llength $changed] } {
+  set_placement_padding -instances [get_cells $changed] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route again
-# A detailed route of only the changed nets, over the wires of the routed
-# bank, broke into 1.7 million markers and a crash, so every signal wire is
-# routed again on the ECO's placement.
-set rerouted 0
+# Nets to route again
+# Every net whose pins changed, every new net, and the nets that the first
+# route left with a marker, so that the router meets those places afresh.
+set reroute [dict create]
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_signature $net] } {
+    dict set reroute $name $net
   }
 }
-puts "ECO cells: [expr { [llength [$block getInsts]] - [llength $locked] }], nets routed again: $rerouted"
-set_routing_layers -signal ${min_layer}-${max_layer} -clock ${min_clock_layer}-${max_layer}
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-${max_layer} 0.25
-global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+set changed_nets [dict size $reroute]
+set marker_nets 0
+if { [file exists $build_dir/reports/5_route_drc.rpt] } {
+  set channel [open $build_dir/reports/5_route_drc.rpt]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![dict exists $reroute $name] } {
+      dict set reroute $name $net
+      incr marker_nets
+    }
+  }
+  close $channel
+}
+
+# Nets around pins that stopped an earlier try
+# A pin whose access the router could not find (DRT-1231) is written to this
+# file by hand from the log; every data net within a micron of its cell is
+# then routed afresh with it.
+set stopped_pins $build_dir/eco_access_pins.txt
+set access_nets 0
+if { [file exists $stopped_pins] } {
+  set channel [open $stopped_pins]
+  set reach [ord::microns_to_dbu 1.0]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set stopped [$block findInst [file dirname $pin]]
+    if { $stopped eq "NULL" } {
+      puts "No instance for pin $pin of $stopped_pins"
+      continue
+    }
+    set box [$stopped getBBox]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if { [$other xMin] <= [$box xMax] + $reach && [$other xMax] >= [$box xMin] - $reach
+           && [$other yMin] <= [$box yMax] + $reach && [$other yMax] >= [$box yMin] - $reach } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { [$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && ![dict exists $reroute [$net getName]] } {
+            dict set reroute [$net getName] $net
+            incr access_nets
+          }
+        }
+      }
+    }
+  }
+  close $channel
+}
+foreach net [dict values $reroute] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO cells placed: [llength $changed], nets routed again: [dict size $reroute] ($changed_nets changed, $marker_nets with a marker of the first route, $access_nets around stopped pins)"
+
+# Route the changed nets over the rest of the routed bank
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 

@@ -14,6 +14,16 @@ proc read_extracted { file } {
   }
 }
 
+# Read parasitics written by an earlier session
+# Extraction drops the router's patches from the wires in memory, and the
+# incremental detailed route then read every wire as broken (1.7 million
+# markers and a crash), so a session that routes again never extracts first.
+proc read_parasitics { file } {
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
+}
+
 proc report_corners { stage } {
   puts "Report for $stage"
   foreach corner $::corners {

@@ -71,6 +71,71 @@ report_corners "the hold swaps"
 swap_to_slvt 3.0
 report_corners "the setup swaps"
 
+# Speed up delay cells and launching flip-flops with spare hold
+# The ECO plans its delay cells on estimated wires, and a cell at the end of
+# a long input wire read about 90 ps at FF once routed, where the plan took
+# 13 ps (run bank-13). A delay cell or launching flip-flop of a path still
+# short of setup goes to a faster flavor where every path through it keeps
+# 16 ps of hold.
+set kept_hold 16.0
+for { set round 0 } { $round < 3 } { incr round } {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 3.0 -group_path_count 200 -endpoint_path_count 1] {
+    set first 1
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { ![get_property $pin is_port] } {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [[$inst getMaster] getName]
+        if { [string match HB* $master] || ($first && [string match SDF* $master]) } {
+          lappend cells $inst
+        }
+      }
+      set first 0
+    }
+  }
+  set swapped 0
+  foreach inst [lsort -unique $cells] {
+    set master [[$inst getMaster] getName]
+    set faster ""
+    foreach flavor {SL L} {
+      if { [regexp "_$flavor\$" $master] } {
+        break
+      }
+      set candidate [[ord::get_db] findMaster [regsub {_(R|L|SL)$} $master _$flavor]]
+      if { $candidate ne "NULL" } {
+        set faster $candidate
+        break
+      }
+    }
+    if { $faster eq "" } {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set output [get_pins [pin_name $iterm]]
+      }
+    }
+    if { $output eq "" } {
+      continue
+    }
+    $inst swapMaster $faster
+    set hold [find_timing_paths -through $output -path_delay min -group_path_count 1]
+    if { [llength $hold] && [get_property [lindex $hold 0] slack] < $kept_hold } {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    puts "Cell [$inst getName] made [$faster getName]"
+    incr swapped
+  }
+  puts "Delay cell and flip-flop round $round: $swapped cells made faster"
+  if { $swapped == 0 } {
+    break
+  }
+}
+report_corners "the delay cell and flip-flop swaps"
+
 # Write the final database, DEF and netlist
 # They are written before extraction, which drops the router's patches.
 save_stage 6_final

@@ -40,3 +40,9 @@ check_supplies
 # The timing ECO stage reads it, and writes the final database, netlists,
 # parasitics and GDS.
 save_stage 6_1_fill
+
+# Extract the filled bank
+# The timing ECO reads these parasitics, because extraction in its own
+# session would drop the router's patches from the wires it routes again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_1_fill.spef
