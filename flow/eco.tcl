@@ -62,12 +62,18 @@ foreach net [$block getNets] {
 # An edit takes the extracted parasitics off every net whose pins it
 # changes, and the timer then read those wires as zero: a hold cell at the
 # far end of a 130 um input wire planned at 13 ps read 93 ps at FF after the
-# route, and its path 63 ps worse at SS (run bank-12). Those nets are
-# estimated from placement and every other net keeps its extraction.
+# route, and its path 63 ps worse at SS (run bank-12). Those nets get a
+# Steiner estimate from their placed pins, and every other net keeps its
+# extraction. The whole bank is estimated first, because insert_buffer
+# refuses to start while database edits wait for the estimator (EST-0104)
+# and a single net's estimate crashed the tool without one. Reading the
+# extraction then clears every estimate, so the changed nets are left out
+# of it and estimated again one by one, and the timer's delays are
+# invalidated after that.
 proc refresh_parasitics { } {
   set changed {}
   foreach net [$::block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
     set name [$net getName]
@@ -82,6 +88,19 @@ proc refresh_parasitics { } {
   puts [exec python3 flow/spef_keep.py $::build_dir/6_1_fill.spef $::build_dir/eco_kept.spef $listing]
   estimate_parasitics -placement
   read_parasitics $::build_dir/eco_kept.spef
+  set missing 0
+  foreach name $changed {
+    set timer_net [get_nets -quiet [string map {\\ {}} $name]]
+    if { $timer_net eq "" } {
+      incr missing
+      continue
+    }
+    est::estimate_parasitic_net $timer_net
+  }
+  if { $missing } {
+    error "$missing changed nets not found by the timer"
+  }
+  sta::delays_invalid
   puts "Parasitics: [llength $changed] changed nets estimated from placement, the rest extracted"
 }
 

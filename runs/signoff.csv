@@ -7,15 +7,15 @@ rxe_bank,bench_latency_cycles,11
 rxe_bank,bench_payload_gbps,413.5
 rxe_bank,bench_workload_from_ns,807
 rxe_bank,bench_workload_to_ns,18106
-rxe_bank,cell_area_um2,6499.98
+rxe_bank,cell_area_um2,6508.5
 rxe_bank,core_area_um2,31368.9
 rxe_bank,die_area_um2,31760.6
 rxe_bank,excepted_endpoints,8
 rxe_bank,exceptions,5
-rxe_bank,hold_slack_ns,-0.003978
+rxe_bank,hold_slack_ns,0.008048
 rxe_bank,period_ns,0.94118
-rxe_bank,power_mw,77.7821
-rxe_bank,setup_slack_ns,-0.047971
+rxe_bank,power_mw,77.9324
+rxe_bank,setup_slack_ns,0.001708
 rxe_bank,synth_cells,33457
 rxe_bank,timed_endpoints,35678
-rxe_bank,wire_length_um,450439
+rxe_bank,wire_length_um,449120
