@@ -383,7 +383,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     incr delay_cells
     incr mended
   }
-  puts "Hold round $round: $mended delay cells"
+  puts "Hold round $round: $mended end points mended, [llength $delay_pins] of them with a delay cell"
   refresh_parasitics
   if { $mended == 0 } {
     break

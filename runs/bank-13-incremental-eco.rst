@@ -74,10 +74,13 @@ cell already SLVT.
 Results
 --------
 
-The ECO of the final try added 415 cells (408 delay cells, 4 output
-buffers, 2 clock buffers, 1 clock-wire buffer), sized 2 cells up, swapped
-34 to SLVT and routed 829 nets again in 22 minutes to no marker. The
-flavor stage then made 269 delay cells and launching flip-flops faster.
+The ECO of the final try added 342 cells (337 delay cells, 4 output
+buffers and one clock buffer ahead of the input registers' gate), made 71
+drivers of hold paths BUFx2, sized 2 cells up, swapped 54 cells to SLVT
+and routed 829 nets again in 22 minutes to no marker. Its log counts the
+driver swaps with the delay cells (``Hold round 0: 407 delay cells``),
+which the message now tells apart. The flavor stage then made 269 delay
+cells and launching flip-flops faster.
 Final utilization is 46.31% (14,527 um2 of cells, taps and macros).
 ``signoff run signoff/rxe_bank.toml --record`` gave SIGNOFF PASS with 28
 checks passed, the die-area goal included; the pending rows of run
