@@ -205,8 +205,14 @@ suppress_message PPL 70
 # Place receive pins on the west edge along the bank row
 # The skid buffer stands beside them in the west margin, so that its path to
 # the broadcast register at mid-row can cross the banks on M6 instead of
-# running along the north strip beside the broadcast itself.
-place_edge_pins [port_names rx_*] west M4 $bank_y [expr { $bank_y + $bank_height }]
+# running along the north strip beside the broadcast itself. The handshake
+# pins sit next to rx_tuser, whose flow bits the wake logic reads, so that the
+# ready register and the wake logic are placed together beside them.
+set handshake_pins {rx_tlast rx_tvalid rx_tready}
+set receive_pins [lmap pin [port_names rx_*] { expr { $pin in $handshake_pins ? [continue] : $pin } }]
+set first_user [lsearch -glob $receive_pins rx_tuser*]
+set receive_pins [linsert $receive_pins $first_user {*}$handshake_pins]
+place_edge_pins $receive_pins west M4 $bank_y [expr { $bank_y + $bank_height }]
 
 # Place AXI write pins on the east edge
 place_edge_pins [port_names axi_*] east M4 $core_y0 $core_y1

@@ -151,7 +151,8 @@ set bank_boxes [lmap inst $bank_insts { lmap value [list [[$inst getBBox] xMin] 
 lassign [lindex $bank_boxes 0] row_x0 row_y0
 lassign [lindex $bank_boxes end] - - row_x1 row_y1
 set middle [expr { ([lindex $bank_boxes 1 2] + [lindex $bank_boxes 2 0]) / 2 }]
-set anchored [anchor_registers [broadcast_registers $bank_insts] \
+set broadcast [broadcast_registers $bank_insts]
+set anchored [anchor_registers $broadcast \
   [list [expr { $middle - 16 }] [expr { $row_y1 + 3 }] [expr { $middle + 16 }] [expr { [lindex $core_box 3] - 3 }]] \
   "Broadcast register"]
 
@@ -168,9 +169,92 @@ lappend anchored {*}[anchor_registers $east_registers \
 
 set receive_ports [lmap bterm [$block getBTerms] {
   expr { [string match rx_* [$bterm getName]] && [$bterm getNet] ne "NULL" ? [$bterm getNet] : [continue] } }]
-lappend anchored {*}[anchor_registers [registers_after $receive_ports] \
+set skid_items [registers_after $receive_ports]
+lappend anchored {*}[anchor_registers $skid_items \
   [list [expr { [lindex $core_box 0] + 0.2 }] $row_y0 [expr { $row_x0 - 2.5 }] $row_y1] \
   "Receive skid buffer"]
+
+# Lead the skid buffer's outputs over the banks
+# The skid buffer in the west margin feeds the broadcast register at mid-row
+# in the north strip. In run top-08 placement put the repeaters of these 640
+# nets along the north strip, where they met the broadcast's own 1,280 wires
+# to the banks' north faces, and the trial route overflowed by 1,089 there.
+# Each such net gets three fixed repeaters before global placement, one at
+# the east side of the margin and one in each of the first two channels, all
+# at one height near its skid bits, so that it crosses the first two
+# banks on M6 and rises in the second channel to the broadcast register. The
+# nets up to the last repeater are dont_touch, since a repeater added over a
+# bank would be legalized far from the wire, and the repeaters become
+# dont_touch once their supplies are connected, since repair would otherwise
+# strip them. The first repeater stands beside the skid multiplexer, whose
+# one-x output reached the first channel with a 500 ps slew in a trial.
+set skid_registers {}
+foreach inst [lrange $anchored end-[expr { [llength $skid_items] - 1 }] end] {
+  dict set skid_registers $inst 1
+}
+
+# Heights of the skid registers that a cell reads within a few levels of logic
+proc skid_heights { inst skid_registers depth } {
+  set heights {}
+  foreach pin [$inst getITerms] {
+    if { ![$pin isInputSignal] || [$pin getNet] eq "NULL" || [set source [net_driver [$pin getNet]]] eq "" } {
+      continue
+    }
+    set cell [$source getInst]
+    if { [dict exists $skid_registers $cell] } {
+      lappend heights [lindex [$cell getLocation] 1]
+    } elseif { $depth > 1 && ![is_register $cell] } {
+      lappend heights {*}[skid_heights $cell $skid_registers [expr { $depth - 1 }]]
+    }
+  }
+  return $heights
+}
+
+set lead_x [list [ord::microns_to_dbu [expr { $row_x0 - 3.0 }]] \
+  [ord::microns_to_dbu [expr { ([lindex $bank_boxes 0 2] + [lindex $bank_boxes 1 0]) / 2 }]] \
+  [ord::microns_to_dbu [expr { ([lindex $bank_boxes 1 2] + [lindex $bank_boxes 2 0]) / 2 }]]]
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set leads {}
+foreach item $broadcast {
+  set load [[lindex $item 0] findITerm D]
+  set driver [net_driver [$load getNet]]
+  if { $driver eq "" || [llength [[$load getNet] getITerms]] != 2 } {
+    continue
+  }
+  set heights [skid_heights [$driver getInst] $skid_registers 2]
+  if { [llength $heights] } {
+    lappend leads [list $load $driver [expr { [tcl::mathop::+ {*}$heights] / double([llength $heights]) }]]
+  }
+}
+
+# Spread the leads evenly over the bank height in the order of their bits
+# The skid buffer holds four registers in every other row, so leads at the
+# heights of their bits put four wires into each routing cell of M6 over the
+# first bank, where the trial route found room for three.
+set low_y [ord::microns_to_dbu [expr { $row_y0 + 1.0 }]]
+set pitch [expr { ([ord::microns_to_dbu [expr { $row_y1 - 1.0 }]] - $low_y) / double(max(1, [llength $leads])) }]
+set led 0
+set held_leads {}
+foreach lead [lsort -real -index 2 $leads] {
+  lassign $lead load driver
+  set y [expr { round($low_y + ($led + 0.5) * $pitch) }]
+  $load disconnect
+  set input [$driver getNet]
+  foreach x $lead_x stage {1 2 3} {
+    set repeater [odb::dbInst_create $block $repeater_master "skid_lead_${led}_$stage"]
+    [$repeater findITerm A] connect $input
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus FIRM
+    $input setDoNotTouch 1
+    lappend held_leads $repeater
+    lappend anchored $repeater
+    set input [odb::dbNet_create $block "skid_lead_${led}_$stage"]
+    [$repeater findITerm Y] connect $input
+  }
+  $load connect $input
+  incr led
+}
+puts "Skid buffer outputs: $led of [llength $broadcast] broadcast bits led through the margin and the first two channels"
 
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
@@ -209,33 +293,63 @@ proc cone_cells { nets direction } {
   return $found
 }
 
+# Move flops and the gates between them and the receive ports to the ports
+# The gates are those in the fanout of the ports and in the fanin of the flops,
+# and they go to the mean height of the ports that they read.
+proc move_to_ports { flops receive_nets from_ports name } {
+  set block [ord::get_db_block]
+  set cells [lmap inst [dict keys [cone_cells [lmap flop $flops { [$flop findITerm D] getNet }] fanin]] {
+    expr { [dict exists $from_ports $inst] ? $inst : [continue] } }]
+  set heights {}
+  foreach net $receive_nets {
+    foreach pin [$net getITerms] {
+      if { [lsearch -exact $cells [$pin getInst]] >= 0 } {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        lappend heights [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        break
+      }
+    }
+  }
+  set y [expr { round([tcl::mathop::+ {*}$heights] / double([llength $heights])) }]
+  set x [expr { [[$block getCoreArea] xMin] + [ord::microns_to_dbu 4.0] }]
+  foreach inst [concat $flops $cells] {
+    $inst setLocation $x $y
+  }
+  puts [format "%s: %d flops and %d gates moved to x = %.1f um, y = %.1f um" $name [llength $flops] \
+    [llength $cells] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 set block [ord::get_db_block]
-set wake_flops [lmap inst [$block getInsts] {
-  expr { [string match {in_wake*} [$inst getName]] || [string match {u_rx_steer.header_bank_q*} [$inst getName]] ? $inst : [continue] } }]
 set receive_nets [lmap bterm [$block getBTerms] {
   expr { [string match rx_* [$bterm getName]] && [$bterm getNet] ne "NULL" ? [$bterm getNet] : [continue] } }]
 set from_ports [cone_cells $receive_nets fanout]
-set wake_cells [lmap inst [dict keys [cone_cells [lmap flop $wake_flops { [$flop findITerm D] getNet }] fanin]] {
-  expr { [dict exists $from_ports $inst] ? $inst : [continue] } }]
+set wake_flops [lmap inst [$block getInsts] {
+  expr { [string match {in_wake*} [$inst getName]] || [string match {u_rx_steer.header_bank_q*} [$inst getName]] ? $inst : [continue] } }]
+move_to_ports $wake_flops $receive_nets $from_ports "Wake logic"
 
-# Move them to the mean height of the ports that they read
-set heights {}
-foreach net $receive_nets {
-  foreach pin [$net getITerms] {
-    if { [lsearch -exact $wake_cells [$pin getInst]] >= 0 } {
-      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-      lappend heights [expr { ([$box yMin] + [$box yMax]) / 2 }]
-      break
-    }
+# Place the port state at the receive ports
+# rx_tready is registered from the skid occupancy after this cycle, and the
+# occupancy, the packet flag and the write pointer all count rx_tvalid after
+# its 376 ps of input delay. The steering logic also reads them, and in run
+# top-08 it pulled the ready register and the occupancy logic 150 um into the
+# north strip, where the path lost 212 ps on one repeater's wire. These
+# registers and the gates between them and the ports stand beside the ports,
+# and the pop term from the steering logic comes from registers.
+set ready_net [[$block findBTerm rx_tready] getNet]
+set driver [net_driver $ready_net]
+while { $driver ne "" && ![is_register [$driver getInst]] } {
+  set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+}
+if { $driver eq "" } {
+  error "rx_tready is not driven by a register"
+}
+set port_state [list [$driver getInst]]
+foreach inst [$block getInsts] {
+  if { [regexp {^u_rx_steer\.(skid_count|rx_in_packet|skid_write)\M} [$inst getName]] } {
+    lappend port_state $inst
   }
 }
-set wake_y [expr { round([tcl::mathop::+ {*}$heights] / double([llength $heights])) }]
-set wake_x [expr { [[$block getCoreArea] xMin] + [ord::microns_to_dbu 4.0] }]
-foreach inst [concat $wake_flops $wake_cells] {
-  $inst setLocation $wake_x $wake_y
-}
-puts [format "Wake logic: %d flops and %d gates moved to x = %.1f um, y = %.1f um" [llength $wake_flops] \
-  [llength $wake_cells] [ord::dbu_to_microns $wake_x] [ord::dbu_to_microns $wake_y]]
+move_to_ports $port_state $receive_nets $from_ports "Port state"
 
 # Stitch the scan chains
 # The RTL links core chain k from scan_in[k] through chain k of every bank to
@@ -455,6 +569,12 @@ connect_chain [lmap inst $order { list [$inst findITerm SI] [$inst findITerm QN]
   [$block findBTerm "scan_in\[8\]"] [$block findBTerm "scan_out\[8\]"]
 puts "Scan chain 8: [llength $order] ring flops"
 global_connect
+
+# Hold the skid buffer's leads
+# Supplies are connected first, since global_connect skips dont_touch cells.
+foreach object $held_leads {
+  $object setDoNotTouch 1
+}
 
 # Repair slew, capacitance and fanout
 # test_mode is held at 0 in the flow, and repair leaves a constant net alone,
