@@ -62,20 +62,20 @@ proc arrival { pin { corner ss } } {
   return [expr { [get_property $sta_pin arrival_min_rise] / 0.95 }]
 }
 
-# Take the banks and RAMs off the clock
-# The tree builder would put them on a macro tree of their own. The RAMs are
-# hung on the register tree afterwards and the banks on the branch that meets
-# their insertion delay.
+# Take the banks off the clock
+# Each bank is fed by a spine of its own after the tree is built, aimed at
+# its insertion delay. The completion queue's RAMs stay on the clock and get
+# leaf buffers like the ungated registers.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ni {rxe_bank fakeram_256x64} } {
+  if { [[$inst getMaster] getName] ne "rxe_bank" } {
     continue
   }
   set pin [$inst findITerm clk]
   dict set macro_clocks [$inst getName] [[$pin getNet] getName]
   $pin disconnect
 }
-puts "Macros taken off the tree: [dict keys $macro_clocks]"
+puts "Banks taken off the tree: [dict keys $macro_clocks]"
 
 proc driver_of { net } {
   foreach pin [$net getITerms] {
@@ -114,19 +114,21 @@ proc gate_level { gate } {
   return $level
 }
 
-# Split located pins into groups of at most size, halving the longer side
-proc split_pins { pins size } {
-  if { [llength $pins] <= $size } {
-    return [list $pins]
-  }
+# Split located pins into groups of at most size within a diameter in dbu
+# The longer side is halved until both hold. In run top-08 the count alone
+# was split, and groups of scattered registers spread over 150 um.
+proc split_pins { pins size diameter } {
   set xs [lmap pin $pins { lindex $pin 1 }]
   set ys [lmap pin $pins { lindex $pin 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $pins] <= $size && max($width, $height) <= $diameter } {
+    return [list $pins]
+  }
   set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $pins]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_pins [lrange $sorted 0 [expr { $half - 1 }]] $size] \
-    [split_pins [lrange $sorted $half end] $size]]
+  return [concat [split_pins [lrange $sorted 0 [expr { $half - 1 }]] $size $diameter] \
+    [split_pins [lrange $sorted $half end] $size $diameter]]
 }
 
 proc clone_gate { gate size } {
@@ -139,7 +141,7 @@ proc clone_gate { gate size } {
     }
   }
   set copy 0
-  foreach group [split_pins $pins $size] {
+  foreach group [split_pins $pins $size [ord::microns_to_dbu 20.0]] {
     set x [expr { round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / double([llength $group])) }]
     set y [expr { round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / double([llength $group])) }]
     if { $copy == 0 } {
@@ -177,17 +179,109 @@ foreach item [lsort -integer -decreasing -index 0 $gates] {
 }
 puts "Clock gates: [llength $gates] gates, $copies copies added"
 
+# Give the ungated registers leaf buffers in place of gates
+# The registers without a gate, about 640 of them, take a load-enable mux
+# because their load condition needs a ready input. In run top-08 the tree
+# builder put the gates on a tree of their own and reached these registers
+# through 18 delay buffers at the root, which clocked them 282 ps after the
+# gates that their flags enable, and delay chains track gates badly across
+# corners. Each group of at most 16 close together gets a BUFx2 instead,
+# whose delay into one tree buffer is near a gate's, so that every top
+# register of clk sits behind exactly one leaf cell of the same tree.
+set clock_port_net [[$block findBTerm clk] getNet]
+set ungated {}
+foreach pin [$clock_port_net getITerms] {
+  if { [$pin isInputSignal] && [regexp {^(SDF|fakeram)} [[[$pin getInst] getMaster] getName]] } {
+    lappend ungated [concat [list $pin] [pin_location $pin]]
+  }
+}
+set leaf_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set leaves 0
+foreach group [split_pins $ungated $gate_group [ord::microns_to_dbu 20.0]] {
+  set x [expr { round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / double([llength $group])) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / double([llength $group])) }]
+  set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaves]
+  set net [odb::dbNet_create $block clock_leaf_net_$leaves]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect $clock_port_net
+  [$leaf findITerm Y] connect $net
+  foreach pin $group {
+    [lindex $pin 0] disconnect
+    [lindex $pin 0] connect $net
+  }
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  incr leaves
+}
+puts "Ungated registers: [llength $ungated] behind $leaves leaf buffers"
+
 # Buffer the gates' enables and legalize the copies
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Build the register trees
-# Buffers are LVT, and clock wires are estimated on M5. Levels are balanced,
-# so that an ungated leaf gets a buffer where a gated one has its gate.
+# Give each region of the die a root of its own
+# The top's registers lie in a ring around the bank row: the two strips, the
+# west margin and the east region. One tree over all of them put its H-tree
+# in the channels, whose branches ran back and forth across the banks, and
+# the leaf cells spread from 540 to 877 ps at SS in a trial. Each region's
+# leaf cells instead hang on a BUFx12 at their centre, so that the tree
+# builder makes one tree inside each region and a small one to the four
+# roots. The regions are balanced afterwards. Leaf cells in a channel go to
+# the strip on their side of the row's middle.
+set bank_boxes [lmap name [dict keys $macro_clocks] { [$block findInst $name] getBBox }]
+set row_x0 [tcl::mathfunc::min {*}[lmap box $bank_boxes { $box xMin }]]
+set row_x1 [tcl::mathfunc::max {*}[lmap box $bank_boxes { $box xMax }]]
+set row_middle [expr { ([[lindex $bank_boxes 0] yMin] + [[lindex $bank_boxes 0] yMax]) / 2 }]
+set region_leaves {}
+foreach pin [$clock_port_net getITerms] {
+  set inst [$pin getInst]
+  if { ![$pin isInputSignal] || !([is_clock_gate $inst] || [string match clock_leaf_* [$inst getName]]) } {
+    continue
+  }
+  lassign [pin_location $pin] x y
+  set region [expr { $x < $row_x0 ? "west" : ($x > $row_x1 ? "east" : ($y < $row_middle ? "south" : "north")) }]
+  dict lappend region_leaves $region [list $pin $x $y]
+}
+set region_roots {}
+dict for {region pins} $region_leaves {
+  set x [expr { round([tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins])) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 2 }]] / double([llength $pins])) }]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_region_$region]
+  set net [odb::dbNet_create $block clock_region_net_$region]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $clock_port_net
+  [$root findITerm Y] connect $net
+  foreach pin $pins {
+    [lindex $pin 0] disconnect
+    [lindex $pin 0] connect $net
+  }
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  dict set region_roots $region $root
+  puts [format "Region %s: %d leaf cells, root at %.1f %.1f um" $region [llength $pins] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+detailed_placement
+
+# Build the register trees to the leaf cells
+# Buffers are LVT, and clock wires are estimated on M5. The gates and leaf
+# buffers are the sinks of their region's tree, and with -no_insertion_delay
+# the builder makes no separate tree for the gates and adds no delay chain,
+# so every top register has the same number of cells from its region's root.
+# The leaf cells are fixed while the trees are built, so that the builder
+# does not clone them again.
+set leaf_cells [lmap inst [$block getInsts] {
+  expr { [is_clock_gate $inst] || [string match clock_leaf_* [$inst getName]] ? $inst : [continue] } }]
+foreach inst $leaf_cells {
+  $inst setPlacementStatus FIRM
+}
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 30 -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter 30 -no_insertion_delay -repair_clock_nets
+foreach inst $leaf_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Read the constraints against the built tree and legalize it
 # The macros are aimed at arrivals measured after legalization, because the
@@ -265,136 +359,308 @@ foreach corner $corners {
   set register_mean($corner) [report_arrivals clk $corner]
 }
 
-# Collect the nets of a clock tree below its root net
-proc tree_nets { root } {
-  set found [list $root]
-  for { set index 0 } { $index < [llength $found] } { incr index } {
-    foreach pin [[lindex $found $index] getITerms] {
-      set inst [$pin getInst]
-      if { [$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
-        set out [[$inst findITerm Y] getNet]
-        if { $out ne "NULL" && $out ni $found } {
-          lappend found $out
+# Replace a chain of buffers between a source net and a tail net
+# The chain's cells are named prefix_0 and up, its inner nets prefix_net_0
+# and up, and they stand in a column from x, y in dbu.
+proc set_chain { prefix source tail count master x y } {
+  set block [ord::get_db_block]
+  for { set index 0 } { [set old [$block findInst ${prefix}_$index]] ne "NULL" } { incr index } {
+    odb::dbInst_destroy $old
+    set net [$block findNet ${prefix}_net_$index]
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+  set input $source
+  for { set index 0 } { $index < $count } { incr index } {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    $cell setLocation $x [expr { $y + $index * 270 }]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    if { $index == $count - 1 } {
+      set input $tail
+    } else {
+      set input [odb::dbNet_create $block ${prefix}_net_$index]
+      $input setSigType CLOCK
+    }
+    [$cell findITerm Y] connect $input
+  }
+}
+
+# Balance the regions by a chain of BUFx4 in front of each early root
+# Each region's registers aim at the latest region's mean arrival at both
+# corners. The chain's length is chosen from the step of one stage, measured
+# from the rounds before.
+proc region_means { region_roots } {
+  set means {}
+  set leaves {}
+  dict for {region root} $region_roots {
+    dict set leaves [[$root findITerm Y] getNet] $region
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    while { $driver ne "" && ![string match *dbBTerm* $driver] && ![dict exists $leaves [$driver getNet]] } {
+      set cell [$driver getInst]
+      set input [expr { [is_clock_gate $cell] ? "CLK" : "A" }]
+      if { [$cell findITerm $input] eq "NULL" } {
+        set driver ""
+        break
+      }
+      set driver [driver_of [[$cell findITerm $input] getNet]]
+    }
+    if { $driver eq "" || [string match *dbBTerm* $driver] } {
+      continue
+    }
+    set region [dict get $leaves [$driver getNet]]
+    foreach corner $::corners {
+      dict lappend means $region $corner [arrival [$inst findITerm CLK] $corner]
+    }
+  }
+  set result {}
+  dict for {region values} $means {
+    foreach corner $::corners {
+      set list [lmap {key value} $values { expr { $key eq $corner ? $value : [continue] } }]
+      dict set result $region $corner [expr { [tcl::mathop::+ {*}$list] / [llength $list] }]
+    }
+  }
+  return $result
+}
+set region_step(ss) 18.0
+set region_step(ff) 9.0
+dict for {region root} $region_roots {
+  set input_net [[$root findITerm A] getNet]
+  set region_source($region) $input_net
+  set tail [odb::dbNet_create $block clock_region_input_$region]
+  $tail setSigType CLOCK
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $tail
+  set region_length($region) 1
+  lassign [pin_location [$root findITerm A]] region_x($region) region_y($region)
+  set_chain clock_region_delay_$region $input_net $tail 1 BUFx4_ASAP7_75t_L $region_x($region) $region_y($region)
+}
+estimate_parasitics -placement
+set means [region_means $region_roots]
+for { set round 0 } { $round < 3 } { incr round } {
+  foreach corner $corners {
+    set region_latest($corner) [tcl::mathfunc::max {*}[lmap region [dict keys $region_roots] { dict get $means $region $corner }]]
+  }
+  dict for {region root} $region_roots {
+    set line [format "Region round %d: %-6s %2d stages" $round $region $region_length($region)]
+    set region_best $region_length($region)
+    set region_worst -1
+    for { set length 1 } { $length <= $region_length($region) + 20 } { incr length } {
+      set worst 0.0
+      foreach corner $corners {
+        set error [expr { [dict get $means $region $corner] - $region_latest($corner) + ($length - $region_length($region)) * $region_step($corner) }]
+        set worst [expr { max($worst, abs($error)) }]
+      }
+      if { $region_worst < 0 || $worst < $region_worst } {
+        set region_worst $worst
+        set region_best $length
+      }
+    }
+    foreach corner $corners {
+      append line [format ", %s %+6.1f ps" $corner [expr { [dict get $means $region $corner] - $region_latest($corner) }]]
+    }
+    puts $line
+    set region_change($region) [expr { $region_best - $region_length($region) }]
+    set region_length($region) $region_best
+    set_chain clock_region_delay_$region $region_source($region) [$block findNet clock_region_input_$region] $region_best \
+      BUFx4_ASAP7_75t_L $region_x($region) $region_y($region)
+  }
+  estimate_parasitics -placement
+  set new_means [region_means $region_roots]
+  foreach corner $corners {
+    set moves {}
+    dict for {region root} $region_roots {
+      if { $region_change($region) != 0 } {
+        set shift [expr { ([dict get $new_means $region $corner] - [dict get $means $region $corner]) / $region_change($region) }]
+        if { $shift > 0 } {
+          lappend moves $shift
         }
       }
     }
+    if { [llength $moves] } {
+      set region_step($corner) [expr { [tcl::mathop::+ {*}$moves] / [llength $moves] }]
+    }
   }
-  return $found
+  set means $new_means
+}
+dict for {region root} $region_roots {
+  puts [format "Region %-6s: %2d stages, mean %.1f ps at SS, %.1f ps at FF" $region $region_length($region) \
+    [dict get $means $region ss] [dict get $means $region ff]]
 }
 
-# Drive a macro's clock pin from the tree net that meets its targets
-# The candidates are the nets of the trees below the macro's own clock net and
-# its gate's copies, so a macro behind a clock gate stays behind it. Each macro
-# gets its own buffer beside the clock pin. The arrival through a candidate net
-# is estimated at the slow corner as 30 ps for the buffer and 0.5 ps for each
-# um from the net's driver, at the fast corner as that times the ratio of the
-# registers' mean arrivals, plus a correction for each corner measured in the
-# round before. The net with the least error at the worse corner is taken.
-proc hang_macro { inst nets targets corrections } {
-  global corners register_mean
-  set block [ord::get_db_block]
-  set name [$inst getName]
-  set pin [$inst findITerm clk]
-  set location [pin_location $pin]
-  set best_net ""
-  set best_error -1
-  foreach net $nets {
-    set driver [driver_of $net]
-    if { $driver eq "" } {
-      continue
-    }
-    if { [string match *dbBTerm* $driver] } {
-      set origin [pin_location [lindex [$driver getBPins] 0]]
-    } else {
-      if { [string match macro_clock* [[$driver getInst] getName]] } {
-        continue
-      }
-      set origin [pin_location $driver]
-    }
-    set gap [expr { (abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])) / 1000.0 }]
-    set error 0.0
-    foreach corner $corners {
-      set start [expr { [string match *dbBTerm* $driver] ? 0.0 : [arrival $driver $corner] }]
-      set scale [expr { $register_mean($corner) / $register_mean([lindex $corners 0]) }]
-      set estimate [expr { $start + $scale * (30.0 + 0.5 * $gap) + [dict get $corrections $corner] }]
-      set error [expr { max($error, abs($estimate - [dict get $targets $corner])) }]
-    }
-    if { $best_error < 0 || $error < $best_error } {
-      set best_error $error
-      set best_net $net
-    }
-  }
-  set buffer [$block findInst macro_clock_$name]
-  if { $buffer eq "NULL" } {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] macro_clock_$name]
-    set box [$inst getBBox]
-    set offset [expr { [lindex $location 1] < ([$box yMin] + [$box yMax]) / 2 ? -2000 : 2000 }]
-    if { [[$inst getMaster] getName] eq "fakeram_256x64" } {
-      $buffer setLocation [expr { [lindex $location 0] + 2000 }] [lindex $location 1]
-    } else {
-      $buffer setLocation [lindex $location 0] [expr { [lindex $location 1] + $offset }]
-    }
-    $buffer setPlacementStatus PLACED
-    set clock [odb::dbNet_create $block macro_clock_net_$name]
-    $clock setSigType CLOCK
-    [$buffer findITerm Y] connect $clock
-    $pin connect $clock
-  } else {
-    [$buffer findITerm A] disconnect
-  }
-  [$buffer findITerm A] connect $best_net
-}
-
-# Hang the banks and RAMs in three rounds
+# Feed each bank from the clock port by its own spine
 # A bank's flops see its clock pin's arrival plus its insertion delay, so at
-# each corner its pin aims that much ahead of the top registers' mean. A RAM
-# aims at the mean. The estimate can overshoot, so each macro keeps the net of
-# its best round, judged at its worse corner.
-dict for {name net} $macro_clocks {
-  if { ![info exists clock_tree_nets($net)] } {
-    set clock_tree_nets($net) {}
-    foreach candidate [$block getNets] {
-      if { [$candidate getName] eq $net || [string match "${net}_copy*" [$candidate getName]] } {
-        lappend clock_tree_nets($net) {*}[tree_nets $candidate]
+# each corner its pin aims that much ahead of the top registers' mean, about
+# 430 ps at SS and 270 ps at FF. No net of the top's tree is that early far
+# from the port, so each bank gets a spine of BUFx8 along the south strip,
+# one every 60 um at most from the port to a buffer below its clock pin, fed
+# through a short chain of BUFx2 beside the port. The chain's length aims
+# the bank, and every stage is the same cell, so the aim holds at both
+# corners as far as the chain and the bank's own tree scale alike.
+set clock_port_net [[$block findBTerm clk] getNet]
+set port_location [pin_location [lindex [[$block findBTerm clk] getBPins] 0]]
+set port_x [lindex $port_location 0]
+set banks [lsort [dict keys [dict filter $macro_clocks key u_bank*]]]
+set spine_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set core_y [[$block getCoreArea] yMin]
+set column 0
+foreach name $banks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [pin_location $pin] pin_x pin_y
+  set spine_y [expr { $pin_y - 4000 }]
+  set stages [expr { max(1, int(ceil(abs($pin_x - $port_x) / 60000.0))) }]
+  set feed [odb::dbNet_create $block bank_clock_feed_$name]
+  $feed setSigType CLOCK
+  set input $feed
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set cell [odb::dbInst_create $block $spine_master bank_clock_spine_${name}_$stage]
+    $cell setLocation [expr { round($port_x + ($pin_x - $port_x) * $stage / double($stages)) }] $spine_y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    set input [expr { $stage == $stages ? [odb::dbNet_create $block macro_clock_net_$name] \
+      : [odb::dbNet_create $block bank_clock_spine_net_${name}_$stage] }]
+    $input setSigType CLOCK
+    [$cell findITerm Y] connect $input
+  }
+  $pin connect $input
+  set chain_x($name) [expr { $port_x - 8000 + 4000 * $column }]
+  set delay($name) 1
+  set_chain bank_clock_delay_$name $clock_port_net $feed 1 BUFx2_ASAP7_75t_L $chain_x($name) [expr { $core_y + 3000 }]
+  puts [format "%s: spine of %d buffers from the clock port" $name $stages]
+  incr column
+}
+
+# Delay the top's tree behind the port where a bank needs more time
+# When a bank's spine alone arrives later than its target, the whole tree of
+# the top's registers is delayed by a chain of BUFx4 ahead of its root, so
+# every gate and leaf buffer sits behind the same delay.
+proc bank_errors { banks } {
+  global corners register_mean insertion
+  set block [ord::get_db_block]
+  set errors {}
+  foreach corner $corners {
+    set register_mean($corner) [lindex [spread [lmap item [register_arrivals clk $corner] { lindex $item 1 }]] 0]
+  }
+  foreach name $banks {
+    set pin [[$block findInst $name] findITerm clk]
+    foreach corner $corners {
+      dict set errors $name $corner [expr { [arrival $pin $corner] - ($register_mean($corner) - $insertion($corner)) }]
+    }
+  }
+  return $errors
+}
+proc latest_bank { errors } {
+  set late 0.0
+  dict for {name by_corner} $errors {
+    dict for {corner error} $by_corner {
+      set late [expr { max($late, $error * ($corner eq "ss" ? 1.0 : 1.6)) }]
+    }
+  }
+  return $late
+}
+estimate_parasitics -placement
+set errors [bank_errors $banks]
+set root_stages 0
+set root_step 18.0
+for { set round 0 } { $round < 3 && [set late [latest_bank $errors]] > 2.0 } { incr round } {
+  if { $root_stages == 0 } {
+    set tree_root [odb::dbNet_create $block clock_root_net]
+    $tree_root setSigType CLOCK
+    foreach pin [$clock_port_net getITerms] {
+      if { [$pin isInputSignal] && ![string match bank_clock_delay_* [[$pin getInst] getName]] } {
+        $pin disconnect
+        $pin connect $tree_root
       }
     }
   }
-  set inst [$block findInst $name]
-  set is_bank [expr { [[$inst getMaster] getName] eq "rxe_bank" }]
-  set target($name) {}
-  set correction($name) {}
-  foreach corner $corners {
-    dict set target($name) $corner [expr { $register_mean($corner) - ($is_bank ? $insertion($corner) : 0.0) }]
-    dict set correction($name) $corner 0.0
-  }
-  set best_error($name) -1
-}
-for { set round 0 } { $round < 3 } { incr round } {
-  dict for {name net} $macro_clocks {
-    hang_macro [$block findInst $name] $clock_tree_nets($net) $target($name) $correction($name)
-  }
+  set added [expr { int(ceil($late / $root_step)) + 1 }]
+  incr root_stages $added
+  set_chain clock_root_delay $clock_port_net $tree_root $root_stages BUFx4_ASAP7_75t_L \
+    [expr { $port_x + 6000 }] [expr { $core_y + 3000 }]
   estimate_parasitics -placement
-  dict for {name net} $macro_clocks {
-    set pin [[$block findInst $name] findITerm clk]
+  set new_errors [bank_errors $banks]
+  set root_step [expr { max(5.0, ($late - [latest_bank $new_errors]) / $added) }]
+  set errors $new_errors
+  puts [format "Top tree behind %d BUFx4 at its root, banks were up to %.1f ps late at SS, %.1f ps a stage" \
+    $root_stages $late $root_step]
+}
+
+# Aim each bank by its chain's length in four rounds
+# The step of one stage is measured at each corner from the rounds before.
+# Each bank keeps the length of its best round, judged at its worse corner.
+set step(ss) 15.0
+set step(ff) 9.0
+foreach name $banks {
+  set best_length($name) 1
+  set best_worst($name) -1
+}
+for { set round 0 } { $round < 4 } { incr round } {
+  foreach name $banks {
     set worst 0.0
-    set line [format "Round %d: %-36s" $round $name]
+    set line [format "Round %d: %-8s %2d stages" $round $name $delay($name)]
     foreach corner $corners {
-      set error [expr { [arrival $pin $corner] - [dict get $target($name) $corner] }]
-      dict set correction($name) $corner [expr { [dict get $correction($name) $corner] + $error }]
+      set error [dict get $errors $name $corner]
       set worst [expr { max($worst, abs($error)) }]
-      append line [format " %s pin %6.1f ps, target %6.1f ps;" $corner [arrival $pin $corner] [dict get $target($name) $corner]]
-    }
-    if { $best_error($name) < 0 || $worst < $best_error($name) } {
-      set best_error($name) $worst
-      set chosen_net($name) [[[$block findInst macro_clock_$name] findITerm A] getNet]
+      append line [format ", %s %+6.1f ps" $corner $error]
     }
     puts $line
+    if { $best_worst($name) < 0 || $worst < $best_worst($name) } {
+      set best_worst($name) $worst
+      set best_length($name) $delay($name)
+    }
+    set choice $delay($name)
+    set choice_worst -1
+    for { set length 1 } { $length <= $delay($name) + 12 } { incr length } {
+      set worst 0.0
+      foreach corner $corners {
+        set error [expr { [dict get $errors $name $corner] + ($length - $delay($name)) * $step($corner) }]
+        set worst [expr { max($worst, abs($error)) }]
+      }
+      if { $choice_worst < 0 || $worst < $choice_worst } {
+        set choice_worst $worst
+        set choice $length
+      }
+    }
+    set change($name) [expr { $choice - $delay($name) }]
+    set delay($name) $choice
+    set_chain bank_clock_delay_$name $clock_port_net [$block findNet bank_clock_feed_$name] $choice \
+      BUFx2_ASAP7_75t_L $chain_x($name) [expr { $core_y + 3000 }]
   }
+  estimate_parasitics -placement
+  set new_errors [bank_errors $banks]
+  foreach corner $corners {
+    set moves {}
+    foreach name $banks {
+      if { $change($name) != 0 } {
+        lappend moves [expr { ([dict get $new_errors $name $corner] - [dict get $errors $name $corner]) / $change($name) }]
+      }
+    }
+    if { [llength $moves] } {
+      set step($corner) [expr { max(3.0, [tcl::mathop::+ {*}$moves] / [llength $moves]) }]
+    }
+  }
+  set errors $new_errors
+  puts [format "Chain step: %.1f ps at SS, %.1f ps at FF" $step(ss) $step(ff)]
 }
-dict for {name net} $macro_clocks {
-  set input [[$block findInst macro_clock_$name] findITerm A]
-  $input disconnect
-  $input connect $chosen_net($name)
+foreach name $banks {
+  set worst 0.0
+  foreach corner $corners {
+    set worst [expr { max($worst, abs([dict get $errors $name $corner])) }]
+  }
+  if { $worst > $best_worst($name) } {
+    set delay($name) $best_length($name)
+    set worst $best_worst($name)
+    set_chain bank_clock_delay_$name $clock_port_net [$block findNet bank_clock_feed_$name] $delay($name) \
+      BUFx2_ASAP7_75t_L $chain_x($name) [expr { $core_y + 3000 }]
+  }
+  puts [format "%s: %d chain stages, worst error %.1f ps" $name $delay($name) $worst]
 }
 
 # Legalize the macros' clock buffers
@@ -417,9 +683,13 @@ foreach corner $corners {
       lappend offsets [expr { $flops - $register_mean($corner) }]
       puts [format "%s at %s: clock pin %.1f ps, flops %.1f ps, %+.1f ps from the top's mean" \
         $inst $corner $pin_arrival $flops [expr { $flops - $register_mean($corner) }]]
-    } else {
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "fakeram_256x64" } {
+      set pin_arrival [arrival [$inst findITerm clk] $corner]
       puts [format "%s at %s: clock pin %.1f ps, %+.1f ps from the top's mean" \
-        $inst $corner $pin_arrival [expr { $pin_arrival - $register_mean($corner) }]]
+        [$inst getName] $corner $pin_arrival [expr { $pin_arrival - $register_mean($corner) }]]
     }
   }
   lassign [spread $offsets] - earliest latest
