@@ -110,7 +110,8 @@ the west and east edges use M4, and pins on the north and south edges M5.
    * - ``rx_*``
      - 707
      - west, M4
-     - y from 43.20 to 261.36, beside the bank row
+     - y from 43.20 to 261.36, beside the bank row, with ``rx_tlast``,
+       ``rx_tvalid`` and ``rx_tready`` placed just below ``rx_tuser``
    * - ``axi_*``
      - 657
      - east, M4
@@ -200,11 +201,28 @@ keeps them in place as long as its structure stays.
      - the west margin beside the bank row
 
 From mid-row the farthest bank pin of the broadcast is about 300 um away
-(the header pins of ``u_bank0``). The skid buffer's 640 bits reach the
-broadcast register over the banks on M6, so the north strip west of mid-row
-carries the broadcast only. Every register is spread over every other
+(the header pins of ``u_bank0``). Every register is spread over every other
 row of its box and set back to placed before legalization. The boundary
 budgets that these positions serve are derived in the partition notes.
+
+The skid buffer's 640 bits reach the broadcast register over the banks.
+Before global placement, each net from a skid multiplexer to a broadcast
+register gets three fixed ``BUFx4f`` repeaters, named ``skid_lead_N_1`` to
+``skid_lead_N_3``: one at the east side of the west margin and one in each of
+the first two channels, all at one height. The 640 heights are spread evenly
+over the bank height in the order of the skid bits, so no routing cell of M6
+over a bank carries more than two of these wires. The nets up to the third
+repeater and the repeaters themselves are dont_touch, because a repeater
+that repair added over a bank would be legalized far from its wire. Left to
+placement, these nets had their repeaters in the north strip in run
+``top-08``, where they met the broadcast's own wires to the banks.
+
+The registers that count ``rx_tvalid`` in the cycle that it arrives (the
+ready register, the skid occupancy, the packet flag and the write pointer)
+and the gates between them and the ports are moved beside the handshake
+pins after global placement, as the wake logic is. The steering logic that
+also reads them is left where placement puts it, since its terms reach them
+from registers.
 
 Scan chains
 -----------
@@ -221,55 +239,80 @@ takes the ring-clock flops. Each scan port gets its own buffer.
 Clock tree
 ----------
 
-The banks and RAMs are taken off the clock before the tree is built, so that
-the tree builder does not give them a macro tree of their own. The tree is
-built with levels balanced, so that an ungated leaf gets a buffer where a
-gated one has its gate. Each bank and RAM is then driven by its own buffer
-from the tree net that brings it closest to its target at both corners, judged
-at the worse one. A RAM aims at the top registers' mean arrival at each corner.
-A bank aims at that mean less its insertion delay at the same corner, which
-``flow/top_cts.tcl`` takes as the middle of the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the bank's view of that corner (423.7 ps at SS
-and 261.4 ps at FF in the views of run ``bank-11``). Arrivals are compared
-with the 5% derates taken out.
+Every top register of ``clk`` sits behind exactly one leaf cell, either a
+copy of its clock gate or, for the 640 registers without a gate and the two
+RAMs of the completion queue, a ``BUFx2`` named ``clock_leaf_N``. The
+``BUFx2`` drives one tree buffer, as a gate does, so its delay is close to a
+gate's at both corners, and no delay chain stands in for a gate. Gates and
+leaf buffers each serve at most 16 pins within 20 um, so a copy stands
+beside its registers. The leaf cells are fixed while the tree is built, so
+that the tree builder does not clone the gates again.
 
-The 100 ps of skew across the hierarchy is shared out as 40 ps inside a bank,
-20 ps for the alignment of the banks and 40 ps across the top's own
-registers. After the tree the script reports, at SS and at FF, the spread of
-the top's registers, split by the number of clock gates in front of them, and
-each bank's flops against the top's mean. The tree does not meet its shares
-yet.
+The leaf cells are split into four regions: the south strip, the north
+strip, the west margin and the east region, with a cell in a channel going
+to the strip on its side of the row's middle. Each region's leaf cells hang
+on a ``BUFx12`` at their centre (``clock_region_NAME``), and
+``clock_tree_synthesis -no_insertion_delay`` then builds one tree inside each
+region and a small one from the clock port to the four roots. The option
+keeps the gates out of a separate macro tree, which in run ``top-08`` was
+balanced against the ungated registers by 18 delay buffers at the root. A
+single tree over all four regions put its branch points in the channels,
+and its branches ran back and forth across the banks. After the tree, each
+region's root is preceded by a chain of ``BUFx4``
+(``clock_region_delay_NAME_N``), whose length brings the region's mean
+arrival to the latest region's at both corners.
+
+The banks are taken off the clock before the tree is built. Each bank is
+fed from the clock port by a spine of ``BUFx8`` along the south strip, one
+every 60 um at most, ending below its clock pin, behind a chain of ``BUFx2``
+beside the port (``bank_clock_delay_BANK_N``). The chain's length aims the
+bank's flops, which see the pin's arrival plus the bank's insertion delay,
+at the top registers' mean at both corners. The insertion delay is taken as
+the middle of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+the bank's view of each corner (430.1 ps at SS and 265.7 ps at FF in the
+views of run ``bank-12``). Where a bank's spine alone is later than its
+target, the top's whole tree is delayed by a chain of ``BUFx4`` ahead of its
+root (``clock_root_delay_N``), so every leaf cell sits behind the same
+delay. Arrivals are compared with the 5% derates taken out.
+
+The 100 ps of skew across the hierarchy is shared out as 40 ps inside a
+bank, 20 ps for the alignment of the banks and 40 ps across the top's own
+registers. After the tree ``flow/top_cts.tcl`` reports, at SS and at FF, the
+spread of the top's registers, split by the number of clock gates in front
+of them, each region's mean, and each bank's flops against the top's mean.
 
 .. list-table::
    :header-rows: 1
 
-   * - After the tree of the 40 um strips
+   * - After the tree of run ``top-09``
      - SS
      - FF
    * - top's registers, mean and spread (ps)
-     - 1,000.4, 343.1
-     - 622.5, 245.1
-   * - registers behind one clock gate (12,549), spread (ps)
-     - 203.2
-     - 110.7
-   * - registers behind no gate (633), spread (ps)
-     - 333.4
-     - 245.1
+     - 1,080.1, 155.9
+     - 661.6, 120.2
+   * - registers behind one clock gate (12,549), mean (ps)
+     - 1,080.6
+     - 661.9
+   * - registers behind a leaf buffer (640), mean (ps)
+     - 1,070.6
+     - 654.8
    * - banks' flops from the top's mean (ps)
-     - -74.2 to -17.0
-     - -36.8 to -7.2
+     - +40.9 to +44.9
+     - -43.6 to -32.5
    * - banks apart (ps)
-     - 57.2
-     - 29.6
+     - 4.0
+     - 11.0
 
-Two causes show in the reports. The buffer that drives a bank or RAM adds
-its wire to the tree net it is hung on, which moved the registers' mean by
-60 ps at SS after the macros had been aimed, so a macro needs a branch of
-its own from the root, built with the tree, rather than a tap on a finished
-tree. The latest registers (the skid buffer's header bits at the west edge,
-1,134.5 ps) lie farthest from the clock pin in the middle of the south edge,
-and the registers behind no gate spread over twice as much as the gated ones,
-so balancing levels alone does not hold the 40 ps.
+The banks' alignment meets its share, but the top's own registers do not,
+and the latency has grown. The regions are balanced to the latest one, and
+the west region's chain overshot in the first round, which the others then
+followed. The ``BUFx2`` chains that aim the banks scale by about 1.84 from FF
+to SS, against about 1.6 for the banks' own trees, so the banks sit about
+40 ps late at SS and early at FF. A gate copy with one or two registers gets
+no tree buffer after it, so its registers are clocked about 50 ps early.
+Since each bank is fed from the port by its own spine, only the port is
+shared between a bank's flops and the top's, and the 5% OCV acts on the whole
+latency on both sides.
 
 Strip widths
 ------------
@@ -353,17 +396,26 @@ at every channel and at the east end of the row, by horizontal layer.
    * - as above, skid buffer in the west margin
      - 845 (218, 162, 463)
      - 1,993,603
+   * - RTL after freeze (run ``top-08``)
+     - 1,089 (238, 170, 676)
+     - 2,023,897
+   * - skid bus led over the banks, two repeaters at the bits' heights
+     - 397 (2, 0, 395)
+     - 2,004,873
+   * - skid bus led over the banks, three repeaters spread evenly (run
+       ``top-09``)
+     - 544 (6, 1, 535)
+     - 2,001,679
 
 Holding M2 as well sent the buses over the banks, where M6 then overflowed.
-Of the overflow that is left, five sixths lie in the north strip at the
-west side of the broadcast register (mostly x 300 to 320 um), where the skid
-buffer's 640 bits arrive and the broadcast to the two western banks leaves,
-and the rest over ``u_bank1`` below it. The route stage after the tree did
-not clear it either: after 15 extra iterations the global router began to
-drop the non-default rules of the clock nets there, the copies of one clock
-gate of the broadcast register, one net a round (``GRT-0273``), and it was
-stopped in its fifth round. The broadcast register therefore needs more room
-than one 32 um box of the north strip, for example a box split across the
-channel below it. Note that these figures rest on
-the bank's floorplan abstract and on a top netlist that is being changed, so
-they are estimates until the routed bank's views replace them.
+In run ``top-08`` five sixths of the overflow lay in the north strip at the
+west side of the broadcast register (x 300 to 320 um), where the skid
+buffer's 640 bits arrived along the strip beside the broadcast to the two
+western banks, and the rest over ``u_bank1`` below it. With the skid bus led
+over the banks, the north strip west of mid-row carries the broadcast only
+(774 nets cross it at the first channel, against 961), and the overflow left
+is almost all on M6 where the leads enter the channels and the north strip
+around the broadcast register. With the leads at their bits' heights, four
+skid registers to a row put four wires into routing cells of M6 over
+``u_bank0`` that hold three, which the even spread removes. Note that these
+figures rest on the bank's views of run ``bank-12``.

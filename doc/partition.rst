@@ -244,6 +244,13 @@ unshared clock paths. The top's logic and wire must then fit in what is left.
        limit
      - 107 to 157
 
+The OCV part assumes that the two trees share their trunk down to about
+570 ps of the top's latency. In the tree of run ``top-09`` each bank is fed
+from the clock port by a spine of its own, so only the port is shared, and
+the top's latency is about 1,080 ps at SS. The OCV part is then about 110 ps
+and the reserve 160 to 210 ps, until the banks' feed shares the top's trunk
+or the latency comes down.
+
 The top therefore designs every long port path to 480 ps at ideal clocks,
 that is 640 ps less a reserve of 160 ps, and the bank's constraints keep
 their 640 ps. At placement every path into or out of a bank must keep at
