@@ -122,7 +122,7 @@ Lines from the reports of this run:
 
 The ungated and gated registers now have the same mean within 10 ps, and the
 gating checks of the ack group's copies meet by 22.5 ps at SS
-(``_64426__copy37/ENA``, read from the tree's database in a session of its
+(``_64426__copy37/ENA``, read from the tree's database in a timing run of its
 own). What is left
 is latency. The regions were balanced to the latest one, and the west region,
 250 ps early, took 17 stages where the step had been underestimated (18 ps
