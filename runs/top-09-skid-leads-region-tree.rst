@@ -93,14 +93,19 @@ of ``BUFx8`` behind a ``BUFx2`` chain that aims its flops at the top's mean.
    * - WNS and hold with the global route's parasitics (ps)
      - not run
      - -820.3, -105.8
+   * - The same after slew and capacitance repair (ps)
+     - not run
+     - -697.9, -161.6
 
 The global route after the tree (``make build/kagu_rxe/5_1_global_route.odb``)
 stopped its 15 extra iterations with 388 of overflow, again almost all on M6:
 over the east side of ``u_bank1``, where the 640 leads converge on the 10 um
 of the second channel, and in the north strip around the broadcast register.
 Read with the global route's parasitics the design misses setup by 820 ps,
-so the route stage skipped timing repair by its 5% rule. That path was not
-read. The route is not fit for detailed routing.
+so the route stage skipped timing repair by its 5% rule and repaired slew and
+capacitance only (-697.9 ps after it, hold -161.6 ps). The incremental route
+after that repair again finished with congestion. The worst path with the
+route's parasitics was not read. The route is not fit for detailed routing.
 
 Lines from the reports of this run:
 
@@ -118,7 +123,7 @@ Lines from the reports of this run:
    wns max -112.04
    worst slack min -109.92
    Total         15288750       3399697           22.24%             4 /  2 / 388
-   wns max -820.27
+   Worst setup slack -820.3 ps after the tree, timing repair skipped
 
 The ungated and gated registers now have the same mean within 10 ps, and the
 gating checks of the ack group's copies meet by 22.5 ps at SS
