@@ -407,8 +407,10 @@ then wait behind completion writes. The revision's interface specification
 gives the longest such wait. Keep the base otherwise. The two changes are
 not combined in one variant.
 
-Neither revision has been built or signed off yet, so their views are not
-in the hand-off and their figures are not given here.
+Revision 1's bank has been built by its ECO on the signed-off bank of run
+``bank-13`` (run ``eco-03``), and its sign-off fails one bench run
+(``ring_reset``). Revision 2 and both revisions' tops have not been built.
+No revision is signed off, so their views are not in the hand-off.
 
 Open misses
 -----------
@@ -422,26 +424,17 @@ or in its status. The figures come from the runs named.
    * - Item
      - Figure
      - Run
-   * - Bank setup and hold
-     - setup -48.0 ps at SS on 20 port endpoints into ``data_q`` and
-       ``header_q``, hold -4.0 ps at FF on 2 endpoints into ``header_q``
-     - ``bank-12``
-   * - Bank slew
-     - 3 pins over the 320 ps limit at SS, worst 361 ps; one register clock
-       pin at 60.6 ps of slew at TT against 60 ps
-     - ``bank-12``
-   * - Bank routing
-     - 2 M4 shorts at the west pin face of a register file
-     - ``bank-12``
    * - Top setup and hold
      - setup -548 ps at SS from ``u_bank0`` ``wb_beat_data`` into the write
        data register (5,141 endpoints), hold -162 ps at FF into the banks'
        ``in_data``
      - ``top-06``
-   * - Top setup after the clock tree
-     - -488.7 ps at the clock gates of the ack group, whose enable comes from
-       a register clocked 282 ps after them (placement -148.4 ps)
-     - ``top-08``
+   * - Top setup and hold after the clock tree
+     - setup -112.0 ps at SS (``axi_wready`` to ``axi_wstrb[3]``) and hold
+       -109.9 ps after the tree, -697.9 ps and -161.6 ps at global route,
+       388 global-route overflows; the top's registers spread 155.9 ps at
+       SS against their 40 ps share
+     - ``top-09``
    * - Flat timing across the hierarchy
      - setup -564.9 ps at SS and -258.9 ps at FF in functional mode, hold
        -145.1 ps at SS and -184.2 ps at FF (-148.0 and -184.2 ps in scan
@@ -487,17 +480,10 @@ or in its status. The figures come from the runs named.
        macro inputs, the bank ``scan_in`` pins among them
      - ``top-06``
    * - Bank report at the top
-     - the bank's sign-off report says FAIL
+     - the top's last sign-off read the reports of runs ``bank-10`` and
+       ``bank-11``, which say FAIL; run ``bank-13``'s says PASS and has not
+       been read by a top run
      - ``bank-10``, ``bank-11``
-   * - Idle power ratio
-     - no figure against 15%, because the power bench does not build on
-       the final netlists (Verilator internal error)
-     - ``top-06`` with ``bank-10``
-   * - Header to drop
-     - the drop is decided 7 cycles after the header inside the bank, where
-       no port shows it, and the re-ack is seen at ``ack_data`` after 12
-       cycles against 11
-     - bench on the RTL
    * - Run table
      - the top's whole sign-off was not recorded, so the run table has no
        row for it

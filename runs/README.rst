@@ -225,4 +225,39 @@ their reasons in the README.
      - 0
      - 2 (the base's M4 shorts)
      - not read
-
+   * - ``bank-13-incremental-eco``
+     - ``rxe_bank``
+     - GDS, views and whole sign-off (SIGNOFF PASS)
+     - +1.7 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0
+     - 46.3%
+   * - ``top-09-skid-leads-region-tree``
+     - ``kagu_rxe``
+     - global route (bank views of run ``bank-12``)
+     - -31.4 (placement), -112.0 (tree), -697.9 (global route after slew repair)
+     - -127.1 (tree)
+     - -109.9 (tree), -161.6 (global route)
+     - 388
+     - not run
+     - not read
+   * - ``eco-02-rev1-repair``
+     - ``rxe_bank`` revision 1 on run ``bank-12``
+     - functional ECO, placed, estimated wires
+     - +62.9 (worst changed end point)
+     - not read
+     - +18.6 (``cfg_q`` at FF)
+     - not run
+     - not run
+     - not read
+   * - ``eco-03-rev1-bank-13``
+     - ``rxe_bank`` revision 1 on run ``bank-13``
+     - functional ECO, routed, whole sign-off (fails on one bench run)
+     - +1.8
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 46.3%

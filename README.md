@@ -8,32 +8,31 @@ a message is whole. It is built in ASAP7 at 1.0625 GHz as a top level,
 `kagu_rxe`, that holds four copies of one hardened flow bank, `rxe_bank`,
 with 42 SRAM macros.
 
-![The routed flow bank in its 46% outline (run bank-12)](runs/rxe_bank_route.png)
+![The routed flow bank in its 46% outline (run bank-13)](runs/rxe_bank_route.png)
 
-**Status: not signed off.** Both levels have been routed to GDS and
-judged by a whole sign-off, and neither passes. The bank (run `bank-12`)
-now stands in the outline that the specification's 46% utilization gives
-(145.584 x 218.16 um, 46.3%, within the 32,000 um2 die cap), with its reset
-capture register at its pin and a fanout limit that splits the net that
-broke the slew limit in run `bank-11`. Its timing ECO made it worse: the
-ECO's second route moves every wire, the clock tree's included, and the
-bank misses setup by 48.0 ps at SS on port paths, hold by 4.0 ps at FF, the
-slew limit on 3 pins and the clock slew limit on one pin, and leaves two M4
-shorts at a register file's pin face (`runs/bank-12-outline-46.rst`). The
-top's last routed run is still `top-06`, whose whole sign-off fails on
+**Status: not signed off.** The flow bank `rxe_bank` signs off: run
+`bank-13` gives SIGNOFF PASS with `--record` (28 checks, the die-area goal
+included), in the outline that the specification's 46% utilization gives
+(145.584 x 218.16 um, 46.31%). Its timing ECO now routes only the nets it
+changes over the routed bank, clock tree included, and plans on estimated
+wires for those nets (`runs/bank-13-incremental-eco.rst`). Revision 1's
+functional ECO on that bank (`runs/eco-03-rev1-bank-13.rst`) adds 82
+cells and routes 108 nets to no marker. The top `kagu_rxe` does not sign
+off. Its last routed run is still `top-06`, whose whole sign-off fails on
 setup (-548 ps), hold, slew, LVS shorts, DRC and the banks' scan pins. Its
-RTL has since been changed for closure (commit `2dbfd50`) and its floorplan
-follows the new bank (commit `696d4b3`); run `top-08` on both reaches the
-tree, where it misses setup by 488.7 ps at the gating checks of a gate whose
-enable comes from a register clocked 282 ps after it
+RTL has since been changed for closure (commit `2dbfd50`) and its
+floorplan follows the new bank (commit `696d4b3`); run `top-08` on both
+reaches the tree, where it misses setup by 488.7 ps at the gating checks of
+a gate whose enable comes from a register clocked 282 ps after it
 (`runs/top-08-closure-rtl.rst`).
 
 Figures come from the runs named in the table. The bank's are from run
-`bank-12` (flow of commit `b18f13c` on the RTL of commit `7afab43`, whole
+`bank-13` (flow of commit `b4c5329` on the RTL of commit `7afab43`, whole
 sign-off with `--record`). The top's routed figures are from run `top-06`
 (RTL of commit `d0e9a26`, bank views of run `bank-08` and bank GDS of run
 `bank-10`); its placement and tree figures from run `top-08` (commit `2dbfd50`'s
-RTL, the floorplan of commit `696d4b3`, bank views of run `bank-12`). The idle ratio is from the final netlists of
+RTL, the floorplan of commit `696d4b3`, bank views of run `bank-12`), and run
+`top-09`'s from the flow of commit `a0b8b1d` on the same RTL and views. The idle ratio is from the final netlists of
 runs `top-06` and `bank-11` (`runs/power-01-idle-ratio.rst`). The bench,
 mutants and coverage figures are from CI on commit `41bba7a`.
 
@@ -62,22 +61,22 @@ move the reset's effect by one edge, which the specification now states
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup -48.0 ps at SS on 20 port endpoints, hold -4.0 ps at FF on 2 (open) | sign-off, run `bank-12` |
-| Core clock at SS, top | 941.18 ps | -148.4 ps at placement and -488.7 ps after the tree (run `top-08`); -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-08-closure-rtl.rst, sign-off of run `top-06` |
-| Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-12` |
-| Clock slew at TT, bank | 60 ps | 60.6 ps on 1 of 7,786 pins (open) | sign-off, run `bank-12` |
+| Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup +1.7 ps at SS, hold +8.0 ps at FF | sign-off, run `bank-13` |
+| Core clock at SS, top | 941.18 ps | -31.4 ps at placement, -112.0 ps after the tree and -697.9 ps at global route (run `top-09`); -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-09-skid-leads-region-tree.rst, sign-off of run `top-06` |
+| Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-13` |
+| Clock slew at TT, bank | 60 ps | passes | sign-off, run `bank-13` |
 | Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
 | Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL |
 | Header to drop | 11 cycles | 7 cycles to the bank's discard decision; the re-ack at 12 | check_targets, probe bench |
 | Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 33,457 | bank synthesis |
 | Top's own cells | 82,000 | 41,707 | top synthesis, commit `2dbfd50` |
-| Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-12` |
-| Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.28%, 1.499 | check_targets on run `bank-12` |
-| SLVT share | 35% | 12.5% bank (run `bank-12`), 5.2% top (run `top-06`) | check_targets on final databases |
+| Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-13` |
+| Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.31%, 1.499 | final database of run `bank-13` |
+| SLVT share | 35% | 14.3% bank (run `bank-13`), 5.2% top (run `top-06`) | check_targets on final databases |
 | Top channels | 12 um | 10.4 um | check_targets on run `top-06`'s final database |
-| Static IR drop, bank | 1.5% | passes | sign-off `ir`, run `bank-12` |
-| DRC, LVS, bank | clean | clean | sign-off, run `bank-12` |
-| Routing rules, bank | clean | 2 M4 shorts (open) | sign-off, run `bank-12` |
+| Static IR drop, bank | 1.5% | passes | sign-off `ir`, run `bank-13` |
+| DRC, LVS, bank | clean | clean | sign-off, run `bank-13` |
+| Routing rules, bank | clean | clean | sign-off, run `bank-13` |
 | DRC, LVS, routing rules, top | clean | 3,502 router markers; DRC fails 12 rules, LVS 123 shorts (open) | sign-off, run `top-06` |
 | Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; 26/30, 17/20 bank | sign-off mutants in CI, commit `41bba7a` |
 | Coverage (lines, branches) | 90% | 100%, 99.8% | sign-off coverage, top |
@@ -126,36 +125,37 @@ RTL, the self-checking testbench (bench, mutants and coverage passing at
 both levels, a probe bench that holds header to drop to 11 cycles, and the
 reset tests at the new minimum length), constraints by level and mode,
 synthesis, both levels routed to GDS with a whole sign-off report, the
-bank's outline at 46% and its die-area goal, the idle ratio (14.3%), the
-hand-off views (`make handoff`) with the integration guide, both ECO
-revisions as specification, model, RTL and bench patches whose benches pass
-on the present base, and the project's own checks, each of which reads only
-final files and was seen to fail on a bad input.
+flow bank signed off (run `bank-13`, SIGNOFF PASS with `--record`) in its
+46% outline, the idle ratio (14.3%), the hand-off views (`make handoff`)
+with the integration guide, both ECO revisions as specification, model, RTL
+and bench patches whose benches pass on the present base, revision 1's
+functional ECO on the signed-off bank, and the project's own checks, each
+of which reads only final files and was seen to fail on a bad input.
 
 Open:
 
-- The bank (run `bank-12`) misses setup by 48.0 ps at SS on 20 port paths
-  and hold by 4.0 ps at FF on 2, 3 SS slew pins, one clock pin at 60.6 ps
-  of slew, and leaves two M4 shorts at a register file's pin face. The
-  ECO's second route moves the routed clock tree with every other wire, so
-  its plan and its route disagree by up to 63 ps. The next bank run keeps
-  the tree's wires through the ECO and mends hold with the fewest new nets.
 - The bank's own clock skew is 110 ps at SS (424 to 534 ps in run
   `bank-11`) against its 40 ps share. Balancing the groups behind the leaf
   clock gates brought it to 53 ps on the placement, but put the port
   registers 20 to 60 ps after the register that the port budgets count
   from at FF; it stays in the flow, off by default (`CLOCK_GROUP_BALANCE`).
-- The top has not been routed since run `top-06`. Run `top-08` places at
-  -148.4 ps (`rx_tvalid` to `rx_tready` through 212 ps of one repeater's
-  wire) and misses by 488.7 ps after the tree, where the gates' enables
-  come from registers clocked behind the delay chain that aligns the top
-  with the banks. The strips' router markers of run `top-06` lie where the
-  512-bit buses take more than 55% of M4 over rows of cells, which the
-  wider strips and the M4 limit answer; the trial global route of run
-  `top-08` still overflows (1,089), at the broadcast register.
-- The top's tree misses its shares (run `top-08`): the top's own registers
-  spread 313.5 ps at SS and 232.0 ps at FF, and the banks' flip-flops 21.9
-  and 40.9 ps, against 40 and 20 ps. Flat timing and skew across the
+  In run `bank-13` the input registers stand 75 to 90 ps ahead of that
+  register at SS, so their hold cells at FF leave them under 2 ps of setup.
+- The top has not been routed since run `top-06`. Run `top-09`
+  (`runs/top-09-skid-leads-region-tree.rst`, bank views of run `bank-12`)
+  places the receive port's state at its pins (placement -31.4 ps, where
+  run `top-08` read -148.4 ps), leads the skid buffer's outputs over the
+  first two banks on M6, and builds the tree by region with one leaf cell
+  in front of every register, which meets the ack group's gating checks
+  (+22.5 ps, from -488.7 ps) and aligns the banks within 4.0 ps at SS and
+  11.0 ps at FF. It still misses setup by 112.0 ps and hold by 109.9 ps
+  after the tree, the top's registers spread 155.9 ps at SS against 40 ps,
+  the banks sit about 42 ps after the top's mean at SS and 38 ps before it
+  at FF, and its global route overflows (388, mostly M6 over `u_bank1` and
+  round the broadcast register) and reads -697.9 ps. The clock latency of
+  about 1,080 ps at SS, with the banks' spines sharing only the clock port
+  with the top's tree, gives the 5% derate about 110 ps against the 57 ps
+  that the partition reserves for it. Flat timing and skew across the
   hierarchy (check_hierarchy_timing) still read the files of runs `top-06`
   and `bank-10`.
 - The top's sign-off rows (slack, electrical, clocks, parasitics, DRC, LVS,
@@ -163,9 +163,11 @@ Open:
   stay open until the next routed top; signoff/pending lists each with its
   figure.
 - The ECO revisions have patches and passing benches. Revision 1's
-  functional ECO on the bank of run `bank-12` (`runs/eco-01-rev1-bank.rst`)
-  added 53 cells and routed 90 nets, but it took SS setup to -150.7 ps in
-  DECIDE's retry registers and FF hold to -50.5 ps, and the stage repairs
-  no timing yet. The top's ECOs and revision 2's were not run, neither
-  revision is signed off, and `make signoff` has not been run from a clean
-  checkout.
+  functional ECO now repairs its own timing (`runs/eco-02-rev1-repair.rst`)
+  and, on the signed-off bank of run `bank-13`, adds 82 cells and routes
+  108 nets to no marker with setup +1.8 ps at SS and hold +8.1 ps at FF
+  (`runs/eco-03-rev1-bank-13.rst`). Its sign-off passes every check but
+  `bench`, where the run `ring_reset` reads 5 from a ring register that
+  the patched model expects at 0 (cycle 678); the cause is not yet found.
+  The top's ECOs and revision 2's were not run, no revision is signed off,
+  and `make signoff` has not been run from a clean checkout.
