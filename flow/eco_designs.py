@@ -22,6 +22,10 @@ def main():
         for key in ("files", "data", "inc"):
             if key in bench:
                 bench[key] = [moved(file) for file in bench[key]]
+
+        # Point the bench at the copy's cases, since every run starts in the project's root
+        if (root / "tests/cases").is_dir() and "plusargs" in bench:
+            bench["plusargs"] = [f"{entry} +cases={root / 'tests/cases'}" for entry in bench["plusargs"]]
         for key in ("spec", "model"):
             if design.get(key):
                 design[key] = moved(design[key])

@@ -83,6 +83,7 @@ module kagu_rxe_tb;
     logic [255:0] commands [0:MAX_COMMANDS-1];
     logic [95:0]  completions [0:MAX_COMPLETIONS-1];
     string        test;
+    string        cases;
     int           seed;
     int           queue_depth;
 
@@ -191,8 +192,10 @@ module kagu_rxe_tb;
         seed = 1;
         queue_depth = 16;
         test = "workload";
+        cases = "tests/cases";
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("cases=%s", cases));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("timeout=%d", timeout_cycles));
         void'($urandom(seed));
@@ -202,17 +205,21 @@ module kagu_rxe_tb;
         for (int index = 0; index < MAX_COMPLETIONS; index++) begin
             completions[index] = '1;
         end
-        $readmemh({"tests/cases/", test, ".hex"}, commands);
-        $readmemh({"tests/cases/", test, ".cpl.hex"}, completions);
+        // Read the cases from +cases, which a revision's copy points at its own
+        $readmemh({cases, "/", test, ".hex"}, commands);
+        $readmemh({cases, "/", test, ".cpl.hex"}, completions);
 
         // Refuse a run whose case file is missing or empty
         if (commands[0] === '1) begin
-            board.fail({"no commands read from tests/cases/", test, ".hex"});
+            board.fail({"no commands read from ", cases, "/", test, ".hex"});
         end
         for (int index = 0; index < MAX_COMPLETIONS && completions[index] !== '1; index++) begin
             board.load_completion(int'(completions[index][95:64]), completions[index][63:0]);
         end
         $display("test %s seed %0d clk period %.5f ns", test, seed, period_ns);
+        if (cases != "tests/cases") begin
+            $display("cases read from %s", cases);
+        end
     end
 
     // Run the core clock from +period_ns

@@ -33,7 +33,8 @@ revision's changes as patches, which you apply to a copy.
        ``rtl/kagu_rxe.sv``)
    * - ``bench.patch``
      - the ``window`` and ``ring_reset`` cases as the patched model writes
-       them (``tests/cases/``); the testbench itself is unchanged
+       them (``tests/cases/``); the testbench itself is unchanged, and the
+       copy's design descriptions point it at these cases with ``+cases``
    * - ``apply.sh``
      - copies the sources into a folder and applies the patches
    * - ``rev1.mk``
@@ -103,9 +104,16 @@ cones without reusing that logic would therefore pass 200 cells at the top.
 Checks
 ------
 
-Run the testbench on the copy with the sign-off command::
+Run the testbench on the copy with the sign-off command from the project's
+root, where every bench run starts::
 
-    cd build/rev1 && signoff run signoff/kagu_rxe.toml --only bench -j 2
+    signoff run signoff/kagu_rxe.rev1.toml --only bench -j 2 --out build/rev1/bench
+
+The copy's design descriptions add ``+cases=build/rev1/src/tests/cases`` to
+every run, so that the bench reads the revision's cases and not the base's.
+Without it the runs read the base's cases: ``ring_reset`` then fails at its
+read of ``NACK_DISTANCE``, which the base reserves and reads as 0, and the
+revision's phases of ``window`` and ``ring_reset`` never run.
 
 The revision's checks are phases of two existing runs, because the
 testbench is at its limit of twelve runs:

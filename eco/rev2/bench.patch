@@ -100,7 +100,7 @@
                  end
 --- a/tb/rxe_priority_tb.sv
 +++ b/tb/rxe_priority_tb.sv
-@@ -0,0 +1,390 @@
+@@ -0,0 +1,392 @@
 +// Completion priority testbench
 +
 +module rxe_priority_tb;
@@ -108,6 +108,7 @@
 +    localparam int W_BUFFER_DEPTH = 8;
 +    localparam int MAX_WORDS = 128;
 +    localparam int COMPLETION = 4;
++    string cases = "tests/cases";
 +    localparam logic [63:0] RING_BASE = 64'h0000_0000_2000_0000;
 +    localparam logic [63:0] RING_END = RING_BASE + (64'd8 << 16);
 +
@@ -416,12 +417,13 @@
 +        for (int index = 0; index < MAX_WORDS; index++) begin
 +            words[index] = '1;
 +        end
-+        $readmemh("tests/cases/priority.hex", words);
++        void'($value$plusargs("cases=%s", cases));
++        $readmemh({cases, "/priority.hex"}, words);
 +        records = int'(words[0]);
 +        fenced = int'(words[1]);
 +        eligible = int'(words[2 + fenced]);
 +        if (words[0] === '1 || words[3 + fenced + eligible - 1] === '1) begin
-+            fail("no case read from tests/cases/priority.hex");
++            fail({"no case read from ", cases, "/priority.hex"});
 +        end
 +        $display("%0d records behind one unmet fence, %0d and %0d grants expected", records, fenced, eligible);
 +
