@@ -408,9 +408,9 @@ gives the longest such wait. Keep the base otherwise. The two changes are
 not combined in one variant.
 
 Revision 1's bank has been built by its ECO on the signed-off bank of run
-``bank-13`` (run ``eco-03``), and its sign-off fails one bench run
-(``ring_reset``). Revision 2 and both revisions' tops have not been built.
-No revision is signed off, so their views are not in the hand-off.
+``bank-13`` (run ``eco-03``) and signs off. Revision 2 and both revisions'
+tops have not been built, so no revision is signed off at every level and
+their views are not in the hand-off.
 
 Open misses
 -----------

@@ -254,7 +254,7 @@ their reasons in the README.
      - not read
    * - ``eco-03-rev1-bank-13``
      - ``rxe_bank`` revision 1 on run ``bank-13``
-     - functional ECO, routed, whole sign-off (fails on one bench run)
+     - functional ECO, routed, whole sign-off (SIGNOFF PASS)
      - +1.8
      - 0
      - +8.1 (FF)

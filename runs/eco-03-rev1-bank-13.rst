@@ -64,4 +64,28 @@ not run on this revision.
 Sign-off
 --------
 
-FILL
+The first whole sign-off of the revision failed one bench run,
+``ring_reset``, at its read of ``NACK_DISTANCE`` (5 read, 0 expected), and
+the same run at both gate-level starts. Every bench run starts in the
+project's root, so it had read the base's cases, in which that address is
+reserved and reads 0, and the revision's own phases had never run. The
+bench now takes its case folder from ``+cases``, which the copy's design
+descriptions set (commit ``eea068f``). The same binary without it still
+fails at cycle 678, and with a planted fault that keeps N through a ring
+reset it fails at cycle 2376.
+
+``signoff run signoff/rxe_bank.rev1.toml --record`` then gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 172 s
+   PASS  slack        36 of 36 items passed, 255 s
+   PASS  bench        15 of 15 items passed, 595 s
+   PASS  gatesim      24 of 24 items passed, 992 s
+   PASS  mutants      2 of 2 items passed, 1224 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS rxe_bank.rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The revision's top (its ring register and crossing) has not been built, so
+revision 1 as a whole is not signed off, and the own checks were not run on
+it.

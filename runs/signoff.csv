@@ -19,3 +19,24 @@ rxe_bank,setup_slack_ns,0.001708
 rxe_bank,synth_cells,33457
 rxe_bank,timed_endpoints,35678
 rxe_bank,wire_length_um,449120
+rxe_bank.rev1,bench_cycles,23467
+rxe_bank.rev1,bench_drop_latency_cycles,12
+rxe_bank.rev1,bench_idle_from_ns,403
+rxe_bank.rev1,bench_idle_to_ns,6055
+rxe_bank.rev1,bench_latency_cycles,11
+rxe_bank.rev1,bench_payload_gbps,413.5
+rxe_bank.rev1,bench_workload_from_ns,807
+rxe_bank.rev1,bench_workload_to_ns,18106
+rxe_bank.rev1,cell_area_um2,6515.52
+rxe_bank.rev1,core_area_um2,31368.9
+rxe_bank.rev1,die_area_um2,31760.6
+rxe_bank.rev1,eco_cells_added_moved,82
+rxe_bank.rev1,excepted_endpoints,8
+rxe_bank.rev1,exceptions,5
+rxe_bank.rev1,hold_slack_ns,0.008075
+rxe_bank.rev1,period_ns,0.94118
+rxe_bank.rev1,power_mw,77.9392
+rxe_bank.rev1,setup_slack_ns,0.001711
+rxe_bank.rev1,synth_cells,33629
+rxe_bank.rev1,timed_endpoints,35694
+rxe_bank.rev1,wire_length_um,449951

@@ -17,8 +17,8 @@ included), in the outline that the specification's 46% utilization gives
 changes over the routed bank, clock tree included, and plans on estimated
 wires for those nets (`runs/bank-13-incremental-eco.rst`). Revision 1's
 functional ECO on that bank (`runs/eco-03-rev1-bank-13.rst`) adds 82
-cells and routes 108 nets to no marker. The top `kagu_rxe` does not sign
-off. Its last routed run is still `top-06`, whose whole sign-off fails on
+cells and routes 108 nets to no marker, and that revised bank signs off too. The top
+`kagu_rxe` does not sign off. Its last routed run is still `top-06`, whose whole sign-off fails on
 setup (-548 ps), hold, slew, LVS shorts, DRC and the banks' scan pins. Its
 RTL has since been changed for closure (commit `2dbfd50`) and its
 floorplan follows the new bank (commit `696d4b3`); run `top-08` on both
@@ -71,6 +71,7 @@ move the reset's effect by one edge, which the specification now states
 | Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 33,457 | bank synthesis |
 | Top's own cells | 82,000 | 41,707 | top synthesis, commit `2dbfd50` |
 | Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-13` |
+| Revision 1 bank, cells added plus moved | 200 | 82 (SIGNOFF PASS, setup +1.8 ps at SS, hold +8.1 ps at FF) | sign-off goal, run `eco-03-rev1-bank-13` |
 | Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.31%, 1.499 | final database of run `bank-13` |
 | SLVT share | 35% | 14.3% bank (run `bank-13`), 5.2% top (run `top-06`) | check_targets on final databases |
 | Top channels | 12 um | 10.4 um | check_targets on run `top-06`'s final database |
@@ -129,7 +130,7 @@ flow bank signed off (run `bank-13`, SIGNOFF PASS with `--record`) in its
 46% outline, the idle ratio (14.3%), the hand-off views (`make handoff`)
 with the integration guide, both ECO revisions as specification, model, RTL
 and bench patches whose benches pass on the present base, revision 1's
-functional ECO on the signed-off bank, and the project's own checks, each
+bank (its functional ECO on run `bank-13`, SIGNOFF PASS), and the project's own checks, each
 of which reads only final files and was seen to fail on a bad input.
 
 Open:
@@ -165,9 +166,8 @@ Open:
 - The ECO revisions have patches and passing benches. Revision 1's
   functional ECO now repairs its own timing (`runs/eco-02-rev1-repair.rst`)
   and, on the signed-off bank of run `bank-13`, adds 82 cells and routes
-  108 nets to no marker with setup +1.8 ps at SS and hold +8.1 ps at FF
-  (`runs/eco-03-rev1-bank-13.rst`). Its sign-off passes every check but
-  `bench`, where the run `ring_reset` reads 5 from a ring register that
-  the patched model expects at 0 (cycle 678); the cause is not yet found.
-  The top's ECOs and revision 2's were not run, no revision is signed off,
-  and `make signoff` has not been run from a clean checkout.
+  108 nets to no marker; its bank gives SIGNOFF PASS with `--record`
+  (`runs/eco-03-rev1-bank-13.rst`). Revision 1's top, revision 2 and
+  every revision's own checks were not run, so no revision is signed off
+  at every level, and `make signoff` has not been run from a clean
+  checkout.
