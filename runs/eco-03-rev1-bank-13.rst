@@ -57,9 +57,18 @@ lost at most 100 ps and kept at least 8.5 ps:
      - 51.1
 
 The detailed route of the 108 nets took 13 minutes (21.6 GB peak) and left
-no marker. The four ``cfg_q`` flip-flops joined the scan chain ahead of
-``wb_beat_last``. The scan shift simulation through the longer chain was
-not run on this revision.
+no marker. The four ``cfg_q`` flip-flops joined scan chain 2 ahead of
+``wb_beat_last``. The project's scan shift simulation
+(``scripts/check_scan_shift.py rxe_bank --netlist
+rxe_bank=build/rev1/rxe_bank/6_final.v``, Icarus on the final netlist)
+shifted 256 bits through every chain intact, chain 2 now 977 flip-flops
+long:
+
+.. code-block:: text
+
+   PASS  rxe_bank chains: 8 chains hold 7790 of 7790 scan flops, faults: none, off chain: none
+   PASS  rxe_bank chain 2: 256 bits after 977 cycles, 0 wrong, 0 unknown
+   check_scan_shift: PASS
 
 Sign-off
 --------
