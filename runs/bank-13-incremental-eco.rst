@@ -4,7 +4,8 @@ Bank run 13: pin faces kept clear and an ECO that routes only what it changes
 Run ``bank-12`` failed sign-off on two M4 shorts, on port paths at SS and
 on a few slew pins, all left by its timing ECO. This run rebuilt the bank
 from the floorplan on the RTL of commit ``7afab43`` with two changes at
-their causes.
+their causes. Its final databases come from the flow of commit
+``c7d13b4``, after three tries of the ECO on the same routed bank.
 
 Pin faces
 ---------

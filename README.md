@@ -27,7 +27,7 @@ a gate whose enable comes from a register clocked 282 ps after it
 (`runs/top-08-closure-rtl.rst`).
 
 Figures come from the runs named in the table. The bank's are from run
-`bank-13` (flow of commit `b4c5329` on the RTL of commit `7afab43`, whole
+`bank-13` (flow of commit `c7d13b4` on the RTL of commit `7afab43`, whole
 sign-off with `--record`). The top's routed figures are from run `top-06`
 (RTL of commit `d0e9a26`, bank views of run `bank-08` and bank GDS of run
 `bank-10`); its placement and tree figures from run `top-08` (commit `2dbfd50`'s
