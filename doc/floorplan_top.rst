@@ -189,7 +189,8 @@ keeps them in place as long as its structure stays.
    * - broadcast register (643 bits)
      - the registers that drive, through one inverter or buffer, the nets that
        every bank reads on its north face
-     - x 308 to 340 at mid-row, the north strip less 3 um on each side
+     - x 284 to 364 about mid-row, in a west and an east half, the north
+       strip less 3 um on each side
    * - return register (512 bits)
      - the registers reached from the last OR of the return bus
      - x 594.7 to 632.7 beside ``u_bank3``, the south strip
@@ -200,18 +201,26 @@ keeps them in place as long as its structure stays.
      - the registers reached from the ``rx_`` ports
      - the west margin beside the bank row
 
-From mid-row the farthest bank pin of the broadcast is about 300 um away
-(the header pins of ``u_bank0``). Every register is spread over every other
+From the box's nearer edge the farthest bank pin of the broadcast is about
+300 um away (the header pins of ``u_bank0``), and about 350 um from its far
+edge. Every register is spread over every other
 row of its box and set back to placed before legalization. The boundary
 budgets that these positions serve are derived in the partition notes.
 
 The skid buffer's 640 bits reach the broadcast register over the banks.
 Before global placement, each net from a skid multiplexer to a broadcast
-register gets three fixed ``BUFx4f`` repeaters, named ``skid_lead_N_1`` to
+register gets three fixed ``BUFx12f`` repeaters, named ``skid_lead_N_1`` to
 ``skid_lead_N_3``: one at the east side of the west margin and one in each of
-the first two channels, all at one height. The 640 heights are spread evenly
+the first two channels, all at one row. The 640 rows are spread evenly
 over the bank height in the order of the skid bits, so no routing cell of M6
-over a bank carries more than two of these wires. The nets up to the third
+over a bank carries more than two of these wires. Alternate leads end in the
+west and the east half of the broadcast register, so that their rises to the
+north strip spread over the 80 um of the box on M7, and half of them turn
+east over ``u_bank2``, where M6 carries no leads. With the register in 32 um
+and ``BUFx4f`` repeaters (run ``top-09``), all 640 rose at the second
+channel, repair buffered 214 of the last segments halfway up the channel,
+and the rises that did not fit turned west over ``u_bank1`` on M6 beside the
+arriving leads. The nets up to the third
 repeater and the repeaters themselves are dont_touch, because a repeater
 that repair added over a bank would be legalized far from its wire. Left to
 placement, these nets had their repeaters in the north strip in run
@@ -406,6 +415,10 @@ at every channel and at the east end of the row, by horizontal layer.
        ``top-09``)
      - 544 (6, 1, 535)
      - 2,001,679
+   * - ``BUFx12f`` repeaters, alternate leads to the two halves of an
+       80 um broadcast register (run ``top-10``)
+     - 398 (4, 4, 390)
+     - 2,063,327
 
 Holding M2 as well sent the buses over the banks, where M6 then overflowed.
 In run ``top-08`` five sixths of the overflow lay in the north strip at the
@@ -417,5 +430,12 @@ over the banks, the north strip west of mid-row carries the broadcast only
 is almost all on M6 where the leads enter the channels and the north strip
 around the broadcast register. With the leads at their bits' heights, four
 skid registers to a row put four wires into routing cells of M6 over
-``u_bank0`` that hold three, which the even spread removes. Note that these
+``u_bank0`` that hold three, which the even spread removes. In run ``top-10`` the
+north strip at mid-row carries 862 nets against 1,074, the second channel
+1,811 against 2,539, and no repair buffer on a lead stands halfway up the
+channel. Two thirds of the overflow left lies in one row of routing cells
+of M6 at y = 53.0 um over ``u_bank0``, where four first segments of leads
+from heights of 89 to 98 um share cells that hold three, and the rest over
+``u_bank1`` and in the north strip west of the register. Repair still adds a
+buffer to 233 of the last segments, now at the foot of the register box. Note that these
 figures rest on the bank's views of run ``bank-12``.

@@ -107,7 +107,9 @@ proc registers_after { nets } {
 
 # Spread registers over a box in um, each with its cells beside it
 # Every other row is used, and the cells are fixed while the rest is placed.
-proc anchor_registers { items box name } {
+# A stagger shifts each row by a fraction of the column step, so that the
+# registers of successive rows do not share a column.
+proc anchor_registers { items box name { stagger 1 } } {
   lassign $box x0 y0 x1 y1
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -120,7 +122,7 @@ proc anchor_registers { items box name } {
   set index 0
   foreach item $items {
     set y [expr { $bottom + 2 * $row * ($index / $per_row) }]
-    set x [expr { [ord::microns_to_dbu $x0] + $step * ($index % $per_row) }]
+    set x [expr { [ord::microns_to_dbu $x0] + $step * ($index % $per_row) + ($step / $stagger) * (($index / $per_row) % $stagger) }]
     foreach inst $item {
       set x [expr { [$core xMin] + (($x - [$core xMin]) / $site) * $site }]
       $inst setLocation $x $y
@@ -152,9 +154,7 @@ lassign [lindex $bank_boxes 0] row_x0 row_y0
 lassign [lindex $bank_boxes end] - - row_x1 row_y1
 set middle [expr { ([lindex $bank_boxes 1 2] + [lindex $bank_boxes 2 0]) / 2 }]
 set broadcast [broadcast_registers $bank_insts]
-set anchored [anchor_registers $broadcast \
-  [list [expr { $middle - 16 }] [expr { $row_y1 + 3 }] [expr { $middle + 16 }] [expr { [lindex $core_box 3] - 3 }]] \
-  "Broadcast register"]
+set anchored {}
 
 set return_nets [lmap inst [$block getInsts] {
   expr { [string match return_or_*_3 [$inst getName]] ? [[$inst findITerm Y] getNet] : [continue] } }]
@@ -170,9 +170,10 @@ lappend anchored {*}[anchor_registers $east_registers \
 set receive_ports [lmap bterm [$block getBTerms] {
   expr { [string match rx_* [$bterm getName]] && [$bterm getNet] ne "NULL" ? [$bterm getNet] : [continue] } }]
 set skid_items [registers_after $receive_ports]
-lappend anchored {*}[anchor_registers $skid_items \
+set skid_cells [anchor_registers $skid_items \
   [list [expr { [lindex $core_box 0] + 0.2 }] $row_y0 [expr { $row_x0 - 2.5 }] $row_y1] \
   "Receive skid buffer"]
+lappend anchored {*}$skid_cells
 
 # Lead the skid buffer's outputs over the banks
 # The skid buffer in the west margin feeds the broadcast register at mid-row
@@ -188,8 +189,10 @@ lappend anchored {*}[anchor_registers $skid_items \
 # dont_touch once their supplies are connected, since repair would otherwise
 # strip them. The first repeater stands beside the skid multiplexer, whose
 # one-x output reached the first channel with a 500 ps slew in a trial.
+# The repeaters are BUFx12f. With BUFx4f each segment cost about 125 ps, and
+# repair buffered 214 of the last segments halfway up the second channel.
 set skid_registers {}
-foreach inst [lrange $anchored end-[expr { [llength $skid_items] - 1 }] end] {
+foreach inst $skid_cells {
   dict set skid_registers $inst 1
 }
 
@@ -213,19 +216,51 @@ proc skid_heights { inst skid_registers depth } {
 set lead_x [list [ord::microns_to_dbu [expr { $row_x0 - 3.0 }]] \
   [ord::microns_to_dbu [expr { ([lindex $bank_boxes 0 2] + [lindex $bank_boxes 1 0]) / 2 }]] \
   [ord::microns_to_dbu [expr { ([lindex $bank_boxes 1 2] + [lindex $bank_boxes 2 0]) / 2 }]]]
-set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leads {}
+set unled {}
 foreach item $broadcast {
   set load [[lindex $item 0] findITerm D]
   set driver [net_driver [$load getNet]]
-  if { $driver eq "" || [llength [[$load getNet] getITerms]] != 2 } {
-    continue
+  set heights {}
+  if { $driver ne "" && [llength [[$load getNet] getITerms]] == 2 } {
+    set heights [skid_heights [$driver getInst] $skid_registers 2]
   }
-  set heights [skid_heights [$driver getInst] $skid_registers 2]
   if { [llength $heights] } {
-    lappend leads [list $load $driver [expr { [tcl::mathop::+ {*}$heights] / double([llength $heights]) }]]
+    lappend leads [list $load $driver [expr { [tcl::mathop::+ {*}$heights] / double([llength $heights]) }] $item]
+  } else {
+    lappend unled $item
   }
 }
+
+# Split the broadcast register about the second channel
+# In run top-09 the register stood in 32 um at mid-row, so all 640 leads rose
+# through the second channel and the M7 above its edges, the rises that did
+# not fit turned west over u_bank1 on M6 beside the arriving leads, and the
+# route overflowed there. Alternate leads now end in the west and the east
+# half of an 80 um wide register, so their rises spread over 80 um and half
+# of them turn east over u_bank2, where M6 carries no leads.
+set sorted_leads [lsort -real -index 2 $leads]
+set west_items {}
+set east_items {}
+set index 0
+foreach lead $sorted_leads {
+  if { $index % 2 } {
+    lappend west_items [lindex $lead 3]
+  } else {
+    lappend east_items [lindex $lead 3]
+  }
+  incr index
+}
+foreach item $unled {
+  lappend west_items $item
+}
+set strip_y0 [expr { $row_y1 + 3 }]
+set strip_y1 [expr { [lindex $core_box 3] - 3 }]
+lappend anchored {*}[anchor_registers $west_items \
+  [list [expr { $middle - 40 }] $strip_y0 [expr { $middle - 1 }] $strip_y1] "Broadcast register, west half" 4]
+lappend anchored {*}[anchor_registers $east_items \
+  [list [expr { $middle + 1 }] $strip_y0 [expr { $middle + 40 }] $strip_y1] "Broadcast register, east half" 4]
 
 # Spread the leads evenly over the bank height in the order of their bits
 # The skid buffer holds four registers in every other row, so leads at the
@@ -233,11 +268,13 @@ foreach item $broadcast {
 # first bank, where the trial route found room for three.
 set low_y [ord::microns_to_dbu [expr { $row_y0 + 1.0 }]]
 set pitch [expr { ([ord::microns_to_dbu [expr { $row_y1 - 1.0 }]] - $low_y) / double(max(1, [llength $leads])) }]
+set row_height [ord::microns_to_dbu 0.27]
 set led 0
 set held_leads {}
-foreach lead [lsort -real -index 2 $leads] {
+foreach lead $sorted_leads {
   lassign $lead load driver
   set y [expr { round($low_y + ($led + 0.5) * $pitch) }]
+  set y [expr { [$core yMin] + round(($y - [$core yMin]) / double($row_height)) * $row_height }]
   $load disconnect
   set input [$driver getNet]
   foreach x $lead_x stage {1 2 3} {
