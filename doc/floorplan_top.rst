@@ -252,7 +252,10 @@ Every top register of ``clk`` sits behind exactly one leaf cell, either a
 copy of its clock gate or, for the 640 registers without a gate and the two
 RAMs of the completion queue, a ``BUFx2`` named ``clock_leaf_N``. The
 ``BUFx2`` drives one tree buffer, as a gate does, so its delay is close to a
-gate's at both corners, and no delay chain stands in for a gate. Gates and
+gate's at both corners, and no delay chain stands in for a gate. The tree
+builder puts no buffer behind a leaf cell that drives a single register, so
+the flow adds the same ``BUFx12`` there (``clock_single_N``). Without it, the
+46 such registers are clocked about 50 ps early. Gates and
 leaf buffers each serve at most 16 pins within 20 um, so a copy stands
 beside its registers. The leaf cells are fixed while the tree is built, so
 that the tree builder does not clone the gates again.
@@ -271,18 +274,26 @@ region's root is preceded by a chain of ``BUFx4``
 (``clock_region_delay_NAME_N``), whose length brings the region's mean
 arrival to the latest region's at both corners.
 
-The banks are taken off the clock before the tree is built. Each bank is
-fed from the clock port by a spine of ``BUFx8`` along the south strip, one
-every 60 um at most, ending below its clock pin, behind a chain of ``BUFx2``
-beside the port (``bank_clock_delay_BANK_N``). The chain's length aims the
-bank's flops, which see the pin's arrival plus the bank's insertion delay,
-at the top registers' mean at both corners. The insertion delay is taken as
-the middle of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-the bank's view of each corner (430.1 ps at SS and 265.7 ps at FF in the
-views of run ``bank-12``). Where a bank's spine alone is later than its
-target, the top's whole tree is delayed by a chain of ``BUFx4`` ahead of its
-root (``clock_root_delay_N``), so every leaf cell sits behind the same
-delay. Arrivals are compared with the 5% derates taken out.
+The banks are taken off the clock before the tree is built. After the
+regions are balanced, each bank is fed from one net of the top's ungated
+tree (the clock port, the tree from the port to the region roots, the
+region chains or a region's tree outside the north strip). A chain of
+``BUFx4`` beside that net (``bank_clock_delay_BANK_N``), the cell of the
+bank's own tree, drives a spine of ``BUFx8`` that drops to the south strip
+and runs along it, one every 60 um at most, ending below the bank's clock
+pin. The flow chooses the net and the chain's length so that the bank's
+flops, which see the pin's arrival plus the bank's insertion delay, meet the
+top registers' mean at both corners, and it measures each bank's spine and
+chain stages over three rounds. The insertion delay is taken as the middle
+of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the bank's
+view of each corner (415.2 ps at SS and 258.9 ps at FF in the views of run
+``bank-13``). Arrivals are compared with the 5% derates taken out.
+
+A chain from the port aims one corner only, because its delay scales by
+about 1.84 from FF to SS while the top's mean less the bank's insertion
+delay scales by about 1.64. The nets of the top's tree scale by 1.54 to
+1.9 along the tree, so a net and a short chain can meet both corners, and
+the bank then shares the top's clock path down to that net.
 
 The 100 ps of skew across the hierarchy is shared out as 40 ps inside a
 bank, 20 ps for the alignment of the banks and 40 ps across the top's own
@@ -293,35 +304,40 @@ of them, each region's mean, and each bank's flops against the top's mean.
 .. list-table::
    :header-rows: 1
 
-   * - After the tree of run ``top-09``
-     - SS
-     - FF
+   * - After the tree, before repair
+     - Run ``top-09``, SS
+     - Run ``top-09``, FF
+     - Run ``top-10``, SS
+     - Run ``top-10``, FF
    * - top's registers, mean and spread (ps)
      - 1,080.1, 155.9
      - 661.6, 120.2
-   * - registers behind one clock gate (12,549), mean (ps)
-     - 1,080.6
-     - 661.9
+     - 1,053.4, 115.5
+     - 649.0, 89.0
    * - registers behind a leaf buffer (640), mean (ps)
      - 1,070.6
      - 654.8
+     - 1,051.5
+     - 646.2
    * - banks' flops from the top's mean (ps)
      - +40.9 to +44.9
      - -43.6 to -32.5
+     - -9.9 to +11.8
+     - -10.0 to +18.3
    * - banks apart (ps)
      - 4.0
      - 11.0
+     - 21.7
+     - 28.2
 
-The banks' alignment meets its share, but the top's own registers do not,
-and the latency has grown. The regions are balanced to the latest one, and
-the west region's chain overshot in the first round, which the others then
-followed. The ``BUFx2`` chains that aim the banks scale by about 1.84 from FF
-to SS, against about 1.6 for the banks' own trees, so the banks sit about
-40 ps late at SS and early at FF. A gate copy with one or two registers gets
-no tree buffer after it, so its registers are clocked about 50 ps early.
-Since each bank is fed from the port by its own spine, only the port is
-shared between a bank's flops and the top's, and the 5% OCV acts on the whole
-latency on both sides.
+Each bank's flops now lie within 19 ps of the top's mean at both corners,
+but the banks are up to 28 ps apart at FF against the 20 ps share, because
+one ``BUFx4`` trim stage is worth about 24 ps at SS and 14 ps at FF, and the
+chosen net and length leave ``u_bank3`` 18 ps late at FF. The top's own
+registers still spread about three times their share. The latest registers
+(``u_cpl_queue.tag_value[6]``) stand in the south strip below ``u_bank3``,
+and the regions' means differ by up to 32 ps at SS after their chains
+(the west region, 17 stages, is the latest).
 
 Strip widths
 ------------
@@ -433,9 +449,10 @@ skid registers to a row put four wires into routing cells of M6 over
 ``u_bank0`` that hold three, which the even spread removes. In run ``top-10`` the
 north strip at mid-row carries 862 nets against 1,074, the second channel
 1,811 against 2,539, and no repair buffer on a lead stands halfway up the
-channel. Two thirds of the overflow left lies in one row of routing cells
-of M6 at y = 53.0 um over ``u_bank0``, where four first segments of leads
-from heights of 89 to 98 um share cells that hold three, and the rest over
+channel. Most of the overflow left lies in one row of routing cells
+of M6 at y = 53.0 um over ``u_bank0`` (65 of the 98 cells in the congestion
+report), where four first segments of leads from heights of 89 to 98 um
+share cells that hold three, and the rest over
 ``u_bank1`` and in the north strip west of the register. Repair still adds a
 buffer to 233 of the last segments, now at the foot of the register box. Note that these
 figures rest on the bank's views of run ``bank-12``.

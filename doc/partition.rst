@@ -245,11 +245,15 @@ unshared clock paths. The top's logic and wire must then fit in what is left.
      - 107 to 157
 
 The OCV part assumes that the two trees share their trunk down to about
-570 ps of the top's latency. In the tree of run ``top-09`` each bank is fed
-from the clock port by a spine of its own, so only the port is shared, and
-the top's latency is about 1,080 ps at SS. The OCV part is then about 110 ps
-and the reserve 160 to 210 ps, until the banks' feed shares the top's trunk
-or the latency comes down.
+570 ps of the top's latency. Each bank is fed from a net of the top's tree,
+chosen so that the bank's flops meet the top's mean at both corners, and the
+bank shares the top's clock path down to that net. In the tree of run
+``top-09`` only the clock port was shared, and with about 1,080 ps of
+latency at SS the OCV part was about 110 ps. The nets that feed the banks
+in run ``top-10`` lie in the trunk from the port to the region roots and in
+the region chains, about 430 to 550 ps after the port at SS, which leaves
+about 500 to 600 ps unshared on each side and brings the OCV part back to
+about 57 ps.
 
 The top therefore designs every long port path to 480 ps at ideal clocks,
 that is 640 ps less a reserve of 160 ps, and the bank's constraints keep

@@ -283,6 +283,36 @@ foreach inst $leaf_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Put a tree buffer behind every leaf cell that drives one register
+# The tree builder puts a BUFx12 between each leaf cell and its registers, but
+# none where the cell drives a single register. In run top-09 those 47
+# registers were clocked about 50 ps early, and axi_wstrb[3] led the setup
+# misses after repair. They get the same BUFx12 here.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set singles 0
+foreach inst $leaf_cells {
+  set net [[$inst findITerm [expr { [is_clock_gate $inst] ? "GCLK" : "Y" }]] getNet]
+  set loads [lmap pin [$net getITerms] { expr { [$pin isInputSignal] ? $pin : [continue] } }]
+  if { [llength $loads] == 0 || [llength [lmap pin $loads {
+         expr { [string match BUF* [[[$pin getInst] getMaster] getName]] ? $pin : [continue] } }]] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clock_single_$singles]
+  set single_net [odb::dbNet_create $block clock_single_net_$singles]
+  $single_net setSigType CLOCK
+  lassign [pin_location [lindex $loads 0]] x y
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $single_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $single_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr singles
+}
+puts "Leaf cells without a tree buffer: $singles, each given a BUFx12"
+
 # Read the constraints against the built tree and legalize it
 # The macros are aimed at arrivals measured after legalization, because the
 # tree builder's buffers move when they are legalized, which in a trial moved
@@ -495,33 +525,89 @@ dict for {region root} $region_roots {
     [dict get $means $region ss] [dict get $means $region ff]]
 }
 
-# Feed each bank from the clock port by its own spine
+# Feed each bank from a node of the top's tree
 # A bank's flops see its clock pin's arrival plus its insertion delay, so at
-# each corner its pin aims that much ahead of the top registers' mean, about
-# 430 ps at SS and 270 ps at FF. No net of the top's tree is that early far
-# from the port, so each bank gets a spine of BUFx8 along the south strip,
-# one every 60 um at most from the port to a buffer below its clock pin, fed
-# through a short chain of BUFx2 beside the port. The chain's length aims
-# the bank, and every stage is the same cell, so the aim holds at both
-# corners as far as the chain and the bank's own tree scale alike.
+# each corner its pin aims that much ahead of the top registers' mean. In run
+# top-09 every bank hung on a spine from the clock port behind a chain of up
+# to 28 BUFx2, which scales by 1.84 from FF to SS against about 1.6 for the
+# top's tree and the bank's own, and the banks were 42 ps late at SS and
+# 38 ps early at FF. Each bank is now fed from the net of the top's ungated
+# tree, the port included, whose arrival at both corners comes nearest the
+# target with a spine of BUFx8 along the south strip, one every 60 um, and a
+# trim chain of BUFx4 beside the tap, the bank tree's own cell. The bank then
+# shares the top's clock path up to that net, so that path also drops out of
+# the OCV between a bank's flops and the top's.
 set clock_port_net [[$block findBTerm clk] getNet]
-set port_location [pin_location [lindex [[$block findBTerm clk] getBPins] 0]]
-set port_x [lindex $port_location 0]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_location [list [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }] [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]]
 set banks [lsort [dict keys [dict filter $macro_clocks key u_bank*]]]
 set spine_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set core_y [[$block getCoreArea] yMin]
-set column 0
-foreach name $banks {
+set trim_master BUFx4_ASAP7_75t_L
+
+# Nets of the ungated tree, each with its driver pin or "" for the port
+proc tree_taps { port_net } {
+  set taps [list [list $port_net ""]]
+  set nets [list $port_net]
+  while { [llength $nets] } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if { ![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+           || [regexp {^(clock_leaf_|clock_single_|bank_clock_)} [$inst getName]] } {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if { [$output getNet] ne "NULL" } {
+        lappend taps [list [$output getNet] $output]
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $taps
+}
+
+proc tap_arrival { driver corner } {
+  return [expr { $driver eq "" ? 0.0 : [arrival $driver $corner] }]
+}
+
+# Build a bank's spine from a tap and its trim chain beside the tap
+# The spine drops from the tap to the south strip and then runs along it.
+proc feed_bank { name tap_net x y length } {
+  global spine_master trim_master
+  set block [ord::get_db_block]
   set pin [[$block findInst $name] findITerm clk]
+  for { set stage 1 } { [set old [$block findInst bank_clock_spine_${name}_$stage]] ne "NULL" } { incr stage } {
+    set net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    if { $net ne "NULL" && $net ne [$pin getNet] } {
+      odb::dbNet_destroy $net
+    }
+  }
+  if { [$pin getNet] ne "NULL" } {
+    set net [$pin getNet]
+    $pin disconnect
+    odb::dbNet_destroy $net
+  }
+  set feed [$block findNet bank_clock_feed_$name]
+  if { $feed eq "NULL" } {
+    set feed [odb::dbNet_create $block bank_clock_feed_$name]
+    $feed setSigType CLOCK
+  }
   lassign [pin_location $pin] pin_x pin_y
   set spine_y [expr { $pin_y - 4000 }]
-  set stages [expr { max(1, int(ceil(abs($pin_x - $port_x) / 60000.0))) }]
-  set feed [odb::dbNet_create $block bank_clock_feed_$name]
-  $feed setSigType CLOCK
+  set drop [expr { abs($spine_y - $y) }]
+  set path [expr { $drop + abs($pin_x - $x) }]
+  set stages [expr { max(1, int(ceil($path / 60000.0))) }]
   set input $feed
   for { set stage 1 } { $stage <= $stages } { incr stage } {
     set cell [odb::dbInst_create $block $spine_master bank_clock_spine_${name}_$stage]
-    $cell setLocation [expr { round($port_x + ($pin_x - $port_x) * $stage / double($stages)) }] $spine_y
+    set along [expr { $path * $stage / double($stages) }]
+    if { $along <= $drop } {
+      $cell setLocation $x [expr { round($y + ($spine_y > $y ? $along : -$along)) }]
+    } else {
+      $cell setLocation [expr { round($x + ($pin_x > $x ? 1 : -1) * ($along - $drop)) }] $spine_y
+    }
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $input
     set input [expr { $stage == $stages ? [odb::dbNet_create $block macro_clock_net_$name] \
@@ -530,17 +616,10 @@ foreach name $banks {
     [$cell findITerm Y] connect $input
   }
   $pin connect $input
-  set chain_x($name) [expr { $port_x - 8000 + 4000 * $column }]
-  set delay($name) 1
-  set_chain bank_clock_delay_$name $clock_port_net $feed 1 BUFx2_ASAP7_75t_L $chain_x($name) [expr { $core_y + 3000 }]
-  puts [format "%s: spine of %d buffers from the clock port" $name $stages]
-  incr column
+  set_chain bank_clock_delay_$name $tap_net $feed $length $trim_master $x $y
+  return $stages
 }
 
-# Delay the top's tree behind the port where a bank needs more time
-# When a bank's spine alone arrives later than its target, the whole tree of
-# the top's registers is delayed by a chain of BUFx4 ahead of its root, so
-# every gate and leaf buffer sits behind the same delay.
 proc bank_errors { banks } {
   global corners register_mean insertion
   set block [ord::get_db_block]
@@ -556,111 +635,101 @@ proc bank_errors { banks } {
   }
   return $errors
 }
-proc latest_bank { errors } {
-  set late 0.0
-  dict for {name by_corner} $errors {
-    dict for {corner error} $by_corner {
-      set late [expr { max($late, $error * ($corner eq "ss" ? 1.0 : 1.6)) }]
-    }
-  }
-  return $late
-}
-estimate_parasitics -placement
-set errors [bank_errors $banks]
-set root_stages 0
-set root_step 18.0
-for { set round 0 } { $round < 3 && [set late [latest_bank $errors]] > 2.0 } { incr round } {
-  if { $root_stages == 0 } {
-    set tree_root [odb::dbNet_create $block clock_root_net]
-    $tree_root setSigType CLOCK
-    foreach pin [$clock_port_net getITerms] {
-      if { [$pin isInputSignal] && ![string match bank_clock_delay_* [[$pin getInst] getName]] } {
-        $pin disconnect
-        $pin connect $tree_root
-      }
-    }
-  }
-  set added [expr { int(ceil($late / $root_step)) + 1 }]
-  incr root_stages $added
-  set_chain clock_root_delay $clock_port_net $tree_root $root_stages BUFx4_ASAP7_75t_L \
-    [expr { $port_x + 6000 }] [expr { $core_y + 3000 }]
-  estimate_parasitics -placement
-  set new_errors [bank_errors $banks]
-  set root_step [expr { max(5.0, ($late - [latest_bank $new_errors]) / $added) }]
-  set errors $new_errors
-  puts [format "Top tree behind %d BUFx4 at its root, banks were up to %.1f ps late at SS, %.1f ps a stage" \
-    $root_stages $late $root_step]
-}
 
-# Aim each bank by its chain's length in four rounds
-# The step of one stage is measured at each corner from the rounds before.
-# Each bank keeps the length of its best round, judged at its worse corner.
-set step(ss) 15.0
-set step(ff) 9.0
+# Measure the taps once, since the banks' feeds load them very little
+# Nets in the north strip cannot feed a bank, whose clock pin is on its
+# south face, since their spine would cross the bank row.
+estimate_parasitics -placement
+set row_top [[[$block findInst [lindex $banks 0]] getBBox] yMax]
+set taps {}
+foreach item [tree_taps $clock_port_net] {
+  lassign $item net driver
+  if { $driver eq "" } {
+    lassign $port_location x y
+  } else {
+    lassign [pin_location $driver] x y
+  }
+  set times {}
+  foreach corner $corners {
+    dict set times $corner [tap_arrival $driver $corner]
+  }
+  lappend taps [list $net $driver $x $y $times]
+}
+puts "Tree nets that can feed a bank: [llength $taps]"
+
+# Choose a tap and a trim length for each bank in three rounds
+# The first round takes a spine stage and a trim stage from the library's
+# delays. Later rounds take each bank's own measured stages, and each bank
+# keeps its best round, judged at its worse corner.
 foreach name $banks {
-  set best_length($name) 1
+  foreach corner $corners {
+    set spine_stage($name,$corner) [expr { $corner eq "ss" ? 45.0 : 27.0 }]
+    set trim_stage($name,$corner) [expr { $corner eq "ss" ? 22.0 : 12.5 }]
+  }
   set best_worst($name) -1
 }
-for { set round 0 } { $round < 4 } { incr round } {
+foreach corner $corners {
+  set register_mean($corner) [lindex [spread [lmap item [register_arrivals clk $corner] { lindex $item 1 }]] 0]
+}
+for { set round 0 } { $round < 3 } { incr round } {
   foreach name $banks {
+    lassign [pin_location [[$block findInst $name] findITerm clk]] pin_x pin_y
+    set choice ""
+    set choice_worst -1
+    foreach tap $taps {
+      lassign $tap net driver x y times
+      if { $driver ne "" && $y > $row_top } {
+        continue
+      }
+      set stages [expr { max(1, int(ceil((abs($pin_x - $x) + abs($pin_y - 4000 - $y)) / 60000.0))) }]
+      for { set length 1 } { $length <= 12 } { incr length } {
+        set worst 0.0
+        foreach corner $corners {
+          set target [expr { $register_mean($corner) - $insertion($corner) }]
+          set error [expr { [dict get $times $corner] + $stages * $spine_stage($name,$corner)
+                            + $length * $trim_stage($name,$corner) - $target }]
+          set worst [expr { max($worst, abs($error)) }]
+        }
+        if { $choice_worst < 0 || $worst < $choice_worst } {
+          set choice_worst $worst
+          set choice [list $net $x $y $length $driver]
+        }
+      }
+    }
+    lassign $choice net x y length driver
+    set feed_tap($name) $choice
+    set spine_count($name) [feed_bank $name $net $x $y $length]
+  }
+  estimate_parasitics -placement
+  set errors [bank_errors $banks]
+  foreach name $banks {
+    lassign $feed_tap($name) net x y length driver
+    set pin [[$block findInst $name] findITerm clk]
+    set chain_end [[$block findInst bank_clock_delay_${name}_[expr { $length - 1 }]] findITerm Y]
     set worst 0.0
-    set line [format "Round %d: %-8s %2d stages" $round $name $delay($name)]
+    set line [format "Round %d: %-8s tap %s, %d trim, %d spine stages" $round $name [$net getName] $length $spine_count($name)]
     foreach corner $corners {
       set error [dict get $errors $name $corner]
       set worst [expr { max($worst, abs($error)) }]
       append line [format ", %s %+6.1f ps" $corner $error]
+      set trim_stage($name,$corner) [expr { ([arrival $chain_end $corner] - [tap_arrival $driver $corner]) / $length }]
+      set spine_stage($name,$corner) [expr { ([arrival $pin $corner] - [arrival $chain_end $corner]) / $spine_count($name) }]
     }
     puts $line
     if { $best_worst($name) < 0 || $worst < $best_worst($name) } {
       set best_worst($name) $worst
-      set best_length($name) $delay($name)
-    }
-    set choice $delay($name)
-    set choice_worst -1
-    for { set length 1 } { $length <= $delay($name) + 12 } { incr length } {
-      set worst 0.0
-      foreach corner $corners {
-        set error [expr { [dict get $errors $name $corner] + ($length - $delay($name)) * $step($corner) }]
-        set worst [expr { max($worst, abs($error)) }]
-      }
-      if { $choice_worst < 0 || $worst < $choice_worst } {
-        set choice_worst $worst
-        set choice $length
-      }
-    }
-    set change($name) [expr { $choice - $delay($name) }]
-    set delay($name) $choice
-    set_chain bank_clock_delay_$name $clock_port_net [$block findNet bank_clock_feed_$name] $choice \
-      BUFx2_ASAP7_75t_L $chain_x($name) [expr { $core_y + 3000 }]
-  }
-  estimate_parasitics -placement
-  set new_errors [bank_errors $banks]
-  foreach corner $corners {
-    set moves {}
-    foreach name $banks {
-      if { $change($name) != 0 } {
-        lappend moves [expr { ([dict get $new_errors $name $corner] - [dict get $errors $name $corner]) / $change($name) }]
-      }
-    }
-    if { [llength $moves] } {
-      set step($corner) [expr { max(3.0, [tcl::mathop::+ {*}$moves] / [llength $moves]) }]
+      set best_tap($name) $feed_tap($name)
     }
   }
-  set errors $new_errors
-  puts [format "Chain step: %.1f ps at SS, %.1f ps at FF" $step(ss) $step(ff)]
 }
 foreach name $banks {
-  set worst 0.0
-  foreach corner $corners {
-    set worst [expr { max($worst, abs([dict get $errors $name $corner])) }]
+  if { $best_tap($name) ne $feed_tap($name) } {
+    lassign $best_tap($name) net x y length
+    feed_bank $name $net $x $y $length
   }
-  if { $worst > $best_worst($name) } {
-    set delay($name) $best_length($name)
-    set worst $best_worst($name)
-    set_chain bank_clock_delay_$name $clock_port_net [$block findNet bank_clock_feed_$name] $delay($name) \
-      BUFx2_ASAP7_75t_L $chain_x($name) [expr { $core_y + 3000 }]
-  }
-  puts [format "%s: %d chain stages, worst error %.1f ps" $name $delay($name) $worst]
+  lassign $best_tap($name) net x y length
+  puts [format "%s: fed from %s through %d trim stages, worst error %.1f ps in its rounds" \
+    $name [$net getName] $length $best_worst($name)]
 }
 
 # Legalize the macros' clock buffers
