@@ -254,8 +254,8 @@ RAMs of the completion queue, a ``BUFx2`` named ``clock_leaf_N``. The
 ``BUFx2`` drives one tree buffer, as a gate does, so its delay is close to a
 gate's at both corners, and no delay chain stands in for a gate. The tree
 builder puts no buffer behind a leaf cell that drives a single register, so
-the flow adds the same ``BUFx12`` there (``clock_single_N``). Without it, the
-46 such registers are clocked about 50 ps early. Gates and
+the flow adds the same ``BUFx12`` there (``clock_single_N``). Without it,
+such registers were clocked about 50 ps early in run ``top-09``. Gates and
 leaf buffers each serve at most 16 pins within 20 um, so a copy stands
 beside its registers. The leaf cells are fixed while the tree is built, so
 that the tree builder does not clone the gates again.

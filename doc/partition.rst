@@ -251,9 +251,9 @@ bank shares the top's clock path down to that net. In the tree of run
 ``top-09`` only the clock port was shared, and with about 1,080 ps of
 latency at SS the OCV part was about 110 ps. The nets that feed the banks
 in run ``top-10`` lie in the trunk from the port to the region roots and in
-the region chains, about 430 to 550 ps after the port at SS, which leaves
-about 500 to 600 ps unshared on each side and brings the OCV part back to
-about 57 ps.
+the region chains, 416 to 493 ps after the port at SS, which leaves about
+560 to 640 ps unshared on each side of a latency of about 1,050 ps and
+brings the OCV part to about 60 ps.
 
 The top therefore designs every long port path to 480 ps at ideal clocks,
 that is 640 ps less a reserve of 160 ps, and the bank's constraints keep
