@@ -189,7 +189,8 @@ keeps them in place as long as its structure stays.
    * - broadcast register (643 bits)
      - the registers that drive, through one inverter or buffer, the nets that
        every bank reads on its north face
-     - x 308 to 340 at mid-row, the north strip less 3 um on each side
+     - x 284 to 364 about mid-row, in a west and an east half, the north
+       strip less 3 um on each side
    * - return register (512 bits)
      - the registers reached from the last OR of the return bus
      - x 594.7 to 632.7 beside ``u_bank3``, the south strip
@@ -200,18 +201,26 @@ keeps them in place as long as its structure stays.
      - the registers reached from the ``rx_`` ports
      - the west margin beside the bank row
 
-From mid-row the farthest bank pin of the broadcast is about 300 um away
-(the header pins of ``u_bank0``). Every register is spread over every other
+From the box's nearer edge the farthest bank pin of the broadcast is about
+300 um away (the header pins of ``u_bank0``), and about 350 um from its far
+edge. Every register is spread over every other
 row of its box and set back to placed before legalization. The boundary
 budgets that these positions serve are derived in the partition notes.
 
 The skid buffer's 640 bits reach the broadcast register over the banks.
 Before global placement, each net from a skid multiplexer to a broadcast
-register gets three fixed ``BUFx4f`` repeaters, named ``skid_lead_N_1`` to
+register gets three fixed ``BUFx12f`` repeaters, named ``skid_lead_N_1`` to
 ``skid_lead_N_3``: one at the east side of the west margin and one in each of
-the first two channels, all at one height. The 640 heights are spread evenly
+the first two channels, all at one row. The 640 rows are spread evenly
 over the bank height in the order of the skid bits, so no routing cell of M6
-over a bank carries more than two of these wires. The nets up to the third
+over a bank carries more than two of these wires. Alternate leads end in the
+west and the east half of the broadcast register, so that their rises to the
+north strip spread over the 80 um of the box on M7, and half of them turn
+east over ``u_bank2``, where M6 carries no leads. With the register in 32 um
+and ``BUFx4f`` repeaters (run ``top-09``), all 640 rose at the second
+channel, repair buffered 214 of the last segments halfway up the channel,
+and the rises that did not fit turned west over ``u_bank1`` on M6 beside the
+arriving leads. The nets up to the third
 repeater and the repeaters themselves are dont_touch, because a repeater
 that repair added over a bank would be legalized far from its wire. Left to
 placement, these nets had their repeaters in the north strip in run
@@ -243,7 +252,10 @@ Every top register of ``clk`` sits behind exactly one leaf cell, either a
 copy of its clock gate or, for the 640 registers without a gate and the two
 RAMs of the completion queue, a ``BUFx2`` named ``clock_leaf_N``. The
 ``BUFx2`` drives one tree buffer, as a gate does, so its delay is close to a
-gate's at both corners, and no delay chain stands in for a gate. Gates and
+gate's at both corners, and no delay chain stands in for a gate. The tree
+builder puts no buffer behind a leaf cell that drives a single register, so
+the flow adds the same ``BUFx12`` there (``clock_single_N``). Without it,
+such registers were clocked about 50 ps early in run ``top-09``. Gates and
 leaf buffers each serve at most 16 pins within 20 um, so a copy stands
 beside its registers. The leaf cells are fixed while the tree is built, so
 that the tree builder does not clone the gates again.
@@ -262,18 +274,26 @@ region's root is preceded by a chain of ``BUFx4``
 (``clock_region_delay_NAME_N``), whose length brings the region's mean
 arrival to the latest region's at both corners.
 
-The banks are taken off the clock before the tree is built. Each bank is
-fed from the clock port by a spine of ``BUFx8`` along the south strip, one
-every 60 um at most, ending below its clock pin, behind a chain of ``BUFx2``
-beside the port (``bank_clock_delay_BANK_N``). The chain's length aims the
-bank's flops, which see the pin's arrival plus the bank's insertion delay,
-at the top registers' mean at both corners. The insertion delay is taken as
-the middle of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-the bank's view of each corner (430.1 ps at SS and 265.7 ps at FF in the
-views of run ``bank-12``). Where a bank's spine alone is later than its
-target, the top's whole tree is delayed by a chain of ``BUFx4`` ahead of its
-root (``clock_root_delay_N``), so every leaf cell sits behind the same
-delay. Arrivals are compared with the 5% derates taken out.
+The banks are taken off the clock before the tree is built. After the
+regions are balanced, each bank is fed from one net of the top's ungated
+tree (the clock port, the tree from the port to the region roots, the
+region chains or a region's tree outside the north strip). A chain of
+``BUFx4`` beside that net (``bank_clock_delay_BANK_N``), the cell of the
+bank's own tree, drives a spine of ``BUFx8`` that drops to the south strip
+and runs along it, one every 60 um at most, ending below the bank's clock
+pin. The flow chooses the net and the chain's length so that the bank's
+flops, which see the pin's arrival plus the bank's insertion delay, meet the
+top registers' mean at both corners, and it measures each bank's spine and
+chain stages over three rounds. The insertion delay is taken as the middle
+of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the bank's
+view of each corner (415.2 ps at SS and 258.9 ps at FF in the views of run
+``bank-13``). Arrivals are compared with the 5% derates taken out.
+
+A chain from the port aims one corner only, because its delay scales by
+about 1.84 from FF to SS while the top's mean less the bank's insertion
+delay scales by about 1.64. The nets of the top's tree scale by 1.54 to
+1.9 along the tree, so a net and a short chain can meet both corners, and
+the bank then shares the top's clock path down to that net.
 
 The 100 ps of skew across the hierarchy is shared out as 40 ps inside a
 bank, 20 ps for the alignment of the banks and 40 ps across the top's own
@@ -284,35 +304,40 @@ of them, each region's mean, and each bank's flops against the top's mean.
 .. list-table::
    :header-rows: 1
 
-   * - After the tree of run ``top-09``
-     - SS
-     - FF
+   * - After the tree, before repair
+     - Run ``top-09``, SS
+     - Run ``top-09``, FF
+     - Run ``top-10``, SS
+     - Run ``top-10``, FF
    * - top's registers, mean and spread (ps)
      - 1,080.1, 155.9
      - 661.6, 120.2
-   * - registers behind one clock gate (12,549), mean (ps)
-     - 1,080.6
-     - 661.9
+     - 1,053.4, 115.5
+     - 649.0, 89.0
    * - registers behind a leaf buffer (640), mean (ps)
      - 1,070.6
      - 654.8
+     - 1,051.5
+     - 646.2
    * - banks' flops from the top's mean (ps)
      - +40.9 to +44.9
      - -43.6 to -32.5
+     - -9.9 to +11.8
+     - -10.0 to +18.3
    * - banks apart (ps)
      - 4.0
      - 11.0
+     - 21.7
+     - 28.2
 
-The banks' alignment meets its share, but the top's own registers do not,
-and the latency has grown. The regions are balanced to the latest one, and
-the west region's chain overshot in the first round, which the others then
-followed. The ``BUFx2`` chains that aim the banks scale by about 1.84 from FF
-to SS, against about 1.6 for the banks' own trees, so the banks sit about
-40 ps late at SS and early at FF. A gate copy with one or two registers gets
-no tree buffer after it, so its registers are clocked about 50 ps early.
-Since each bank is fed from the port by its own spine, only the port is
-shared between a bank's flops and the top's, and the 5% OCV acts on the whole
-latency on both sides.
+Each bank's flops now lie within 19 ps of the top's mean at both corners,
+but the banks are up to 28 ps apart at FF against the 20 ps share, because
+one ``BUFx4`` trim stage is worth about 24 ps at SS and 14 ps at FF, and the
+chosen net and length leave ``u_bank3`` 18 ps late at FF. The top's own
+registers still spread about three times their share. The latest registers
+(``u_cpl_queue.tag_value[6]``) stand in the south strip below ``u_bank3``,
+and the regions' means differ by up to 32 ps at SS after their chains
+(the west region, 17 stages, is the latest).
 
 Strip widths
 ------------
@@ -406,6 +431,10 @@ at every channel and at the east end of the row, by horizontal layer.
        ``top-09``)
      - 544 (6, 1, 535)
      - 2,001,679
+   * - ``BUFx12f`` repeaters, alternate leads to the two halves of an
+       80 um broadcast register (run ``top-10``)
+     - 398 (4, 4, 390)
+     - 2,063,327
 
 Holding M2 as well sent the buses over the banks, where M6 then overflowed.
 In run ``top-08`` five sixths of the overflow lay in the north strip at the
@@ -417,5 +446,13 @@ over the banks, the north strip west of mid-row carries the broadcast only
 is almost all on M6 where the leads enter the channels and the north strip
 around the broadcast register. With the leads at their bits' heights, four
 skid registers to a row put four wires into routing cells of M6 over
-``u_bank0`` that hold three, which the even spread removes. Note that these
+``u_bank0`` that hold three, which the even spread removes. In run ``top-10`` the
+north strip at mid-row carries 862 nets against 1,074, the second channel
+1,811 against 2,539, and no repair buffer on a lead stands halfway up the
+channel. Most of the overflow left lies in one row of routing cells
+of M6 at y = 53.0 um over ``u_bank0`` (65 of the 98 cells in the congestion
+report), where four first segments of leads from heights of 89 to 98 um
+share cells that hold three, and the rest over
+``u_bank1`` and in the north strip west of the register. Repair still adds a
+buffer to 233 of the last segments, now at the foot of the register box. Note that these
 figures rest on the bank's views of run ``bank-12``.
