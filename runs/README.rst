@@ -261,3 +261,12 @@ their reasons in the README.
      - 0
      - 0
      - 46.3%
+   * - ``top-10-lead-rises-bank-taps``
+     - ``kagu_rxe``
+     - clock tree (bank views of run ``bank-13``)
+     - -183.3 (placement), -99.5 (tree)
+     - -81.0 (tree)
+     - -31.3 (tree)
+     - 398 (trial at placement)
+     - not run
+     - not read

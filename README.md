@@ -32,7 +32,9 @@ sign-off with `--record`). The top's routed figures are from run `top-06`
 (RTL of commit `d0e9a26`, bank views of run `bank-08` and bank GDS of run
 `bank-10`); its placement and tree figures from run `top-08` (commit `2dbfd50`'s
 RTL, the floorplan of commit `696d4b3`, bank views of run `bank-12`), and run
-`top-09`'s from the flow of commit `a0b8b1d` on the same RTL and views. The idle ratio is from the final netlists of
+`top-09`'s from the flow of commit `a0b8b1d` on the same RTL and views, and run
+`top-10`'s from the flow of commit `46f345b` on the same RTL with the views of
+run `bank-13`. The idle ratio is from the final netlists of
 runs `top-06` and `bank-11` (`runs/power-01-idle-ratio.rst`). The bench,
 mutants and coverage figures are from CI on commit `41bba7a`.
 
@@ -62,7 +64,7 @@ move the reset's effect by one edge, which the specification now states
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup +1.7 ps at SS, hold +8.0 ps at FF | sign-off, run `bank-13` |
-| Core clock at SS, top | 941.18 ps | -31.4 ps at placement, -112.0 ps after the tree and -697.9 ps at global route (run `top-09`); -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-09-skid-leads-region-tree.rst, sign-off of run `top-06` |
+| Core clock at SS, top | 941.18 ps | -99.5 ps after the tree (run `top-10`); -697.9 ps at global route (run `top-09`); -548 ps setup at SS and -162 ps hold at FF routed (run `top-06`, open) | runs/top-10-lead-rises-bank-taps.rst, runs/top-09-skid-leads-region-tree.rst, sign-off of run `top-06` |
 | Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-13` |
 | Clock slew at TT, bank | 60 ps | passes | sign-off, run `bank-13` |
 | Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
@@ -156,9 +158,18 @@ Open:
   round the broadcast register) and reads -697.9 ps. The clock latency of
   about 1,080 ps at SS, with the banks' spines sharing only the clock port
   with the top's tree, gives the 5% derate about 110 ps against the 57 ps
-  that the partition reserves for it. Flat timing and skew across the
-  hierarchy (check_hierarchy_timing) still read the files of runs `top-06`
-  and `bank-10`.
+  that the partition reserves for it. Run `top-10`
+  (`runs/top-10-lead-rises-bank-taps.rst`, bank views of run `bank-13`)
+  feeds each bank from a net of the top's own tree, which puts the banks
+  within 12 ps of the top's mean at SS and 18 ps at FF (but 28 ps apart at
+  FF against 20 ps) and the banks' shared clock path at 416 to 493 ps,
+  narrows the top registers' spread to 115.5 ps at SS and 89.0 ps at FF,
+  and brings setup after the tree to -99.5 ps and hold to -31.3 ps; its
+  placement reads -183.3 ps on a `beat_credit` gate placed 427 um from its
+  register, its trial route at placement overflows 398 times, and its
+  global route after the tree was stopped before it reported. Flat timing
+  and skew across the hierarchy (check_hierarchy_timing) still read the
+  files of runs `top-06` and `bank-10`.
 - The top's sign-off rows (slack, electrical, clocks, parasitics, DRC, LVS,
   routing, power, IR, equiv on the banks' scan pins, rtl, levels, record)
   stay open until the next routed top; signoff/pending lists each with its
