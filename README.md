@@ -36,7 +36,8 @@ RTL, the floorplan of commit `696d4b3`, bank views of run `bank-12`), and run
 `top-10`'s from the flow of commit `46f345b` on the same RTL with the views of
 run `bank-13`. The idle ratio is from the final netlists of
 runs `top-06` and `bank-11` (`runs/power-01-idle-ratio.rst`). The bench,
-mutants and coverage figures are from CI on commit `41bba7a`.
+mutants and coverage figures are from CI on commit `41bba7a`. CI on commit
+`c8a32f5`, from a clean clone with an empty HOME, passed all 9 of its steps.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed three times, each with its
