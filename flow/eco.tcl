@@ -58,6 +58,19 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets whose pins changed since the start, supplies aside
+proc changed_nets { } {
+  set changed {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if { [$net getSigType] ni {POWER GROUND}
+         && (![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [pin_signature $net]) } {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
 # Give the changed nets estimated wires
 # An edit takes the extracted parasitics off every net whose pins it
 # changes, and the timer then read those wires as zero: a hold cell at the
@@ -72,13 +85,9 @@ foreach net [$block getNets] {
 # invalidated after that.
 proc refresh_parasitics { } {
   set changed {}
-  foreach net [$::block getNets] {
-    if { [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
-    }
-    set name [$net getName]
-    if { ![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [pin_signature $net] } {
-      lappend changed $name
+  foreach net [changed_nets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} } {
+      lappend changed [$net getName]
     }
   }
   set listing $::build_dir/eco_changed_nets.txt
@@ -88,19 +97,7 @@ proc refresh_parasitics { } {
   puts [exec python3 flow/spef_keep.py $::build_dir/6_1_fill.spef $::build_dir/eco_kept.spef $listing]
   estimate_parasitics -placement
   read_parasitics $::build_dir/eco_kept.spef
-  set missing 0
-  foreach name $changed {
-    set timer_net [get_nets -quiet [string map {\\ {}} $name]]
-    if { $timer_net eq "" } {
-      incr missing
-      continue
-    }
-    est::estimate_parasitic_net $timer_net
-  }
-  if { $missing } {
-    error "$missing changed nets not found by the timer"
-  }
-  sta::delays_invalid
+  estimate_nets $changed
   puts "Parasitics: [llength $changed] changed nets estimated from placement, the rest extracted"
 }
 
@@ -423,14 +420,8 @@ foreach inst $locked {
 # Every net whose pins changed, every new net, and the nets that the first
 # route left with a marker, so that the router meets those places afresh.
 set reroute [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_signature $net] } {
-    dict set reroute $name $net
-  }
+foreach net [changed_nets] {
+  dict set reroute [$net getName] $net
 }
 set changed_nets [dict size $reroute]
 set marker_nets 0
@@ -447,36 +438,14 @@ if { [file exists $build_dir/reports/5_route_drc.rpt] } {
 }
 
 # Nets around pins that stopped an earlier try
-# A pin whose access the router could not find (DRT-1231) is written to this
-# file by hand from the log; every data net within a micron of its cell is
-# then routed afresh with it.
-set stopped_pins $build_dir/eco_access_pins.txt
+# The make step writes each pin of a DRT-1231 stop to this file and runs
+# the ECO again.
 set access_nets 0
-if { [file exists $stopped_pins] } {
-  set channel [open $stopped_pins]
-  set reach [ord::microns_to_dbu 1.0]
-  foreach pin [split [string trim [read $channel]] \n] {
-    set stopped [$block findInst [file dirname $pin]]
-    if { $stopped eq "NULL" } {
-      puts "No instance for pin $pin of $stopped_pins"
-      continue
-    }
-    set box [$stopped getBBox]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if { [$other xMin] <= [$box xMax] + $reach && [$other xMax] >= [$box xMin] - $reach
-           && [$other yMin] <= [$box yMax] + $reach && [$other yMax] >= [$box yMin] - $reach } {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { [$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && ![dict exists $reroute [$net getName]] } {
-            dict set reroute [$net getName] $net
-            incr access_nets
-          }
-        }
-      }
-    }
+foreach net [nets_near_stopped_pins $build_dir/eco_access_pins.txt] {
+  if { ![dict exists $reroute [$net getName]] } {
+    dict set reroute [$net getName] $net
+    incr access_nets
   }
-  close $channel
 }
 foreach net [dict values $reroute] {
   if { [$net getWire] ne "NULL" } {

@@ -24,6 +24,64 @@ proc read_parasitics { file } {
   }
 }
 
+# Estimate the wires of changed nets
+# Each named net gets a Steiner estimate from its placed pins, over whatever
+# parasitics the other nets carry. The timer keeps the delays that it
+# computed before an estimate, so they are invalidated after it.
+proc estimate_nets { names } {
+  set missing 0
+  foreach name $names {
+    set timer_net [get_nets -quiet [string map {\\ {}} $name]]
+    if { $timer_net eq "" } {
+      incr missing
+      continue
+    }
+    est::estimate_parasitic_net $timer_net
+  }
+  if { $missing } {
+    error "$missing changed nets not found by the timer"
+  }
+  sta::delays_invalid
+}
+
+# Nets around pins that stopped an earlier route
+# The file lists pins whose access the detailed router could not find
+# (DRT-1231). The data nets of every cell within a micron of such a pin are
+# returned, so that the router meets the pin afresh.
+proc nets_near_stopped_pins { file } {
+  if { ![file exists $file] } {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 1.0]
+  set nets [dict create]
+  set channel [open $file]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set stopped [$block findInst [file dirname $pin]]
+    if { $stopped eq "NULL" } {
+      puts "No instance for pin $pin of $file"
+      continue
+    }
+    set box [$stopped getBBox]
+    set count 0
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if { [$other xMin] <= [$box xMax] + $reach && [$other xMax] >= [$box xMin] - $reach
+           && [$other yMin] <= [$box yMax] + $reach && [$other yMax] >= [$box yMin] - $reach } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" } {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            incr count
+          }
+        }
+      }
+    }
+    puts "Routing again $count pins' nets around $pin, which stopped an earlier try"
+  }
+  close $channel
+  return [dict values $nets]
+}
+
 proc report_corners { stage } {
   puts "Report for $stage"
   foreach corner $::corners {

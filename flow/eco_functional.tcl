@@ -667,24 +667,14 @@ puts "Fillers taken out: [llength $taken]"
 # fit it, and new nets have none, so each such net gets a Steiner estimate
 # from the placed pins. Every other net keeps the base's extraction.
 proc estimate_touched { } {
-  set missing 0
+  set names {}
   foreach name [dict keys $::touched] {
     set net [$::block findNet $name]
-    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      lappend names $name
     }
-    set timer_net [get_nets -quiet [plain $name]]
-    if { $timer_net eq "" } {
-      incr missing
-      continue
-    }
-    est::estimate_parasitic_net $timer_net
   }
-  if { $missing } {
-    error "$missing changed nets not found by the timer"
-  }
-  # The timer keeps the delays that it computed before the estimate
-  sta::delays_invalid
+  estimate_nets $names
 }
 estimate_touched
 report_corners "the patch as placed"
@@ -974,33 +964,8 @@ if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed" } {
 # Route again the nets around pins that stopped an earlier try
 # The data nets of every cell within a micron of such a pin are routed
 # afresh with it, so that the router can reach the pin again.
-set stopped_pins $build_dir/eco_access_pins.txt
-if { [file exists $stopped_pins] } {
-  set channel [open $stopped_pins]
-  set reach $dbu
-  foreach pin [split [string trim [read $channel]] \n] {
-    set stopped [$block findInst [file dirname $pin]]
-    if { $stopped eq "NULL" } {
-      puts "No instance for pin $pin of $stopped_pins"
-      continue
-    }
-    set box [$stopped getBBox]
-    set count 0
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if { [$other xMin] <= [$box xMax] + $reach && [$other xMax] >= [$box xMin] - $reach
-           && [$other yMin] <= [$box yMax] + $reach && [$other yMax] >= [$box yMin] - $reach } {
-        foreach iterm [$inst getITerms] {
-          if { [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" } {
-            touch [$iterm getNet]
-            incr count
-          }
-        }
-      }
-    }
-    puts "Routing again $count pins' nets around $pin, which stopped an earlier try"
-  }
-  close $channel
+foreach net [nets_near_stopped_pins $build_dir/eco_access_pins.txt] {
+  touch $net
 }
 
 # Route the changed nets again

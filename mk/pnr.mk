@@ -69,14 +69,14 @@ $(BANK_BUILD)/6_1_fill.odb: $(BANK_BUILD)/5_route.odb flow/finish.tcl
 # again with the nets around that pin routed afresh too, up to three times.
 $(BANK_BUILD)/6_2_eco.odb: $(BANK_BUILD)/6_1_fill.odb flow/eco.tcl flow/eco_common.tcl flow/spef_keep.py
 	@for attempt in 1 2 3; do \
-	  $(MAKE) --no-print-directory bank-eco-try && break; \
+	  $(MAKE) --no-print-directory bank-eco-try && exit 0; \
 	  cp $(BANK_BUILD)/logs/6_2_eco.log $(BANK_BUILD)/logs/6_2_eco_try$$attempt.log; \
 	  pins=$$(grep -o 'Pin [^ ]* does not have access point' $(BANK_BUILD)/logs/6_2_eco.log | cut -d' ' -f2); \
 	  test -n "$$pins" || exit 1; \
 	  echo "Pins without access: $$pins"; \
 	  echo "$$pins" >> $(BANK_BUILD)/eco_access_pins.txt; \
 	done; \
-	test -f $@
+	exit 1
 
 .PHONY: bank-eco-try
 bank-eco-try:
