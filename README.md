@@ -34,7 +34,9 @@ sign-off with `--record`). The top's routed figures are from run `top-06`
 RTL, the floorplan of commit `696d4b3`, bank views of run `bank-12`), and run
 `top-09`'s from the flow of commit `a0b8b1d` on the same RTL and views, and run
 `top-10`'s from the flow of commit `46f345b` on the same RTL with the views of
-run `bank-13`. The idle ratio is from the final netlists of
+run `bank-13`. Revision 1's bank figures are from run `eco-03-rev1-bank-13`
+(the functional ECO of commit `eb185a9` on run `bank-13`, its whole sign-off
+with `--record` on commit `eea068f`). The idle ratio is from the final netlists of
 runs `top-06` and `bank-11` (`runs/power-01-idle-ratio.rst`). The bench,
 mutants and coverage figures are from CI on commit `41bba7a`. CI on commit
 `c8a32f5`, from a clean clone with an empty HOME, passed all 9 of its steps.
