@@ -37,7 +37,6 @@ if { $eco_round == 1 } {
 } else {
   error "TOP_ECO_ROUND must be 1 or 2, not '$eco_round'"
 }
-set access_pins $build_dir/${prefix}_access_pins.txt
 foreach file [concat [list $build_dir/$source_stage.odb $source_spef] [expr { $clock_list eq "" ? {} : [list $clock_list] }]] {
   if { ![file exists $file] } {
     error "no $file: run the stages before round $eco_round of the timing ECO first"
@@ -54,6 +53,7 @@ read_db $build_dir/$source_stage.odb
 set_platform_rc
 set_repair_cells
 source flow/eco_common.tcl
+source flow/top_eco_common.tcl
 set block [ord::get_db_block]
 
 # Read the fill step's parasitics over a placement estimate
@@ -76,36 +76,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 report_corners "the filled top with the clock ECO"
 
-# Slack of each corner, in ps
-proc corner_figures { } {
-  set figures {}
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    lappend figures $corner [list \
-      [expr { [sta::worst_slack_scene $scene max] * 1e12 }] \
-      [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e12 }] \
-      [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
-  }
-  return $figures
-}
+# Record the slack of each corner
 set figures_before [corner_figures]
-
-# Count the SLVT share of the standard cells
-proc slvt_share { } {
-  set cells 0
-  set slvt 0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] || [$master getType] ne "CORE" } {
-      continue
-    }
-    incr cells
-    if { [string match *_SL [$master getName]] } {
-      incr slvt
-    }
-  }
-  return [format "%d of %d cells (%.1f%%)" $slvt $cells [expr { 100.0 * $slvt / $cells }]]
-}
 
 # Take the fill out
 remove_fillers
@@ -632,6 +604,9 @@ foreach inst $locked {
 }
 puts "ECO cells: $added added, $resized resized, $swapped changed flavor only"
 
+# Check that every pin keeps an access point
+clear_blocked_pins $changed 2
+
 # Nets to route again
 # Every net whose pins changed, and the signal nets that the first route
 # left with a marker, so that the router meets those places afresh. Clock
@@ -681,98 +656,32 @@ if { $marker_missing } {
   error "$marker_missing nets of $marker_report not found in the database"
 }
 
-# Nets around pins that stopped an earlier try
-# The make step writes each pin of a DRT-1231 stop to this file and runs
-# the ECO again.
-set access_nets 0
-foreach net [nets_near_stopped_pins $access_pins] {
-  if { ![dict exists $reroute [$net getName]] && ![dict exists $clock_nets [$net getName]] } {
-    dict set reroute [$net getName] $net
-    incr access_nets
-  }
-}
 foreach net [dict values $reroute] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "Nets routed again: [dict size $reroute] ($changed_count changed, $marker_nets with a marker of the first route,\
-  $access_nets around stopped pins), $marker_clock_nets clock nets with a marker kept"
+set reroute_count [dict size $reroute]
+puts "Nets routed again: $reroute_count ($changed_count changed, $marker_nets with a marker of the first route),\
+  $marker_clock_nets clock nets with a marker kept"
 
 # Route the changed nets over the rest of the routed top
 global_route -end_incremental -allow_congestion -resistance_aware -verbose \
   -congestion_report_file $reports/${prefix}_congestion.rpt
 
-# Report the figures
-proc report_figures { file columns } {
-  set channel [open $file w]
-  puts $channel [format "%-8s %-10s %12s %14s %12s" corner stage "setup (ps)" "setup TNS (ps)" "hold (ps)"]
-  foreach {stage figures} $columns {
-    foreach {corner values} $figures {
-      lassign $values setup total hold
-      puts $channel [format "%-8s %-10s %12.1f %14.1f %12.1f" $corner $stage $setup $total $hold]
-    }
-  }
-  puts $channel "SLVT cells before: $::slvt_before"
-  puts $channel "SLVT cells after: [slvt_share]"
-  puts $channel "ECO cells: $::added added (delay cells), $::resized resized, $::swapped changed flavor only"
-  puts $channel "Nets routed again: [dict size $::reroute]"
-  puts $channel "Hold end points under the margin after the delay cells: $::hold_under"
-  if { [info exists ::markers] } {
-    puts $channel "Markers left by the ECO route: $::markers"
-  }
-  close $channel
-  puts [exec cat $file]
-}
-
 if { $plan_only } {
   report_figures $reports/${prefix}_summary_planned.rpt [list before $figures_before planned $figures_planned]
   puts "TOP_ECO_PLAN_ONLY is set: stopped after the incremental global route, no database written"
 } else {
-  # Route in detail over the rest of the top
-  # A stop on a pin without access (DRT-1231) ends the step, and make runs it
-  # again with the nets around that pin routed afresh from the start. On run
-  # top-13, starting the route again in the same session after such a stop
-  # left 11,134 markers that 60 more iterations did not reduce.
-  detailed_route -output_drc $reports/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1
-  set markers 0
-  if { [file exists $reports/${prefix}_drc.rpt] } {
-    set channel [open $reports/${prefix}_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $channel]]
-    close $channel
+  # Write the placed and globally routed ECO for the detailed route step
+  # The route step can stop on a pin without access (DRT-1231), and make
+  # then runs only that step again.
+  set channel [open $build_dir/${target}_placed.tcl w]
+  puts $channel "# Written by flow/top_eco.tcl for flow/top_eco_route.tcl"
+  foreach name {figures_before figures_planned slvt_before added resized swapped hold_under reroute_count} {
+    puts $channel [list set $name [set $name]]
   }
-  puts "Markers left by the ECO route: $markers"
-  check_routed
-  check_antennas -report_file $reports/${prefix}_antennas.rpt
-
-  # Fill every row
-  set fillers {}
-  foreach flavor $vt_flavors {
-    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-  }
-  filler_placement $fillers
-
-  # Connect the supplies of every cell
-  # global_connect skips don't-touch instances, so they are released for it.
-  set held {}
-  foreach inst [$block getInsts] {
-    if { [$inst isDoNotTouch] } {
-      lappend held $inst
-      $inst setDoNotTouch 0
-    }
-  }
-  global_connect
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-  check_placement -verbose
-  check_supplies
-
-  # Write the routed ECO database and its parasitics
-  # The database is written before extraction, which drops the router's
-  # patches.
-  save_stage $target
-  read_extracted $build_dir/$target.spef
-  report_corners "the ECO route"
-  report_figures $reports/${prefix}_summary.rpt [list before $figures_before planned $figures_planned routed [corner_figures]]
+  puts $channel [list set clock_net_names [dict keys $clock_nets]]
+  close $channel
+  save_stage ${target}_placed
 }

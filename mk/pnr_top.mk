@@ -60,14 +60,19 @@ $(TOP_BUILD)/6_1_clock.odb: $(TOP_BUILD)/6_1_fill.odb flow/top_clock_eco.tcl flo
 # The timing ECO repairs what the extracted wires show at SS and FF and
 # routes the changed nets again, in two rounds: the first on the clock ECO's
 # database and the fill step's extraction, the second on the first round's
-# routed database and its extraction. Where the router stops on a pin
-# without access (DRT-1231), the round runs again with the nets around that
-# pin routed afresh too, up to three times.
+# routed database and its extraction. Each round is a placement step and a
+# route step. Where the router stops on a pin without access (DRT-1231),
+# the route step runs again with the nets around that pin routed afresh
+# too, up to three times.
 # $(1) round, $(2) source stage, $(3) target stage, $(4) file prefix
 define top_eco_round
-$$(TOP_BUILD)/$(3).odb: $$(TOP_BUILD)/$(2).odb flow/top_eco.tcl flow/eco_common.tcl flow/spef_keep.py
+$$(TOP_BUILD)/$(3)_placed.odb: $$(TOP_BUILD)/$(2).odb flow/top_eco.tcl flow/eco_common.tcl flow/top_eco_common.tcl flow/spef_keep.py
+	@rm -f $$(TOP_BUILD)/$(4)_access_pins.txt
+	$$(call top_step,flow/top_eco.tcl,$(3)_placed,TOP_ECO_PLAN_ONLY= TOP_ECO_ROUND=$(1))
+
+$$(TOP_BUILD)/$(3).odb: $$(TOP_BUILD)/$(3)_placed.odb flow/top_eco_route.tcl flow/eco_common.tcl flow/top_eco_common.tcl
 	@for attempt in 1 2 3; do \
-	  $$(MAKE) --no-print-directory top-eco-try-$(1) && exit 0; \
+	  $$(MAKE) --no-print-directory top-eco-route-try-$(1) && exit 0; \
 	  cp $$(TOP_BUILD)/logs/$(3).log $$(TOP_BUILD)/logs/$(3)_try$$$$attempt.log; \
 	  pins=$$$$(grep -o 'Pin [^ ]* does not have access point' $$(TOP_BUILD)/logs/$(3).log | cut -d' ' -f2); \
 	  test -n "$$$$pins" || exit 1; \
@@ -76,9 +81,9 @@ $$(TOP_BUILD)/$(3).odb: $$(TOP_BUILD)/$(2).odb flow/top_eco.tcl flow/eco_common.
 	done; \
 	exit 1
 
-.PHONY: top-eco-try-$(1)
-top-eco-try-$(1):
-	$$(call top_step,flow/top_eco.tcl,$(3),TOP_ECO_PLAN_ONLY= TOP_ECO_ROUND=$(1))
+.PHONY: top-eco-route-try-$(1)
+top-eco-route-try-$(1):
+	$$(call top_step,flow/top_eco_route.tcl,$(3),TOP_ECO_ROUND=$(1))
 endef
 $(eval $(call top_eco_round,1,6_1_clock,6_2_eco,eco))
 $(eval $(call top_eco_round,2,6_2_eco,6_3_eco,eco2))
