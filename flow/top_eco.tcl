@@ -449,8 +449,17 @@ proc pin_location { pin } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
+# Put hold ahead of setup where hold fails outright
+# A hold miss fails at every clock rate and a setup miss only at this one,
+# so an end point with negative hold slack gets its cell even without the
+# setup room, as long as its setup stays above the worst setup slack at the
+# start of this step. Run top-14 left 33 such end points at up to -13.0 ps
+# of hold at FF.
+set setup_floor [lindex [dict get [corner_figures] ss] 0]
+puts [format "Hold cells may take an end point's setup down to %.1f ps where hold fails outright" $setup_floor]
 set delay_cells 0
 set port_cells 0
+set hold_first 0
 set hold_left [dict create]
 for { set round 0 } { $round < 4 } { incr round } {
   # Path ends go stale once the netlist changes, so the pins are named first
@@ -512,9 +521,13 @@ for { set round 0 } { $round < 4 } { incr round } {
     }
     lassign [hold_cell $need] cell delay
     set setup [worst_setup_through [list $pin]]
-    if { $setup < $setup_keep + 2 * $delay } {
+    set failing [expr { $need > $hold_margin }]
+    if { $setup < $setup_keep + 2 * $delay && !($failing && $setup - 2 * $delay >= $setup_floor) } {
       dict set hold_left $name [format "%.1f ps needed, setup slack %.1f ps" $need $setup]
       continue
+    }
+    if { $setup < $setup_keep + 2 * $delay } {
+      incr hold_first
     }
     dict unset hold_left $name
     lappend plans [list $cell [list $name] pin]
@@ -550,7 +563,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -gro
     incr hold_under
   }
 }
-puts "Hold end points under $hold_margin ps: $hold_under; delay cells $delay_cells, $port_cells of them on port nets"
+puts "Hold end points under $hold_margin ps: $hold_under; delay cells $delay_cells, $port_cells of them on port nets,\
+  $hold_first ahead of setup"
 report_corners "the hold delay cells"
 
 # Mend the setup that the delay cells took
