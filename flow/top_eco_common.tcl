@@ -135,3 +135,16 @@ proc report_figures { file columns } {
   close $channel
   puts [exec cat $file]
 }
+
+# Count the signal nets that have no routed wire
+# The ECO keeps the wires of every net it does not change, so the count
+# should grow only by the changed nets.
+proc report_unwired { stage } {
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" } {
+      incr unwired
+    }
+  }
+  puts "Signal nets without a wire after $stage: $unwired"
+}
