@@ -75,14 +75,13 @@ estimate_nets $clock_changed
 read_constraints
 set_propagated_clock [all_clocks]
 report_corners "the filled top with the clock ECO"
-report_unwired "the filled top with the clock ECO"
 
 # Record the slack of each corner
 set figures_before [corner_figures]
 
 # Take the fill out
 remove_fillers
-report_unwired "the fill's removal"
+set unwired_before [unwired_nets]
 set slvt_before [slvt_share]
 puts "SLVT cells: $slvt_before"
 
@@ -277,7 +276,6 @@ hold_fixed_cells 1
 upsize_return_chains 5.0
 refresh_parasitics
 report_corners "the return chains"
-report_unwired "the return chains"
 
 # Run a repair around the nets it cannot buffer
 # The resizer stops (RSZ-3006) on a net with a held load, such as a clock
@@ -405,12 +403,10 @@ dict for {name net} $split_nets {
 puts "Slew: [dict size $split_nets] nets over the limit after repair_design, $split split by a buffer"
 refresh_parasitics
 report_corners "the slew repair"
-report_unwired "the slew repair"
 repair_around_stops [list repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal \
   -max_iterations $repair_iterations]
 refresh_parasitics
 report_corners "the setup repair"
-report_unwired "the setup repair"
 swap_to_slvt 3.0
 hold_fixed_cells 0
 
@@ -419,7 +415,6 @@ hold_fixed_cells 0
 # the next buffer insertion stops (EST-0104).
 refresh_parasitics
 report_corners "the flavor swaps"
-report_unwired "the flavor swaps"
 
 # Mend hold with delay cells
 # A miss on a path from an input port gets one cell on the port's net, ahead
@@ -572,14 +567,12 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -gro
 puts "Hold end points under $hold_margin ps: $hold_under; delay cells $delay_cells, $port_cells of them on port nets,\
   $hold_first ahead of setup"
 report_corners "the hold delay cells"
-report_unwired "the hold delay cells"
 
 # Mend the setup that the delay cells took
 hold_fixed_cells 1
 swap_to_slvt 3.0
 hold_fixed_cells 0
 report_corners "the second flavor swaps"
-report_unwired "the second flavor swaps"
 report_checks -path_delay min -group_path_count 5 > $reports/${prefix}_hold_planned.rpt
 report_checks -path_delay max -group_path_count 5 > $reports/${prefix}_setup_planned.rpt
 set figures_planned [corner_figures]
@@ -625,11 +618,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "ECO cells: $added added, $resized resized, $swapped changed flavor only"
-report_unwired "the placement"
 
-# Check that every pin keeps an access point
-clear_blocked_pins $changed 2
-report_unwired "the pin access check"
 
 # Nets to route again
 # Every net whose pins changed, and the signal nets that the first route
@@ -692,7 +681,18 @@ puts "Nets routed again: $reroute_count ($changed_count changed, $marker_nets wi
 # Route the changed nets over the rest of the routed top
 global_route -end_incremental -allow_congestion -resistance_aware -verbose \
   -congestion_report_file $reports/${prefix}_congestion.rpt
-report_unwired "the incremental global route"
+
+# Check that the route step keeps the other nets' wires
+# A command that marks every net as changed while the incremental global
+# route is open makes it drop every wire at its end (pin_access did so on
+# run top-14, and the route then took all 86,561 nets again).
+set unwired_after [unwired_nets]
+if { $unwired_after > $unwired_before + $reroute_count } {
+  error "$unwired_after signal nets without a wire after the incremental global route,\
+    against $unwired_before before the ECO and $reroute_count routed again"
+}
+puts "Signal nets without a wire after the incremental global route: $unwired_after\
+  ($unwired_before before the ECO, $reroute_count routed again)"
 
 if { $plan_only } {
   report_figures $reports/${prefix}_summary_planned.rpt [list before $figures_before planned $figures_planned]

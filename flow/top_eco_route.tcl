@@ -58,7 +58,7 @@ foreach net [nets_near_stopped_pins $build_dir/${prefix}_access_pins.txt] {
 }
 incr reroute_count $access_nets
 puts "Nets routed again around stopped pins: $access_nets"
-report_unwired "reading the placed ECO"
+puts "Signal nets without a wire: [unwired_nets]"
 
 # Route in detail over the rest of the top
 # On run top-13, starting the route again in the same session after a stop
