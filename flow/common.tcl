@@ -76,7 +76,8 @@ proc read_bank_view { views corner } {
 # bank edge at the pin gives about 16 ps into 5.8 fF. The margin is that of
 # repair_design. Call it after repair_design or detailed_placement in the
 # same session: insert_buffer legalizes each repeater, and without the
-# placer's grid it stopped on a floating point exception in a trial.
+# placer's grid it stopped on a floating point exception in a trial. The
+# caller's next detailed_placement legalizes the upsized repeaters.
 proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
   if { ![info exists ::bank_slew_limit] } {
     error "no bank view read, so the bank pins have no slew limit"
@@ -85,6 +86,7 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
   set target [expr { $::bank_slew_limit * (1.0 - $margin / 100.0) }]
   set site [ord::microns_to_dbu 0.5]
   set over {}
+  set stronger {}
   set skipped 0
   foreach bank [$block getInsts] {
     if { [[$bank getMaster] getName] ne "rxe_bank" } {
@@ -104,6 +106,17 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
       # Skip a held net, and a pin held constant unless asked
       if { (!$constants && [sta::pin_sim_logic_value $pin] in {0 1}) || [$net isDoNotTouch] } {
         incr skipped
+        continue
+      }
+
+      # Make an earlier stage's repeater stronger rather than stack another
+      # in front of it
+      # Run top-14 stacked four BUFx6f with a buffer between each pair on
+      # 111 bank pins, because a BUFx6f gives 18.3 ps into u_bank0's 7.8 fF
+      # and each stage found the pin over its 18 ps again.
+      set driver [driving_inst $net]
+      if { $driver ne "" && [string match bank_pin_* [$driver getName]] } {
+        lappend stronger $driver
         continue
       }
 
@@ -133,7 +146,91 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
       -buffer_name bank_pin_${stage}_$inserted -net_name bank_pin_${stage}_net_$inserted
     incr inserted
   }
-  puts "Bank pins: $inserted repeaters for pins over $target ps, $skipped constant or held pins left"
+
+  # Take out the repeaters that earlier stages stacked in front of these
+  # Every buffer between the farthest repeater of the chain and the one at
+  # the pin goes, so that one repeater at the bank edge stays.
+  set stacked {}
+  foreach repeater $stronger {
+    set chain {}
+    set farthest -1
+    set net [[$repeater findITerm A] getNet]
+    while { $net ne "NULL" } {
+      set buffer [driving_inst $net]
+      if { $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch] } {
+        break
+      }
+      lappend chain $buffer
+      if { [string match bank_pin_* [$buffer getName]] } {
+        set farthest [expr { [llength $chain] - 1 }]
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    if { $farthest >= 0 } {
+      lappend stacked {*}[lrange $chain 0 $farthest]
+    }
+  }
+  # A repeater that drives a bank pin itself stays, even when it also lies
+  # in another pin's chain.
+  set stronger [lsort -unique $stronger]
+  set removed {}
+  foreach inst [lsort -unique $stacked] {
+    if { $inst ni $stronger } {
+      lappend removed [$inst getName]
+    }
+  }
+  # remove_buffers with a list of instances took out every buffer of the
+  # design in a trial, so each is taken out by hand, after the insertions,
+  # which need the parasitics of every net. The caller estimates or reads
+  # the parasitics again.
+  foreach name $removed {
+    take_out_buffer [$block findInst $name]
+  }
+
+  # Upsize the repeaters at the pins
+  set ladder {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set upsized 0
+  set strongest 0
+  foreach repeater $stronger {
+    set step [lsearch $ladder [[$repeater getMaster] getName]]
+    if { $step < 0 || $step == [llength $ladder] - 1 } {
+      incr strongest
+      continue
+    }
+    $repeater swapMaster [[ord::get_db] findMaster [lindex $ladder [expr { $step + 1 }]]]
+    incr upsized
+  }
+
+  puts "Bank pins: $inserted repeaters for pins over $target ps, $upsized repeaters upsized\
+    ([llength $removed] stacked buffers taken out, $strongest already at the largest size),\
+    $skipped constant or held pins left"
+}
+
+# Take a buffer out and give its loads its input net
+proc take_out_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if { [llength [$output getBTerms]] || [$output isDoNotTouch] } {
+    error "buffer [$inst getName] drives a port or a held net"
+  }
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Instance that drives a net, or an empty string
+proc driving_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Read the technology, cell and macro LEF
