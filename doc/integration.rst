@@ -425,29 +425,21 @@ or in its status. The figures come from the runs named.
    * - Item
      - Figure
      - Run
-   * - Top setup
-     - -80.1 ps at SS (948 endpoints, on a path whose last gate drives a
-       long wire and from ``axi_awready`` and ``axi_wready`` into the AW
-       and W registers), -0.7 ps at the output ``axi_awaddr[30]``; hold is
-       met at every corner and in scan shift
-     - ``top-13``
+   * - Top setup and hold
+     - setup -232.6 ps at SS (``scan_in[7]`` into ``u_bank0`` through
+       stacked bank pin repeaters; -113.0 ps on the next path), -36.8 ps at
+       the output ``axi_awaddr[13]``; hold -17.1 ps at FF on 10 end points
+       from ``rx_tuser``
+     - ``top-14``
    * - Flat timing across the hierarchy
-     - setup -301.9 ps at SS (``scan_in[7]`` into ``u_bank0``'s first chain
-       flip-flop) and -2.0 ps at FF in functional mode; hold is met in
-       both modes
-     - ``top-13`` with ``bank-13``
+     - setup -279.5 ps at SS on the same scan input path, hold -14.9 ps at
+       FF in both modes; shift setup is met
+     - ``top-14`` with ``bank-13``
    * - Skew across the hierarchy
-     - 192.8 ps at SS and 137.8 ps at FF over 44,333 core flip-flops
-       against 100 ps (``ring_clk`` 100.2 ps at SS)
-     - ``top-13`` with ``bank-13``
+     - 154.6 ps at SS and 102.8 ps at FF over 44,333 core flip-flops
+       against 100 ps (``ring_clk`` 108.7 ps at SS)
+     - ``top-14`` with ``bank-13``
    * - Top slew
-     - 33 pins over the 320 ps slew at SS, worst at 432 ps; bank input pins
-       carry no limit in the bank views and reach 1,057.7 ps
-     - ``top-13``, ``top-12``
-   * - Top static drop
-     - 4.46% on VDD and 4.37% on VSS at ``u_bank0``'s supply pins against
-       the top's 1.5%, with each bank counted at its own power
-     - ``top-13``
-   * - Idle power
-     - 15.8% of the workload power at TT against 15%
-     - ``top-13`` with ``bank-13``
+     - 167 pins over the 320 ps slew at SS, worst at 409 ps on queue
+       flip-flops behind the timing ECO's delay cells
+     - ``top-14``

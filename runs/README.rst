@@ -308,10 +308,10 @@ changes have their reasons in the README.
      - not read
    * - ``top-14-bank-pin-repeaters``
      - ``kagu_rxe``
-     - detailed route and clock ECO; timing ECO stopped in its route
-     - -79.0 (placement), -152.1 (tree), -171.6 (global route), -106.5 (ECO repair, estimated)
-     - -95.6 (global route)
-     - -13.0 (ECO, FF, estimated)
-     - 0 (global route), 0 markers (detailed route)
-     - not run
+     - final and sign-off (timing ECO in two steps, its route over every net)
+     - -171.6 (global route), -113.0 (ECO route), -232.6 (sign-off, SS)
+     - -56.4 (sign-off, SS)
+     - -17.1 (sign-off, FF)
+     - 0 (global route), 0 markers (detailed route and ECO route)
+     - pass
      - 69%

@@ -113,39 +113,145 @@ The ECO's detailed route then stopped twice in its third iteration on a pin
 without access (DRT-1231), at ``status_copy[171]``'s D pin and at the SI pin
 of ``u_wb_arbiter.g_queue[1].u_queue.storage[0][17]``, after 24,354 and
 24,427 markers in the first iteration and about 810 in the second. Each stop
-started the step again from its beginning, about 65 minutes a try, and the
-third try was stopped so that the results could land. Run ``top-13``'s ECO
-had needed one such retry.
+started the step again from its beginning, about 65 minutes a try.
 
-Found on the filled databases
------------------------------
+ECO in two steps
+----------------
 
-These readings use the project's own OpenROAD sessions on this run's filled
-database and on run ``top-12``'s, which run ``top-13`` shares outside its
-ECO, each with its own extraction.
+The ECO was then split into a placement step, which repairs, legalizes,
+routes globally and writes ``6_2_eco_placed.odb``, and a route step, which
+make alone runs again after a stop on a pin without access (commit
+``db697fb``). The placement step also ran the router's pin access analysis
+on the ECO's placement, to move new cells away from pins left without an
+access point. It found none. The route step started with the two pins of
+the earlier stops listed, and it reached 0 markers without a stop:
 
-``report_power`` at TT with the clock's own activity gives the 2,357 trim
-cells of this run 3.62 mW, against 5.35 mW for the 2,862 ``BUFx2`` trims
-there, and the clock network 22.4 mW against 24.6 mW. Taken off both
-windows of run ``top-13``'s idle check (14.150 mW idle, 89.508 mW
-workload), 1.73 mW would give about 14.1%, an estimate and not the check.
+.. code-block:: text
 
-With the flow's constraints at SS, the path from ``axi_wready`` to
-``axi_wstrb[45]`` reads -113.8 ps here against -82.4 ps there. The clock
-costs this run 18.0 ps less (the register that the budget counts from
-arrives 171.5 ps after the capturing one, against 189.4 ps), but the data
-path from the port is 49.7 ps longer (312.5 against 262.8 ps). The decoded
-ready fans out through five repeaters here (a ``BUFx2``, then ``BUFx6f``,
-``BUFx16f``, ``BUFx10`` and ``BUFx12f``) against three there.
+   Pins without access after placement round 1: 0
+   Nets routed again around stopped pins: 0
+   [INFO DRT-0184] Done with 460149 vertical wires in 25 frboxes and 372097 horizontal wires in 11 frboxes.
+   [INFO DRT-0199]   Number of violations = 38049.
+   [INFO DRT-0199]   Number of violations = 3174.
+   [INFO DRT-0199]   Number of violations = 1613.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:53:45, elapsed time = 00:49:57, memory = 18384.67 (MB), peak = 22702.42 (MB)
+
+The route took every net again, not only the 12,831 that the ECO changed.
+Its track assignment handled 460,149 vertical wires, against 423,164 in the
+whole detailed route of this run and 449,932 in the first single-session
+try, and the placed database held no wire at all (86,047 signal nets
+without one). Sessions on run top-14's clock ECO database showed the cause.
+``pin_access`` between ``global_route -start_incremental`` and
+``-end_incremental`` leaves all 82,125 signal nets without a wire, and the
+same pair of commands with 79,216 placement status changes, one inserted
+buffer and a legalization, or with ``-resistance_aware``, left only the
+changed nets without one. The check was taken out (commit ``9b24971``),
+and the placement step now fails when more nets lack a wire after the
+global route than it changed. On the same database with ``pin_access``
+inside the incremental route, the new check stops with "82125 signal nets
+without a wire after the incremental global route, against 81 before the
+ECO and 0 routed again". Why the single-session ECO of the earlier runs
+also routed every net was not found, because that flow ran no pin access
+analysis. Its track assignment counts suggest that it did.
+
+The route step's extraction read:
+
+.. code-block:: text
+
+   corner   stage        setup (ps) setup TNS (ps)    hold (ps)
+   ss       before           -259.0      -152237.6        -68.2
+   ff       before             59.8            0.0        -69.0
+   ss       planned          -106.5       -55987.0         10.1
+   ff       planned            64.2            0.0        -13.0
+   ss       routed           -113.0       -56585.3          7.4
+   ff       routed             79.4            0.0        -17.8
+   SLVT cells before: 4537 of 79177 cells (5.7%)
+   SLVT cells after: 5329 of 83099 cells (6.4%)
+   ECO cells: 3922 added (delay cells), 3217 resized, 718 changed flavor only
+   Markers left by the ECO route: 0
+
+The placement step took 21 minutes and the route step 52 minutes on 12
+threads, and the final step about 3 minutes.
+
+Sign-off
+--------
+
+The whole sign-off ran with ``--record`` on 10 cores in 67 minutes from a
+checkout of commit ``d049804`` (whose flow differs from the one that built
+the run only in the ECO's hold rule, which did not run here). It gave
+SIGNOFF FAIL. ``power`` and ``levels`` stopped because the bank's sign-off
+report was missing from this build folder, which was a set-up fault of the
+run, not of the design. With run ``bank-13``'s report copied in, both
+passed in runs with ``--only``, and ``ir`` passed for the first time:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 401 s
+   drop/VDD  0.93886 % (at most 1.5), 6.57 mV at u_bank0 (90.492, 152.28)
+   drop/VSS  0.97586 % (at most 1.5), 6.83 mV at u_bank0 (90.3, 152.28)
+   PASS  levels       1 of 1 items passed, 33 s
+
+The grid's static drop at the bank pins is thus 0.98% against run
+``top-13``'s 4.46%, as the project's own analysis had predicted. The
+misses left are in ``slack`` and ``electrical``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.23258 ns, scan_in[7] to u_bank0/scan_in[7]; 1183 of 31699 endpoints miss, by 56.36 ns in all
+   fail output_setup/func/SS: -0.036836 ns, axi_awaddr[13]$_DFF_P_/QN to axi_awaddr[13]; 4 of 978 endpoints miss
+   fail setup/func/TT: -0.034521 ns, scan_in[7] to u_bank0/scan_in[7]; 1 of 31699 endpoints miss
+   fail hold/func/FF: -0.017144 ns, rx_tuser[63] to u_rx_steer.skid_beats[1][5]$_DFF_P_/D; 10 of 31327 endpoints miss
+   fail slew/func/SS: 167 pins over; worst u_wb_arbiter.g_queue[0].u_queue.storage[1][13]$_DFF_P_/D 0.4094 ns (at most 0.32)
+
+The worst setup path is new. ``scan_in[7]`` reaches ``u_bank0`` through
+four bank pin repeaters, one from each of placement, the tree, the global
+route and the ECO, each with a buffer in front of it: every stage found the
+pin over 18 ps again, because one ``BUFx6f`` gives 18.3 ps into the pin's
+7.8 fF, and put another repeater in front of the last. A count on the final
+database found 111 bank pins behind four repeaters. The next setup misses
+are at -113.0 ps into ``u_cpl_queue.store_record[53]``. The hold misses
+are the end points that the ECO's hold step left for want of setup room,
+and the slew misses are queue flip-flops whose data nets the ECO's delay
+cells lengthened.
+
+The repeater step now makes the repeater already at a pin stronger, from
+``BUFx6f`` up to ``BUFx24``, and takes out the buffers stacked in front of
+it, in place of adding another (commit ``4e0c0c9``). In a session on this
+run's ECO database it took out 610 buffers, upsized 115 repeaters and left
+``u_bank0/scan_in[7]`` at 15.5 ps. It has not run in a flow yet.
+
+Own checks
+----------
+
+``make checks`` ran on the final files of this run and run ``bank-13``.
+The idle ratio passes for the first time, at 13.7% (idle 12.604 mW over
+workload 92.209 mW at TT), against 15.8% on run ``top-13``. The reset,
+scan shift and target checks pass (SLVT share 6.4% at the top). The flat
+timing check was stopped once to free memory for the sign-off beside it
+and was run again alone:
+
+.. code-block:: text
+
+   FAIL  setup func ss: WNS -279.5 ps, TNS -73412.7 ps
+   FAIL  hold func ff: WNS -14.9 ps, TNS -55.1 ps
+   PASS  setup shift ss: WNS 336.9 ps, TNS 0.0 ps
+   FAIL  hold shift ff: WNS -14.9 ps, TNS -55.1 ps
+   FAIL  skew clk func ss: 154.6 ps over 44333 flops, 0 flops unreached (limit 100 ps)
+   FAIL  skew ring_clk func ss: 108.7 ps over 645 flops, 0 flops unreached (limit 100 ps)
+   FAIL  skew clk func ff: 102.8 ps over 44333 flops, 0 flops unreached (limit 100 ps)
+
+The setup miss is ``scan_in[7]`` into ``u_bank0``'s first chain
+flip-flop, the path of the stacked repeaters. The spread across the
+hierarchy fell from 192.8 and 137.8 ps on run ``top-13`` to 154.6 and
+102.8 ps, of which the bank's own tree still takes about 107 ps at SS.
 
 Not run
 -------
 
-The timing ECO did not finish, so this run has no final database, no
-sign-off, no idle ratio, no flat timing and no layout picture. The grid's
-static drop was not analysed on this run's placement. The grid commands are
-those of the project's own drop analysis on run ``top-11``'s placement,
-which gave 6.57 and 6.83 mV at the bank pins. Two causes stand before the
-next run: the slower fan-out of ``axi_wready``, and pins that lose their
-access after the ECO's placement, which the step finds only in its route's
-third iteration.
+The second round of the timing ECO, with the hold rule and the repeater change, had not
+finished when this record was written. No revision was placed on this
+run.

@@ -10,7 +10,7 @@ with 42 SRAM macros.
 
 ![The routed flow bank in its 46% outline (run bank-13)](runs/rxe_bank_route.png)
 
-![The routed top with its four banks (run top-13)](runs/kagu_rxe_route.png)
+![The routed top with its four banks (run top-14)](runs/kagu_rxe_route.png)
 
 **Status: not signed off.** The flow bank `rxe_bank` signs off: run
 `bank-13` gives SIGNOFF PASS with `--record` (28 checks, the die-area goal
@@ -20,38 +20,36 @@ changes over the routed bank, clock tree included, and plans on estimated
 wires for those nets (`runs/bank-13-incremental-eco.rst`). Revision 1's
 functional ECO on that bank (`runs/eco-03-rev1-bank-13.rst`) adds 82
 cells and routes 108 nets to no marker, and that revised bank signs off too. The top
-`kagu_rxe` does not sign off. Run `top-11` routed it on the closure RTL of
-commit `2dbfd50` and the views of the signed-off bank
-(`runs/top-11-leaf-trim-resistance-route.rst`), run `top-12` took that
-routed top through a clock ECO and a timing ECO
-(`runs/top-12-clock-eco-timing-eco.rst`), and run `top-13` repeats both
-with their fixes (`runs/top-13-hold-by-end-point.rst`). Hold now closes at
-every corner and in scan shift, LVS, routing and parasitics pass, and the
-ECO's route ends with no marker. The whole sign-off still fails on setup (-80.1
-ps at SS on 948 endpoints), 33 pins over the slew limit, and static drop
-(4.46% at a bank's supply pins). Run `top-14` built the top again from
-its floorplan with the fixes for the drop, the idle ratio and the slew at
-the bank inputs (`runs/top-14-bank-pin-repeaters.rst`). Its detailed route
-reached no marker in five iterations, but its timing ECO stopped twice on a
-pin without access and did not finish, so it has no final database and no
-sign-off, and the top's figures below stay those of run `top-13`.
+`kagu_rxe` does not sign off. Run `top-14` built it from its floorplan on
+the closure RTL of commit `2dbfd50` and the views of the signed-off bank,
+with a 20 ps input slew limit in the bank views and a repeater at each bank
+pin over it, the grid over the bank pins and leaf trims chosen by measured
+delay, then took it through the clock ECO and one round of the timing ECO
+(`runs/top-14-bank-pin-repeaters.rst`). The static drop at the bank pins
+now passes (0.98% against 4.46% on run `top-13`), and so do LVS, DRC,
+routing, parasitics, port skew and the idle ratio (13.7%). The whole
+sign-off fails on setup (-232.6 ps at SS, through bank pin repeaters that
+every stage stacked in front of the last), on hold at FF (-17.1 ps on 10
+end points) and on 167 pins over the slew limit. The flow now upsizes a
+repeater in place of stacking another, and puts hold ahead of setup where
+hold fails outright, but neither has reached a sign-off.
 
 Figures come from the runs named in the table. The bank's are from run
 `bank-13` (flow of commit `c7d13b4` on the RTL of commit `7afab43`, whole
-sign-off with `--record`). The top's routed figures are from run `top-13`
-(run `top-11`'s route, made by the flow of commit `b50e7f7` with
-`TOP_DROUTE_ITERATIONS=5`, and run `top-12`'s fill; then the clock ECO,
-the first round of the timing ECO and the final step of commit `771ee4e`
-with `TOP_ECO_ROUNDS=1`; bank views, GDS and report of run `bank-13`;
-whole sign-off with `--record` and `make checks` on its final files). Revision 1's bank figures are from run
+sign-off with `--record`). The top's routed figures are from run `top-14`
+(stages up to the clock ECO by the flow of commit `749ce19`, the timing
+ECO's two steps and the final step by commit `db697fb` with
+`TOP_ECO_ROUNDS=1` on 12 threads; bank views, GDS and report of run
+`bank-13`; whole sign-off with `--record` on a checkout of commit
+`d049804`, with `power`, `ir` and `levels` run again with `--only` after
+the bank's report was copied into the build folder; `make checks` on its
+final files). Revision 1's bank figures are from run
 `eco-03-rev1-bank-13` (the functional ECO of commit `eb185a9` on run
 `bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
 bench, mutants and coverage figures are from CI on commit `41bba7a`.
-The flow has changed since run `top-13` (bank views with an input slew
-limit, the grid over the bank pins, measured leaf trims and the timing
-ECO's bank pin repair), and only run `top-14` has used it, up to the timing
-ECO. CI on commit `12841b0`, from a clean clone with an empty HOME, passed
-all 9 of its steps.
+The flow has changed since run `top-14`'s timing ECO (the bank pin
+repeaters, the ECO's hold rule and its wire check), and those changes have
+not reached a final database.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed three times, each with its
@@ -79,9 +77,9 @@ move the reset's effect by one edge, which the specification now states
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup +1.7 ps at SS, hold +8.0 ps at FF | sign-off, run `bank-13` |
-| Core clock at SS, top | 941.18 ps, setup and hold met at every corner | setup -80.1 ps at SS (open), output setup -0.7 ps (open); hold met at every corner and in scan shift | sign-off, run `top-13` |
+| Core clock at SS, top | 941.18 ps, setup and hold met at every corner | setup -232.6 ps at SS (open, through stacked bank pin repeaters; -113.0 ps on the next path), output setup -36.8 ps (open), hold -17.1 ps at FF on 10 end points (open) | sign-off, run `top-14` |
 | Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-13` |
-| Port skew at port registers, top | 47 ps | passes at SS, TT and FF | sign-off, run `top-13` |
+| Port skew at port registers, top | 47 ps | passes at SS, TT and FF | sign-off, run `top-14` |
 | Clock slew at TT, bank | 60 ps | passes | sign-off, run `bank-13` |
 | Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
 | Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL |
@@ -91,17 +89,18 @@ move the reset's effect by one edge, which the specification now states
 | Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-13` |
 | Revision 1 bank, cells added plus moved | 200 | 82 (SIGNOFF PASS, setup +1.8 ps at SS, hold +8.1 ps at FF) | sign-off goal, run `eco-03-rev1-bank-13` |
 | Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.31%, 1.499 | final database of run `bank-13` |
-| SLVT share | 35% | 14.3% bank (run `bank-13`), 6.3% top (run `top-13`) | check_targets on final databases |
-| Top channels | 12 um | 10.4 um | check_targets on run `top-13`'s final database |
+| SLVT share | 35% | 14.3% bank (run `bank-13`), 6.4% top (run `top-14`) | check_targets on final databases |
+| Top channels | 12 um | 10.4 um | check_targets on run `top-14`'s final database |
 | Static IR drop, bank | 1.5% | passes | sign-off `ir`, run `bank-13` |
-| Static IR drop, top | 1.5% | 4.46% VDD, 4.37% VSS at `u_bank0`'s supply pins (open) | sign-off `ir`, run `top-13` |
+| Static IR drop, top | 1.5% | 0.94% VDD, 0.98% VSS at `u_bank0`'s supply pins | sign-off `ir` with `--only`, run `top-14` |
 | DRC, LVS, bank | clean | clean | sign-off, run `bank-13` |
 | Routing rules, bank | clean | clean | sign-off, run `bank-13` |
-| DRC, LVS, routing rules, top | clean | clean | sign-off, run `top-13` |
+| DRC, LVS, routing rules, top | clean | clean | sign-off, run `top-14` |
 | Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; 26/30, 17/20 bank | sign-off mutants in CI, commit `41bba7a` |
 | Coverage (lines, branches) | 90% | 100%, 99.8% | sign-off coverage, top |
-| Idle power over workload power | 15% | 15.8% (open) | check_idle_power, runs `top-13` and `bank-13` |
-| Skew across the hierarchy | 100 ps | 192.8 ps at SS and 137.8 ps at FF on the final files of runs `top-13` and `bank-13` (open) | check_hierarchy_timing |
+| Idle power over workload power | 15% | 13.7% (idle 12.604 mW, workload 92.209 mW at TT) | check_idle_power, runs `top-14` and `bank-13` |
+| Skew across the hierarchy | 100 ps | 154.6 ps at SS and 102.8 ps at FF on the final files of runs `top-14` and `bank-13` (open) | check_hierarchy_timing |
+| Flat timing across the hierarchy | met in both modes at SS and FF | setup -279.5 ps at SS and hold -14.9 ps at FF, functional (open); shift setup passes | check_hierarchy_timing, runs `top-14` and `bank-13` |
 
 ## Using it
 
@@ -150,9 +149,10 @@ flow bank signed off (run `bank-13`, SIGNOFF PASS with `--record`) in its
 46% outline, the hand-off views (`make handoff`)
 with the integration guide, both ECO revisions as specification, model, RTL
 and bench patches whose benches pass on the present base, revision 1's
-bank (its functional ECO on run `bank-13`, SIGNOFF PASS), the top's hold
-in every mode and corner and its DRC, LVS, routing, parasitics and port
-skew (run `top-13`), and the project's own checks, each of which reads only
+bank (its functional ECO on run `bank-13`, SIGNOFF PASS), the top's DRC,
+LVS, routing, parasitics, port skew, static drop and idle ratio (run
+`top-14`; run `top-13` also met hold in every mode and corner), and the
+project's own checks, each of which reads only
 final files and was seen to fail on a bad input.
 
 Open:
@@ -164,36 +164,35 @@ Open:
   from at FF; it stays in the flow, off by default (`CLOCK_GROUP_BALANCE`).
   In run `bank-13` the input registers stand 75 to 90 ps ahead of that
   register at SS, so their hold cells at FF leave them under 2 ps of setup.
-- The top does not sign off (run `top-13`,
-  `runs/top-13-hold-by-end-point.rst`). Setup misses by -80.1 ps at SS
-  on 948 endpoints (-0.7 ps at one output), on a path whose launching leaf
-  arrives 115 ps late and whose last gate drives a long wire, and on paths
-  from `axi_awready` and `axi_wready` into the AW and W registers. Port
-  paths pay about a tenth of the clock latency (about 950 ps at SS) to the
-  5% derates, since the timer gives no reconvergence credit between the
-  register that the port budgets count from and the capturing register.
-  33 pins stay over the slew limit. The static drop at the banks' supply
-  pins is 4.46%, the idle ratio 15.8%, and skew across the hierarchy
-  192.8 ps at SS, of which the bank's own tree takes 107.3 ps. Flat timing
-  misses setup by -301.9 ps where the top drives a bank's scan input at high
-  slew; its hold now passes in both modes (check of commit `879cab5` on
-  run `top-13`'s final files), since it reads the clock gates as sign-off
-  does. signoff/pending lists each open row with its
-  figure.
-- Run `top-14` (`runs/top-14-bank-pin-repeaters.rst`, flow of commit
-  `40f6f99`) carries the bank
-  views' 20 ps input slew limit with a repeater at each bank pin over it,
-  the grid with M6 pairs where the banks' current enters their pin straps
-  and M7 at 10.8 um (the project's own drop analysis gave 0.94% at the bank
-  pins on run `top-11`'s placement), and leaf trims chosen by measured
-  delay. It routed to no marker, but its timing ECO stopped on pins without
-  access (DRT-1231) in the third iteration of its route, twice, and did not
-  finish. Its ECO's repair read -106.5 ps of setup at SS and left hold at
-  -13.0 ps at FF on 33 end points whose setup was already negative. The
-  AXI output registers lost about 30 ps against run `top-13`, because the
-  decoded `axi_wready` fans out through five repeaters instead of three
-  (49.7 ps longer from the port). The ECO should find the pins that lose
-  their access before it routes.
+- The top does not sign off (run `top-14`,
+  `runs/top-14-bank-pin-repeaters.rst`). Setup misses by -232.6 ps at SS
+  from `scan_in[7]` into `u_bank0`, through four bank pin repeaters that
+  placement, the tree, the global route and the ECO each put in front of
+  the last with a buffer between, because one `BUFx6f` gives 18.3 ps into
+  the pin's 7.8 fF against the step's 18 ps target. 111 bank pins stand
+  behind four such repeaters. The next misses are at -113.0 ps into
+  `u_cpl_queue.store_record[53]`, then the AXI output registers fed by the
+  decoded `axi_wready` and the port paths, which pay about a tenth of the
+  clock latency to the 5% derates. Hold misses by -17.1 ps at FF on 10 end
+  points from `rx_tuser` that the ECO's hold step left for want of setup
+  room, and 167 pins stay over the slew limit, mostly queue flip-flops
+  behind the ECO's delay cells. signoff/pending lists each open row with
+  its figure.
+- The repeater step now upsizes the repeater already at a bank pin (up to
+  `BUFx24`) and takes out the buffers stacked in front of it (commit
+  `4e0c0c9`). On run `top-14`'s ECO database it took out 610 buffers and
+  left `u_bank0/scan_in[7]` at 15.5 ps, in a session of its own. The ECO
+  now gives a delay cell to an end point whose hold fails outright even
+  without setup room, down to the worst setup slack (commit `d049804`).
+  Neither change has reached a final database.
+- The timing ECO is two make steps, placement and route, so that a stop on
+  a pin without access repeats only the route (commit `db697fb`). Run
+  `top-14`'s ECO routed every net again, because `pin_access` run inside
+  the incremental global route left no wire in the database. That call is
+  gone, and the placement step now fails when more nets lack a wire than it
+  changed (commit `9b24971`). The earlier single-session ECO's router
+  handled as many wires as a whole route, so it probably routed every net
+  too, for a cause that was not found.
 - Branch `h-banktree` trims the bank's clock tree by measured arrival in the
   tree step and again on the extracted wires in the bank's ECO. The ECO's
   plan (commit `4ed0047` on run `bank-13`'s placement) gives 33.6 ps at SS and 22.2 ps at FF over the bank's registers
