@@ -87,6 +87,7 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
   set site [ord::microns_to_dbu 0.5]
   set over {}
   set stronger {}
+  set stacked {}
   set skipped 0
   foreach bank [$block getInsts] {
     if { [[$bank getMaster] getName] ne "rxe_bank" } {
@@ -110,13 +111,18 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
       }
 
       # Make an earlier stage's repeater stronger rather than stack another
-      # in front of it
       # Run top-14 stacked four BUFx6f with a buffer between each pair on
       # 111 bank pins, because a BUFx6f gives 18.3 ps into u_bank0's 7.8 fF
-      # and each stage found the pin over its 18 ps again.
-      set driver [driving_inst $net]
-      if { $driver ne "" && [string match bank_pin_* [$driver getName]] } {
-        lappend stronger $driver
+      # and each stage found the pin over its 18 ps again. The repeater
+      # nearest the pin stays and is upsized, and every other buffer of the
+      # chain up to the farthest repeater goes.
+      set chain [pin_buffer_chain $net]
+      set repeaters [lsearch -all -glob [lmap inst $chain { $inst getName }] bank_pin_*]
+      if { [llength $repeaters] } {
+        set near [lindex $repeaters 0]
+        lappend stronger [lindex $chain $near]
+        lappend stacked {*}[lrange $chain 0 [expr { $near - 1 }]] \
+          {*}[lrange $chain [expr { $near + 1 }] [lindex $repeaters end]]
         continue
       }
 
@@ -147,29 +153,7 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
     incr inserted
   }
 
-  # Take out the repeaters that earlier stages stacked in front of these
-  # Every buffer between the farthest repeater of the chain and the one at
-  # the pin goes, so that one repeater at the bank edge stays.
-  set stacked {}
-  foreach repeater $stronger {
-    set chain {}
-    set farthest -1
-    set net [[$repeater findITerm A] getNet]
-    while { $net ne "NULL" } {
-      set buffer [driving_inst $net]
-      if { $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch] } {
-        break
-      }
-      lappend chain $buffer
-      if { [string match bank_pin_* [$buffer getName]] } {
-        set farthest [expr { [llength $chain] - 1 }]
-      }
-      set net [[$buffer findITerm A] getNet]
-    }
-    if { $farthest >= 0 } {
-      lappend stacked {*}[lrange $chain 0 $farthest]
-    }
-  }
+  # Take out the stacked buffers
   # A repeater that drives a bank pin itself stays, even when it also lies
   # in another pin's chain.
   set stronger [lsort -unique $stronger]
@@ -188,22 +172,43 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
   }
 
   # Upsize the repeaters at the pins
-  set ladder {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set ladder {BUFx6f BUFx12f BUFx16f BUFx24}
   set upsized 0
   set strongest 0
   foreach repeater $stronger {
-    set step [lsearch $ladder [[$repeater getMaster] getName]]
+    regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [[$repeater getMaster] getName] - size flavor
+    set step [lsearch $ladder $size]
     if { $step < 0 || $step == [llength $ladder] - 1 } {
       incr strongest
       continue
     }
-    $repeater swapMaster [[ord::get_db] findMaster [lindex $ladder [expr { $step + 1 }]]]
+    $repeater swapMaster [[ord::get_db] findMaster [lindex $ladder [expr { $step + 1 }]]_ASAP7_75t_$flavor]
     incr upsized
   }
 
   puts "Bank pins: $inserted repeaters for pins over $target ps, $upsized repeaters upsized\
     ([llength $removed] stacked buffers taken out, $strongest already at the largest size),\
     $skipped constant or held pins left"
+}
+
+# Buffers in a row in front of a net, nearest first
+# The walk stops at a gate, a held buffer or a buffer with more than one
+# load, so that taking the chain's buffers out changes no other path.
+proc pin_buffer_chain { net } {
+  set chain {}
+  while { [llength $chain] < 16 } {
+    set buffer [driving_inst $net]
+    if { $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]
+         || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] } {
+      break
+    }
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+    if { $net eq "NULL" } {
+      break
+    }
+  }
+  return $chain
 }
 
 # Take a buffer out and give its loads its input net
