@@ -703,14 +703,18 @@ global_route -end_incremental -allow_congestion -resistance_aware -verbose \
 # Check that the route step keeps the other nets' wires
 # A command that marks every net as changed while the incremental global
 # route is open makes it drop every wire at its end (pin_access did so on
-# run top-14, and the route then took all 86,561 nets again).
+# run top-14, and the route then took all 86,561 nets again). A few more
+# nets than those changed lose their wires too, such as those of a cell
+# that repair_timing sized and then put back (181 beside 1,846 changed in
+# run top-14's second round). The router takes them from their guides.
 set unwired_after [unwired_nets]
-if { $unwired_after > $unwired_before + $reroute_count } {
+set unwired_extra [expr { $unwired_after - $unwired_before - $reroute_count }]
+if { $unwired_extra > $reroute_count } {
   error "$unwired_after signal nets without a wire after the incremental global route,\
     against $unwired_before before the ECO and $reroute_count routed again"
 }
 puts "Signal nets without a wire after the incremental global route: $unwired_after\
-  ($unwired_before before the ECO, $reroute_count routed again)"
+  ($unwired_before before the ECO, $reroute_count routed again, [expr { max(0, $unwired_extra) }] more)"
 
 if { $plan_only } {
   report_figures $reports/${prefix}_summary_planned.rpt [list before $figures_before planned $figures_planned]
