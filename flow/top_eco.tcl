@@ -704,9 +704,9 @@ global_route -end_incremental -allow_congestion -resistance_aware -verbose \
 # A command that marks every net as changed while the incremental global
 # route is open makes it drop every wire at its end (pin_access did so on
 # run top-14, and the route then took all 86,561 nets again). A few more
-# nets than those changed lose their wires too, such as those of a cell
-# that repair_timing sized and then put back (181 beside 1,846 changed in
-# run top-14's second round). The router takes them from their guides.
+# nets than those changed lose their wires too (181 beside 1,846 changed in
+# run top-14's second round, for a cause not yet found), and the router
+# takes them from their guides.
 set unwired_after [unwired_nets]
 set unwired_extra [expr { $unwired_after - $unwired_before - $reroute_count }]
 if { $unwired_extra > $reroute_count } {
