@@ -308,8 +308,8 @@ changes have their reasons in the README.
      - not read
    * - ``top-14-bank-pin-repeaters``
      - ``kagu_rxe``
-     - final and sign-off (timing ECO in two steps, its route over every net)
-     - -171.6 (global route), -113.0 (ECO route), -232.6 (sign-off, SS)
+     - final and sign-off after the first ECO round (its route over every net); second ECO round routed, not signed off
+     - -171.6 (global route), -113.0 (ECO route), -232.6 (sign-off, SS), -102.0 (second ECO round)
      - -56.4 (sign-off, SS)
      - -17.1 (sign-off, FF)
      - 0 (global route), 0 markers (detailed route and ECO route)

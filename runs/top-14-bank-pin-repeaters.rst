@@ -130,7 +130,6 @@ the earlier stops listed, and it reached 0 markers without a stop:
 
    Pins without access after placement round 1: 0
    Nets routed again around stopped pins: 0
-   [INFO DRT-0184] Done with 460149 vertical wires in 25 frboxes and 372097 horizontal wires in 11 frboxes.
    [INFO DRT-0199]   Number of violations = 38049.
    [INFO DRT-0199]   Number of violations = 3174.
    [INFO DRT-0199]   Number of violations = 1613.
@@ -140,23 +139,31 @@ the earlier stops listed, and it reached 0 markers without a stop:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 08:53:45, elapsed time = 00:49:57, memory = 18384.67 (MB), peak = 22702.42 (MB)
 
-The route took every net again, not only the 12,831 that the ECO changed.
-Its track assignment handled 460,149 vertical wires, against 423,164 in the
-whole detailed route of this run and 449,932 in the first single-session
-try, and the placed database held no wire at all (86,047 signal nets
-without one). Sessions on run top-14's clock ECO database showed the cause.
+The route took every net again, not only the 12,831 that the ECO changed:
+the placed database held no wire at all (86,047 signal nets without one),
+and the first iteration left 38,049 markers against 24,354 in the first
+single-session try. Sessions on run top-14's clock ECO database showed the cause.
 ``pin_access`` between ``global_route -start_incremental`` and
 ``-end_incremental`` leaves all 82,125 signal nets without a wire, and the
 same pair of commands with 79,216 placement status changes, one inserted
 buffer and a legalization, or with ``-resistance_aware``, left only the
 changed nets without one. The check was taken out (commit ``9b24971``),
-and the placement step now fails when more nets lack a wire after the
-global route than it changed. On the same database with ``pin_access``
+and the placement step now counts the nets without a wire after the
+global route. The incremental route also drops the wires of every net on a
+cell that changed flavor only (50 such swaps in a trial left 103 more nets
+without a wire), so those nets are now routed with the changed ones
+(commit ``b6f6b33``). A few more lose their wires for a cause not found
+(181 beside 1,846 in the second round), so the step stops only when the
+extra nets outnumber those it routes again (commit ``606568e``). On the same database with ``pin_access``
 inside the incremental route, the new check stops with "82125 signal nets
 without a wire after the incremental global route, against 81 before the
-ECO and 0 routed again". Why the single-session ECO of the earlier runs
-also routed every net was not found, because that flow ran no pin access
-analysis. Its track assignment counts suggest that it did.
+ECO and 0 routed again".
+
+The earlier single-session ECO ran no pin access analysis, and its first
+iteration's 24,354 markers over 12,831 changed nets fit a route of the
+changed nets over kept wires. Track assignment counts say nothing here: the
+second round below, which kept all but 1,870 wires, assigned 459,968
+vertical wires too.
 
 The route step's extraction read:
 
@@ -176,6 +183,43 @@ The route step's extraction read:
 
 The placement step took 21 minutes and the route step 52 minutes on 12
 threads, and the final step about 3 minutes.
+
+Second round
+------------
+
+A second round of the timing ECO ran on the first round's routed database
+and extraction, with the flow of commit ``606568e`` on 12 threads: the hold
+rule that gives a cell to an end point failing hold even without setup
+room, the repeater step that upsizes in place, and the wire check. Three
+earlier tries of its placement step were stopped, two of them by the wire
+check itself (1,987 and 2,099 nets without a wire), which led to its two
+later changes.
+
+.. code-block:: text
+
+   Bank pins: 0 repeaters for pins over 18.0 ps, 117 repeaters upsized (729 stacked buffers taken out, 0 already at the largest size), 0 constant or held pins left
+   Hold end points under 10.0 ps: 37; delay cells 169, 32 of them on port nets, 5 ahead of setup
+   Nets routed again: 1674 (1166 changed, 508 on cells that changed flavor only, 0 with a marker of the first route), 0 clock nets with a marker kept
+   Signal nets without a wire after the incremental global route: 1870 (72 before the ECO, 1674 routed again, 124 more)
+   [INFO DRT-0199]   Number of violations = 3341.
+   [INFO DRT-0199]   Number of violations = 152.
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0199]   Number of violations = 0.
+   corner   stage        setup (ps) setup TNS (ps)    hold (ps)
+   ss       before           -113.0       -56585.3          7.4
+   ff       before             79.4            0.0        -17.8
+   ss       planned          -106.8       -63146.7         10.4
+   ff       planned            75.1            0.0          0.3
+   ss       routed           -102.0       -60735.0         11.2
+   ff       routed             74.1            0.0        -14.1
+
+The route kept the other wires and reached no marker in four iterations
+(33 minutes, 27.2 GB peak). The ECO's own reading gains 11 ps of setup at
+SS, but the hold that its plan closed at FF opens again to -14.1 ps on the
+routed wires. These are the ECO's figures with the flow's constraints,
+which time the scan inputs for hold only, so the scan input path that
+sign-off failed is not among them. The round did not reach a final
+database or a sign-off.
 
 Sign-off
 --------
@@ -218,11 +262,15 @@ are the end points that the ECO's hold step left for want of setup room,
 and the slew misses are queue flip-flops whose data nets the ECO's delay
 cells lengthened.
 
-The repeater step now makes the repeater already at a pin stronger, from
-``BUFx6f`` up to ``BUFx24``, and takes out the buffers stacked in front of
-it, in place of adding another (commit ``4e0c0c9``). In a session on this
-run's ECO database it took out 610 buffers, upsized 115 repeaters and left
-``u_bank0/scan_in[7]`` at 15.5 ps. It has not run in a flow yet.
+The repeater step now makes the repeater nearest a pin stronger, from
+``BUFx6f`` up to ``BUFx24``, and takes out every other buffer of the
+single-load chain in front of the pin up to the farthest repeater, in place
+of adding another (commits ``4e0c0c9`` and ``20572c9``). In a session on
+this run's ECO database after ``repair_design`` it took out 725 buffers,
+upsized 115 repeaters, added none and left ``u_bank0/scan_in[7]`` at
+15.5 ps. The flow's own constraints time the scan inputs for hold only,
+so the ECO never saw this path; the functional sign-off mode times it at
+the core clock into the bank's view.
 
 Own checks
 ----------
@@ -252,6 +300,5 @@ hierarchy fell from 192.8 and 137.8 ps on run ``top-13`` to 154.6 and
 Not run
 -------
 
-The second round of the timing ECO, with the hold rule and the repeater change, had not
-finished when this record was written. No revision was placed on this
-run.
+The second round has no final database, sign-off or own checks. No
+revision was placed on this run.

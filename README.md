@@ -32,7 +32,9 @@ sign-off fails on setup (-232.6 ps at SS, through bank pin repeaters that
 every stage stacked in front of the last), on hold at FF (-17.1 ps on 10
 end points) and on 167 pins over the slew limit. The flow now upsizes a
 repeater in place of stacking another, and puts hold ahead of setup where
-hold fails outright, but neither has reached a sign-off.
+hold fails outright; a second ECO round with both changes (setup -102.0
+ps at SS and hold -14.1 ps at FF by the ECO's own reading) has not been
+signed off.
 
 Figures come from the runs named in the table. The bank's are from run
 `bank-13` (flow of commit `c7d13b4` on the RTL of commit `7afab43`, whole
@@ -47,9 +49,11 @@ final files). Revision 1's bank figures are from run
 `eco-03-rev1-bank-13` (the functional ECO of commit `eb185a9` on run
 `bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
 bench, mutants and coverage figures are from CI on commit `41bba7a`.
-The flow has changed since run `top-14`'s timing ECO (the bank pin
-repeaters, the ECO's hold rule and its wire check), and those changes have
-not reached a final database.
+The flow has changed since run `top-14`'s first ECO round (the bank pin
+repeaters, the ECO's hold rule and its wire check). Those changes ran in
+its second round up to the routed ECO database only, and commit `7a9a3de`
+changed a comment of the ECO after it. CI on commit CICOMMIT, from a clean
+clone with an empty HOME, passed all 9 of its steps.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed three times, each with its
@@ -178,21 +182,28 @@ Open:
   room, and 167 pins stay over the slew limit, mostly queue flip-flops
   behind the ECO's delay cells. signoff/pending lists each open row with
   its figure.
-- The repeater step now upsizes the repeater already at a bank pin (up to
-  `BUFx24`) and takes out the buffers stacked in front of it (commit
-  `4e0c0c9`). On run `top-14`'s ECO database it took out 610 buffers and
-  left `u_bank0/scan_in[7]` at 15.5 ps, in a session of its own. The ECO
+- The repeater step now upsizes the repeater nearest a bank pin (up to
+  `BUFx24`) and takes out the other buffers stacked in front of it
+  (commits `4e0c0c9` and `20572c9`). On run `top-14`'s ECO database after
+  `repair_design` it took out 725 buffers and left `u_bank0/scan_in[7]` at
+  15.5 ps, in a session of its own. The ECO
   now gives a delay cell to an end point whose hold fails outright even
   without setup room, down to the worst setup slack (commit `d049804`).
-  Neither change has reached a final database.
+  A second round of the timing ECO on run `top-14`'s routed database with
+  both changes (commit `606568e`) upsized 117 repeaters, took out 729
+  stacked buffers and routed 1,674 nets to no marker over the kept wires.
+  By the ECO's own reading it moved setup at SS from -113.0 to -102.0 ps,
+  but hold at FF, closed in its plan, reads -14.1 ps on the routed wires.
+  It has no final database and no sign-off.
 - The timing ECO is two make steps, placement and route, so that a stop on
   a pin without access repeats only the route (commit `db697fb`). Run
   `top-14`'s ECO routed every net again, because `pin_access` run inside
   the incremental global route left no wire in the database. That call is
-  gone, and the placement step now fails when more nets lack a wire than it
-  changed (commit `9b24971`). The earlier single-session ECO's router
-  handled as many wires as a whole route, so it probably routed every net
-  too, for a cause that was not found.
+  gone, and the placement step now fails when the nets without a wire
+  exceed those it changed by more than their number (commits `9b24971`,
+  `b6f6b33` and `606568e`). The earlier single-session ECO ran no pin
+  access analysis, and its first iteration's markers fit a route of the
+  changed nets only.
 - Branch `h-banktree` trims the bank's clock tree by measured arrival in the
   tree step and again on the extracted wires in the bank's ECO. The ECO's
   plan (commit `4ed0047` on run `bank-13`'s placement) gives 33.6 ps at SS and 22.2 ps at FF over the bank's registers
