@@ -154,8 +154,9 @@ cell that changed flavor only (50 such swaps in a trial left 103 more nets
 without a wire), so those nets are now routed with the changed ones
 (commit ``b6f6b33``). A few more lose their wires for a cause not found
 (181 beside 1,846 in the second round), so the step stops only when the
-extra nets outnumber those it routes again (commit ``606568e``). On the same database with ``pin_access``
-inside the incremental route, the new check stops with "82125 signal nets
+extra nets outnumber those it routes again (commit ``606568e``). On the
+same database with ``pin_access`` inside the incremental route, the check
+stops with "82125 signal nets
 without a wire after the incremental global route, against 81 before the
 ECO and 0 routed again".
 
@@ -190,10 +191,11 @@ Second round
 A second round of the timing ECO ran on the first round's routed database
 and extraction, with the flow of commit ``606568e`` on 12 threads: the hold
 rule that gives a cell to an end point failing hold even without setup
-room, the repeater step that upsizes in place, and the wire check. Three
-earlier tries of its placement step were stopped, two of them by the wire
-check itself (1,987 and 2,099 nets without a wire), which led to its two
-later changes.
+room, the repeater step that upsizes in place, and the wire check. Five
+earlier tries of its placement step did not give the database. The first
+lost every wire through the pin access check, two were stopped by hand for
+the repeater changes, and two were stopped by the wire check itself (1,987
+and 2,099 nets without a wire), which led to its two later changes.
 
 .. code-block:: text
 
