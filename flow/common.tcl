@@ -197,8 +197,12 @@ proc buffer_bank_pins { stage { margin 10 } { constants 0 } } {
 proc pin_buffer_chain { net } {
   set chain {}
   while { [llength $chain] < 16 } {
-    set buffer [driving_inst $net]
-    if { $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      break
+    }
+    set buffer [$driver getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]
          || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] } {
       break
     }
@@ -228,11 +232,11 @@ proc take_out_buffer { inst } {
   odb::dbNet_destroy $output
 }
 
-# Instance that drives a net, or an empty string
-proc driving_inst { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
+# Driver pin of a net, or an empty string
+proc net_driver { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return $pin
     }
   }
   return ""

@@ -621,7 +621,6 @@ foreach inst $locked {
 }
 puts "ECO cells: $added added, $resized resized, $swapped changed flavor only"
 
-
 # Nets to route again
 # Every net whose pins changed, and the signal nets that the first route
 # left with a marker, so that the router meets those places afresh. Clock

@@ -31,15 +31,6 @@ proc is_register { inst } {
   return [expr { [$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] }]
 }
 
-proc net_driver { net } {
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      return $pin
-    }
-  }
-  return ""
-}
-
 # Find the broadcast register
 # It drives the nets that every bank reads on its north face, each through
 # an inverter or buffer. Each item is the register and the cells behind it.
@@ -443,16 +434,6 @@ proc connect_chain { elements input output } {
   set net [odb::dbNet_create $block "[$output getName]_chain"]
   [$buffer findITerm Y] connect $net
   scan_drive_output $output $net
-}
-
-# Driver pin of a net
-proc net_driver { net } {
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      return $pin
-    }
-  }
-  return ""
 }
 
 # Bank scan output that ends a core chain, and the load that it drives
