@@ -52,9 +52,11 @@ bench, mutants and coverage figures are from CI on commit `41bba7a`.
 The flow has changed since run `top-14`'s first ECO round (the bank pin
 repeaters, the ECO's hold rule and its wire check). Those changes ran in
 its second round up to the routed ECO database only, and commit `7a9a3de`
-changed a comment of the ECO after it. CI, from a clean clone with an
-empty HOME, passed all 9 of its steps on the commit that follows `1fe1941`
-(flow and scripts of commit `7a9a3de`).
+changed a comment of the ECO after it. Commit `9bea186` then merged the
+repeater step's driver lookup with top placement's, and a session on run
+`top-14`'s ECO database gave the same repeater counts before and after.
+CI, from a clean clone with an empty HOME, passed all 9 of its steps on
+commit `9bea186`.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed three times, each with its
