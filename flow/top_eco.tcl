@@ -12,10 +12,10 @@ set plan_only [expr { [info exists ::env(TOP_ECO_PLAN_ONLY)] && $::env(TOP_ECO_P
 
 # Rounds
 # The first round starts from the clock ECO's database and the fill step's
-# extraction. The second starts from the first round's routed database and
-# its extraction, to mend what the routed wires of the first round show
-# (slew of a detoured net, setup that the first round's estimates missed,
-# hold that its delay cells left).
+# extraction. Each later round starts from the round before's routed
+# database and its extraction, to mend what those routed wires show (slew
+# of a detoured net, setup that the estimates missed, hold that the delay
+# cells left).
 set eco_round 1
 if { [info exists ::env(TOP_ECO_ROUND)] && $::env(TOP_ECO_ROUND) ne "" } {
   set eco_round $::env(TOP_ECO_ROUND)
@@ -27,15 +27,16 @@ if { $eco_round == 1 } {
   set marker_report $reports/5_route_drc.rpt
   set target 6_2_eco
   set prefix eco
-} elseif { $eco_round == 2 } {
-  set source_stage 6_2_eco
-  set source_spef $build_dir/6_2_eco.spef
+} elseif { $eco_round in {2 3} } {
+  set source_stage 6_${eco_round}_eco
+  set source_spef $build_dir/$source_stage.spef
   set clock_list ""
-  set marker_report $reports/eco_drc.rpt
-  set target 6_3_eco
-  set prefix eco2
+  set previous_prefix [expr { $eco_round == 2 ? "eco" : "eco2" }]
+  set marker_report $reports/${previous_prefix}_drc.rpt
+  set target 6_[expr { $eco_round + 1 }]_eco
+  set prefix eco$eco_round
 } else {
-  error "TOP_ECO_ROUND must be 1 or 2, not '$eco_round'"
+  error "TOP_ECO_ROUND must be 1, 2 or 3, not '$eco_round'"
 }
 foreach file [concat [list $build_dir/$source_stage.odb $source_spef] [expr { $clock_list eq "" ? {} : [list $clock_list] }]] {
   if { ![file exists $file] } {
@@ -426,7 +427,12 @@ report_corners "the flavor swaps"
 # HB2xp67 and HB4xp67 take about 17, 25 and 42 ps at FF and twice that at
 # SS, so a cell goes in only where the setup slack keeps 8 ps after twice its
 # FF delay.
-set hold_margin 10.0
+# The margin is 10 ps, and 20 ps in the third round: run top-14's second
+# round did not list rx_tdata[8] into u_rx_steer's skid register among the
+# end points left under its margin, and its routed wires then gave -13.6 ps at
+# FF (sign-off's timing checks alone), since the planning estimates the
+# changed nets' wires.
+set hold_margin [expr { $eco_round >= 3 ? 20.0 : 10.0 }]
 set setup_keep 8.0
 proc hold_cell { need } {
   if { $need > 30.0 } {
@@ -573,6 +579,17 @@ hold_fixed_cells 1
 swap_to_slvt 3.0
 hold_fixed_cells 0
 report_corners "the second flavor swaps"
+
+# Mend the slew again after the setup repair and the delay cells
+# Run top-14's second round left no net over the slew limit after its first
+# slew repair, and sign-off's timing checks then found 55 pins over 320 ps at
+# SS in the functional mode, worst the D pins of u_wb_arbiter's queue
+# flip-flops at 409 ps behind one BUFx3 that drives them from 178 um away.
+# The repair therefore runs once more after every other change of the round.
+repair_around_stops { repair_design -slew_margin 10 -cap_margin 10 }
+refresh_parasitics
+puts "Slew: [llength [slew_violators]] pins over the limit after the second slew repair"
+report_corners "the second slew repair"
 report_checks -path_delay min -group_path_count 5 > $reports/${prefix}_hold_planned.rpt
 report_checks -path_delay max -group_path_count 5 > $reports/${prefix}_setup_planned.rpt
 set figures_planned [corner_figures]

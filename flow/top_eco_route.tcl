@@ -14,11 +14,11 @@ if { [info exists ::env(TOP_ECO_ROUND)] && $::env(TOP_ECO_ROUND) ne "" } {
 if { $eco_round == 1 } {
   set target 6_2_eco
   set prefix eco
-} elseif { $eco_round == 2 } {
-  set target 6_3_eco
-  set prefix eco2
+} elseif { $eco_round in {2 3} } {
+  set target 6_[expr { $eco_round + 1 }]_eco
+  set prefix eco$eco_round
 } else {
-  error "TOP_ECO_ROUND must be 1 or 2, not '$eco_round'"
+  error "TOP_ECO_ROUND must be 1, 2 or 3, not '$eco_round'"
 }
 foreach file [list $build_dir/${target}_placed.odb $build_dir/${target}_placed.tcl] {
   if { ![file exists $file] } {
@@ -107,4 +107,7 @@ read_extracted $build_dir/$target.spef
 read_constraints
 set_propagated_clock [all_clocks]
 report_corners "the ECO route"
+report_check_types -max_slew -max_capacitance -violators > $reports/${prefix}_electrical_routed.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 > $reports/${prefix}_hold_routed.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 > $reports/${prefix}_setup_routed.rpt
 report_figures $reports/${prefix}_summary.rpt [list before $figures_before planned $figures_planned routed [corner_figures]]

@@ -17,7 +17,7 @@ define top_step
 	@exit $$(cat $(TOP_BUILD)/logs/$(2).status)
 endef
 
-.PHONY: floorplan-top place-top cts-top route-top fill-top clock-eco-top eco-top eco2-top final-top picture-top
+.PHONY: floorplan-top place-top cts-top route-top fill-top clock-eco-top eco-top eco2-top eco3-top final-top picture-top
 
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 place-top: $(TOP_BUILD)/3_place.odb
@@ -27,6 +27,7 @@ fill-top: $(TOP_BUILD)/6_1_fill.odb
 clock-eco-top: $(TOP_BUILD)/6_1_clock.odb
 eco-top: $(TOP_BUILD)/6_2_eco.odb
 eco2-top: $(TOP_BUILD)/6_3_eco.odb
+eco3-top: $(TOP_BUILD)/6_4_eco.odb
 final-top: $(TOP_BUILD)/6_final.odb
 
 # The bank abstract comes from the bank's own flow
@@ -58,9 +59,9 @@ $(TOP_BUILD)/6_1_clock.odb: $(TOP_BUILD)/6_1_fill.odb flow/top_clock_eco.tcl flo
 	$(call top_step,flow/top_clock_eco.tcl,6_1_clock)
 
 # The timing ECO repairs what the extracted wires show at SS and FF and
-# routes the changed nets again, in two rounds: the first on the clock ECO's
-# database and the fill step's extraction, the second on the first round's
-# routed database and its extraction. Each round is a placement step and a
+# routes the changed nets again, in up to three rounds: the first on the
+# clock ECO's database and the fill step's extraction, each later one on the
+# round before's routed database and its extraction. Each round is a placement step and a
 # route step. Where the router stops on a pin without access (DRT-1231),
 # the route step runs again with the nets around that pin routed afresh
 # too, up to three times.
@@ -87,6 +88,7 @@ top-eco-route-try-$(1):
 endef
 $(eval $(call top_eco_round,1,6_1_clock,6_2_eco,eco))
 $(eval $(call top_eco_round,2,6_2_eco,6_3_eco,eco2))
+$(eval $(call top_eco_round,3,6_3_eco,6_4_eco,eco3))
 
 # Plan the ECO without its detailed route, which takes the memory of a
 # whole top route, and write no database
@@ -94,9 +96,10 @@ $(eval $(call top_eco_round,2,6_2_eco,6_3_eco,eco2))
 eco-plan-top: $(TOP_BUILD)/6_1_clock.odb
 	$(call top_step,flow/top_eco.tcl,6_2_eco_plan,TOP_ECO_PLAN_ONLY=1 TOP_ECO_ROUND=1)
 
-# TOP_ECO_ROUNDS = 1 finishes on the first round of the timing ECO
+# TOP_ECO_ROUNDS (1, 2 or 3) sets the round of the timing ECO that the final
+# database starts from
 TOP_ECO_ROUNDS ?= 2
-TOP_ECO_LAST := $(if $(filter 1,$(TOP_ECO_ROUNDS)),6_2_eco,6_3_eco)
+TOP_ECO_LAST := $(if $(filter 1,$(TOP_ECO_ROUNDS)),6_2_eco,$(if $(filter 3,$(TOP_ECO_ROUNDS)),6_4_eco,6_3_eco))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb $(BANK_GDS) flow/top_finish.tcl flow/stream.py
 	$(call top_step,flow/top_finish.tcl,6_final,FINISH_STEP=final FINISH_SOURCE=$(TOP_ECO_LAST))
