@@ -77,8 +77,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 report_corners "the filled top with the clock ECO"
 
-# Record the slack of each corner
+# Record the slack of each corner, and the pins over the slew limit on the
+# extracted wires
 set figures_before [corner_figures]
+set slew_pins_before [slew_violators]
+puts "Slew: [llength $slew_pins_before] pins over the limit on the extracted wires"
 
 # Take the fill out
 remove_fillers
@@ -282,6 +285,7 @@ report_corners "the return chains"
 # The resizer stops (RSZ-3006) on a net with a held load, such as a clock
 # gate's scan enable or a bank input. Each such net is held and the repair
 # run again, up to 60 times.
+set repair_held [dict create]
 proc repair_around_stops { command } {
   set held {}
   for { set try 0 } { $try < 60 } { incr try } {
@@ -300,6 +304,7 @@ proc repair_around_stops { command } {
     }
     $net setDoNotTouch 1
     lappend held $net
+    dict set ::repair_held $name 1
     puts "Repair stopped at net $name, which is held for the rest of this repair"
   }
   if { $failed } {
@@ -340,18 +345,25 @@ refresh_parasitics
 # repair_design skips nets with held drivers or loads, such as the skid leads
 # that climb the second channel on M3 (496 ps on run top-11). Each gets a
 # BUFx12f halfway between its driver and loads.
-proc slew_violators { } {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::teeStringEnd]
-  set names {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    lappend names $name
-  }
-  return [lsort -unique $names]
-}
+# The pins that the extracted wires put over the limit are split too where
+# the repair held their net for a load that it may not buffer. Run top-14's
+# second round held the queue flip-flops' D nets so and then read no pin
+# over the limit, while sign-off read them at 409 ps after it and a session
+# on its routed database read them so before any change. Why the round's
+# own reading fell under the limit was not found.
 set split_nets [dict create]
-foreach name [slew_violators] {
+set held_slew_pins {}
+foreach name $slew_pins_before {
+  set pin [get_pins -quiet $name]
+  if { $pin ne "" } {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net ne "NULL" && [dict exists $repair_held [$net getName]] } {
+      lappend held_slew_pins $name
+    }
+  }
+}
+puts "Slew: [llength $held_slew_pins] of those pins on nets that the slew repair held"
+foreach name [lsort -unique [concat [slew_violators] $held_slew_pins]] {
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
     continue
@@ -427,12 +439,15 @@ report_corners "the flavor swaps"
 # HB2xp67 and HB4xp67 take about 17, 25 and 42 ps at FF and twice that at
 # SS, so a cell goes in only where the setup slack keeps 8 ps after twice its
 # FF delay.
-# The margin is 10 ps, and 20 ps in the third round: run top-14's second
-# round did not list rx_tdata[8] into u_rx_steer's skid register among the
-# end points left under its margin, and its routed wires then gave -13.6 ps at
-# FF (sign-off's timing checks alone), since the planning estimates the
-# changed nets' wires.
-set hold_margin [expr { $eco_round >= 3 ? 20.0 : 10.0 }]
+# The margin is 10 ps, and 20 ps in the third round on paths from an input
+# port: run top-14's second round did not list rx_tdata[8] into u_rx_steer's
+# skid register among the end points left under its margin, and its routed
+# wires then gave -13.6 ps at FF (sign-off's timing checks alone). A margin
+# of 20 ps on every path took 4,374 delay cells in a stopped try of the third
+# round, for 4,574 end points under it.
+set hold_margin 10.0
+set port_hold_margin [expr { $eco_round >= 3 ? 20.0 : 10.0 }]
+set search_margin [expr { max($hold_margin, $port_hold_margin) }]
 set setup_keep 8.0
 proc hold_cell { need } {
   if { $need > 30.0 } {
@@ -474,15 +489,23 @@ for { set round 0 } { $round < 4 } { incr round } {
   set port_need [dict create]
   set port_ends [dict create]
   set endpoints [dict create]
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 20000 -endpoint_path_count 1] {
+  set end_margin [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $search_margin -group_path_count 20000 -endpoint_path_count 1] {
     set end [get_property $path_end endpoint]
     if { [get_property $end is_port] } {
       continue
     }
-    set need [expr { $hold_margin - [get_property $path_end slack] }]
+    set slack [get_property $path_end slack]
     set start [get_property $path_end startpoint]
+    set from_port [expr { [get_property $start is_port] && [get_property $start direction] eq "input" }]
+    set margin [expr { $from_port ? $port_hold_margin : $hold_margin }]
+    if { $slack >= $margin } {
+      continue
+    }
+    set need [expr { $margin - $slack }]
+    dict set end_margin [get_full_name $end] $margin
     set points [get_property $path_end points]
-    if { [get_property $start is_port] && [get_property $start direction] eq "input" && [llength $points] > 2 } {
+    if { $from_port && [llength $points] > 2 } {
       set port [get_full_name $start]
       set load [get_property [lindex $points 1] pin]
       set net [[sta::sta_to_db_pin $load] getNet]
@@ -528,7 +551,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     }
     lassign [hold_cell $need] cell delay
     set setup [worst_setup_through [list $pin]]
-    set failing [expr { $need > $hold_margin }]
+    set failing [expr { $need > [dict get $end_margin $name] }]
     if { $setup < $setup_keep + 2 * $delay && !($failing && $setup - 2 * $delay >= $setup_floor) } {
       dict set hold_left $name [format "%.1f ps needed, setup slack %.1f ps" $need $setup]
       continue

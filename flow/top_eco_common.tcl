@@ -61,3 +61,15 @@ proc unwired_nets { } {
   }
   return $unwired
 }
+
+# Pins over the slew limit, by the timer's present parasitics
+proc slew_violators { } {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
