@@ -92,6 +92,19 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max 376 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
+# Scan data reaches only the SI pins, which capture nothing while scan_en is
+# low. The core chains' inputs drive the banks' scan_in pins, whose views
+# time them at the core clock whatever scan_en is. With scan_en and
+# test_mode low and the logic optimized by Yosys, no cell of the bank's
+# final netlist reads its scan_in port, and at the top only the banks'
+# scan_in pins read the core scan inputs, with every bank's scan_en and
+# test_mode tied low (make check-scan-false), so these paths are false in
+# this mode. The flow times them for hold, the views keep their arcs for the
+# chip's shift mode, and the shift mode times them at the shift clock.
+if { ![info exists ::flow_scan_free] && ![info exists ::writing_views] } {
+  set_false_path -from $core_scan_in
+}
+
 # Resets
 # Both resets are asynchronous and enter reset synchronizers, so their paths
 # are bounded to one core period and their hold checks are cut.

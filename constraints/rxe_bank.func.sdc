@@ -38,8 +38,9 @@ if { ![info exists ::flow_scan_free] } {
 }
 
 # Scan data reaches only the SI pins, which capture nothing while scan_en is
-# low. The equivalence check of sign-off, run with scan_en at 0, shows that no
-# register or output depends on scan_in, so its paths are false in this mode.
+# low. With scan_en and test_mode low and the logic optimized by Yosys, no
+# cell of the final netlist reads scan_in (make check-scan-false), so its
+# paths are false in this mode.
 # The flow times them for hold, and the views keep their arcs for the top's
 # shift mode.
 if { ![info exists ::flow_scan_free] && ![info exists ::writing_views] } {

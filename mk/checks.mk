@@ -3,7 +3,7 @@
 CHECKS_BUILD := build/checks
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
-CHECKS_NAMES := reset-x scan-shift hierarchy-timing targets idle-power
+CHECKS_NAMES := reset-x scan-shift scan-false hierarchy-timing targets idle-power
 CHECKS_PINNED ?= taskset -c 12-14
 
 # Liberty of every flavour at the typical corner, and the LEF of each flavour
@@ -58,6 +58,12 @@ check-reset-x: $(CHECKS_CELLS)
 # Every chain of each level shifts intact
 check-scan-shift: $(CHECKS_CELLS)
 	$(CHECKS_PINNED) python3 scripts/check_scan_shift.py
+
+# No cell reads a scan input with scan_en and test_mode low, the proof of the
+# functional constraints' cut on the core chains' scan inputs
+# (--free shows it failing with the scan controls left free)
+check-scan-false: $(CHECKS_CELLS)
+	$(CHECKS_PINNED) python3 scripts/check_scan_false.py
 
 # Flat timing and clock skew across the hierarchy, one corner a session
 check-hierarchy-timing:
