@@ -22,8 +22,8 @@ set source [dict get {fill 5_route final 6_3_eco} $step]
 # The final step takes the last round of the timing ECO that ran
 if { $step eq "final" && [info exists ::env(FINISH_SOURCE)] && $::env(FINISH_SOURCE) ne "" } {
   set source $::env(FINISH_SOURCE)
-  if { $source ni {6_2_eco 6_3_eco} } {
-    error "FINISH_SOURCE must be 6_2_eco or 6_3_eco, not '$source'"
+  if { $source ni {6_2_eco 6_3_eco 6_4_eco} } {
+    error "FINISH_SOURCE must be 6_2_eco, 6_3_eco or 6_4_eco, not '$source'"
   }
 }
 
