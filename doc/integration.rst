@@ -227,6 +227,12 @@ may change at the clock's mean arrival and no earlier.
 
 In functional mode ``rst_n`` and ``ring_rst_n`` have no budget. Their
 paths to the synchronizers are bounded to 941.18 ps and have no hold check.
+The core scan inputs ``scan_in[7:0]`` are not timed in functional mode
+either: with ``scan_en`` and ``test_mode`` low no register and no output
+depends on them, which the project's ``make check-scan-false`` shows on
+the final netlists of both levels. The functional constraints still give
+them the table's 376 ps, which the cut overrides, and scan shift times them
+like every other port.
 In scan shift every port, the resets included, has 2,000 ps outside at the
 10 ns tester period, on ``ring_clk`` for the ring ports, ``ring_rst_n`` and
 chain 8, and on ``clk`` for the rest. The raw reset into the other domain
@@ -425,21 +431,22 @@ or in its status. The figures come from the runs named.
    * - Item
      - Figure
      - Run
-   * - Top setup and hold
-     - setup -232.6 ps at SS (``scan_in[7]`` into ``u_bank0`` through
-       stacked bank pin repeaters; -113.0 ps on the next path), -36.8 ps at
-       the output ``axi_awaddr[13]``; hold -17.1 ps at FF on 10 end points
-       from ``rx_tuser``
-     - ``top-14``
+   * - Top setup
+     - setup -91.8 ps at SS on 1,151 end points, most of them the AXI W
+       and ack output registers from ``axi_wready`` and ``ack_ready``;
+       -36.4 ps at the output ``axi_awaddr[13]``; hold is met at every
+       corner
+     - ``top-14``, third ECO round
    * - Flat timing across the hierarchy
-     - setup -279.5 ps at SS on the same scan input path, hold -14.9 ps at
-       FF in both modes; shift setup is met
-     - ``top-14`` with ``bank-13``
+     - setup -112.5 ps at SS in functional mode on the same AXI path;
+       hold is met in both modes and shift setup is met
+     - ``top-14``, third ECO round, with ``bank-13``
    * - Skew across the hierarchy
-     - 154.6 ps at SS and 102.8 ps at FF over 44,333 core flip-flops
-       against 100 ps (``ring_clk`` 108.7 ps at SS)
-     - ``top-14`` with ``bank-13``
+     - 150.4 ps at SS and 100.8 ps at FF over 44,333 core flip-flops
+       against 100 ps (``ring_clk`` 109.3 ps at SS)
+     - ``top-14``, third ECO round, with ``bank-13``
    * - Top slew
-     - 167 pins over the 320 ps slew at SS, worst at 409 ps on queue
-       flip-flops behind the timing ECO's delay cells
-     - ``top-14``
+     - 8 pins over their limit at SS: five nets over 320 ps (347.7 ps at
+       worst) and three ``u_bank1/in_data`` pins over the bank views' 20 ps
+       input limit (45.4 ps at worst)
+     - ``top-14``, third ECO round

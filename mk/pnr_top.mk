@@ -98,7 +98,7 @@ eco-plan-top: $(TOP_BUILD)/6_1_clock.odb
 
 # TOP_ECO_ROUNDS (1, 2 or 3) sets the round of the timing ECO that the final
 # database starts from
-TOP_ECO_ROUNDS ?= 2
+TOP_ECO_ROUNDS ?= 3
 TOP_ECO_LAST := $(if $(filter 1,$(TOP_ECO_ROUNDS)),6_2_eco,$(if $(filter 3,$(TOP_ECO_ROUNDS)),6_4_eco,6_3_eco))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb $(BANK_GDS) flow/top_finish.tcl flow/stream.py

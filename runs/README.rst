@@ -308,10 +308,10 @@ changes have their reasons in the README.
      - not read
    * - ``top-14-bank-pin-repeaters``
      - ``kagu_rxe``
-     - final and sign-off after the first ECO round (its route over every net); second ECO round routed, not signed off
-     - -171.6 (global route), -113.0 (ECO route), -232.6 (sign-off, SS), -102.0 (second ECO round)
-     - -56.4 (sign-off, SS)
-     - -17.1 (sign-off, FF)
+     - final and sign-off after the first ECO round (its route over every net) and after the third; the second's timing checks alone
+     - -171.6 (global route), -113.0 (ECO route), -232.6 (sign-off, SS), -102.7 (second round, sign-off's timing checks), -91.8 (third round, sign-off, SS)
+     - -56.4 (sign-off, SS), -61.3 (third round, sign-off, SS)
+     - -17.1 (sign-off, FF), met (third round, sign-off)
      - 0 (global route), 0 markers (detailed route and ECO route)
      - pass
      - 69%

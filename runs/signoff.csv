@@ -7,18 +7,19 @@ kagu_rxe,bench_latency_cycles,11
 kagu_rxe,bench_payload_gbps,413.5
 kagu_rxe,bench_workload_from_ns,807
 kagu_rxe,bench_workload_to_ns,18106
-kagu_rxe,cell_area_um2,13028.2
+kagu_rxe,cell_area_um2,13033.7
 kagu_rxe,core_area_um2,204887
 kagu_rxe,die_area_um2,209154
-kagu_rxe,excepted_endpoints,1506
-kagu_rxe,exceptions,16
-kagu_rxe,hold_slack_ns,-0.017144
-kagu_rxe,max_delays_ns,7.9209
+kagu_rxe,excepted_endpoints,1514
+kagu_rxe,exceptions,17
+kagu_rxe,hold_slack_ns,0.000255
+kagu_rxe,max_delays_ns,7.92349
 kagu_rxe,period_ns,0.94118
-kagu_rxe,setup_slack_ns,-0.232575
+kagu_rxe,power_mw,386.86
+kagu_rxe,setup_slack_ns,-0.091824
 kagu_rxe,synth_cells,41707
-kagu_rxe,timed_endpoints,65352
-kagu_rxe,wire_length_um,1.86809e+06
+kagu_rxe,timed_endpoints,65344
+kagu_rxe,wire_length_um,1.8684e+06
 rxe_bank,bench_cycles,23467
 rxe_bank,bench_drop_latency_cycles,12
 rxe_bank,bench_idle_from_ns,403

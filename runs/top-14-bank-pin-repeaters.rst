@@ -185,46 +185,8 @@ The route step's extraction read:
 The placement step took 21 minutes and the route step 52 minutes on 12
 threads, and the final step about 3 minutes.
 
-Second round
-------------
-
-A second round of the timing ECO ran on the first round's routed database
-and extraction, with the flow of commit ``606568e`` on 12 threads: the hold
-rule that gives a cell to an end point failing hold even without setup
-room, the repeater step that upsizes in place, and the wire check. Five
-earlier tries of its placement step did not give the database. The first
-lost every wire through the pin access check, two were stopped by hand for
-the repeater changes, and two were stopped by the wire check itself (1,987
-and 2,099 nets without a wire), which led to its two later changes.
-
-.. code-block:: text
-
-   Bank pins: 0 repeaters for pins over 18.0 ps, 117 repeaters upsized (729 stacked buffers taken out, 0 already at the largest size), 0 constant or held pins left
-   Hold end points under 10.0 ps: 37; delay cells 169, 32 of them on port nets, 5 ahead of setup
-   Nets routed again: 1674 (1166 changed, 508 on cells that changed flavor only, 0 with a marker of the first route), 0 clock nets with a marker kept
-   Signal nets without a wire after the incremental global route: 1870 (72 before the ECO, 1674 routed again, 124 more)
-   [INFO DRT-0199]   Number of violations = 3341.
-   [INFO DRT-0199]   Number of violations = 152.
-   [INFO DRT-0199]   Number of violations = 40.
-   [INFO DRT-0199]   Number of violations = 0.
-   corner   stage        setup (ps) setup TNS (ps)    hold (ps)
-   ss       before           -113.0       -56585.3          7.4
-   ff       before             79.4            0.0        -17.8
-   ss       planned          -106.8       -63146.7         10.4
-   ff       planned            75.1            0.0          0.3
-   ss       routed           -102.0       -60735.0         11.2
-   ff       routed             74.1            0.0        -14.1
-
-The route kept the other wires and reached no marker in four iterations
-(33 minutes, 27.2 GB peak). The ECO's own reading gains 11 ps of setup at
-SS, but the hold that its plan closed at FF opens again to -14.1 ps on the
-routed wires. These are the ECO's figures with the flow's constraints,
-which time the scan inputs for hold only, so the scan input path that
-sign-off failed is not among them. The round did not reach a final
-database or a sign-off.
-
-Sign-off
---------
+Sign-off of the first round
+---------------------------
 
 The whole sign-off ran with ``--record`` on 10 cores in 67 minutes from a
 checkout of commit ``d049804`` (whose flow differs from the one that built
@@ -274,8 +236,8 @@ upsized 115 repeaters, added none and left ``u_bank0/scan_in[7]`` at
 so the ECO never saw this path; the functional sign-off mode times it at
 the core clock into the bank's view.
 
-Own checks
-----------
+Own checks of the first round
+-----------------------------
 
 ``make checks`` ran on the final files of this run and run ``bank-13``.
 The idle ratio passes for the first time, at 13.7% (idle 12.604 mW over
@@ -299,8 +261,196 @@ flip-flop, the path of the stacked repeaters. The spread across the
 hierarchy fell from 192.8 and 137.8 ps on run ``top-13`` to 154.6 and
 102.8 ps, of which the bank's own tree still takes about 107 ps at SS.
 
+Second round
+------------
+
+A second round of the timing ECO ran on the first round's routed database
+and extraction, with the flow of commit ``606568e`` on 12 threads: the hold
+rule that gives a cell to an end point failing hold even without setup
+room, the repeater step that upsizes in place, and the wire check. Five
+earlier tries of its placement step did not give the database. The first
+lost every wire through the pin access check, two were stopped by hand for
+the repeater changes, and two were stopped by the wire check itself (1,987
+and 2,099 nets without a wire), which led to its two later changes.
+
+.. code-block:: text
+
+   Bank pins: 0 repeaters for pins over 18.0 ps, 117 repeaters upsized (729 stacked buffers taken out, 0 already at the largest size), 0 constant or held pins left
+   Hold end points under 10.0 ps: 37; delay cells 169, 32 of them on port nets, 5 ahead of setup
+   Nets routed again: 1674 (1166 changed, 508 on cells that changed flavor only, 0 with a marker of the first route), 0 clock nets with a marker kept
+   Signal nets without a wire after the incremental global route: 1870 (72 before the ECO, 1674 routed again, 124 more)
+   [INFO DRT-0199]   Number of violations = 3341.
+   [INFO DRT-0199]   Number of violations = 152.
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0199]   Number of violations = 0.
+   corner   stage        setup (ps) setup TNS (ps)    hold (ps)
+   ss       before           -113.0       -56585.3          7.4
+   ff       before             79.4            0.0        -17.8
+   ss       planned          -106.8       -63146.7         10.4
+   ff       planned            75.1            0.0          0.3
+   ss       routed           -102.0       -60735.0         11.2
+   ff       routed             74.1            0.0        -14.1
+
+The route kept the other wires and reached no marker in four iterations
+(33 minutes, 27.2 GB peak). The ECO's own reading gains 11 ps of setup at
+SS, but the hold that its plan closed at FF opens again to -14.1 ps on the
+routed wires. These are the ECO's figures with the flow's constraints,
+which time the scan inputs for hold only, so the scan input path that
+sign-off failed is not among them.
+
+A final database was then written from this round (``make final-top
+TOP_ECO_ROUNDS=2`` on the flow of commit ``d4df2c8``, with the ECO stages
+kept as they were by ``make -o``), and sign-off's timing checks alone ran on
+it (``--only timing`` with its own ``--out``, 8 cores, 42 minutes). They are
+no sign-off:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10265 ns, axi_awready to axi_awlen[3]$_DFF_P_/D; 1218 of 31699 endpoints miss, by 61.67 ns in all
+   fail output_setup/func/SS: -0.034892 ns, axi_awaddr[13]$_DFF_P_/QN to axi_awaddr[13]; 4 of 978 endpoints miss
+   fail hold/func/FF: -0.013617 ns, rx_tdata[8] to u_rx_steer.skid_data[1][8]$_DFF_P_/D; 2 of 31327 endpoints miss
+   fail slew/func/SS: 55 pins over; worst u_wb_arbiter.g_queue[0].u_queue.storage[1][13]$_DFF_P_/D 0.4092 ns (at most 0.32)
+   PASS  corners, parasitics, clocks, sdc, constrained, exceptions
+
+The scan input paths into the banks, -232.6 ps before, now miss by 19.7 to
+100.1 ps, since the stacked repeaters are out. Of the 1,222 failing end
+points in the SS report, 833 are the AXI W and ack output registers from
+``axi_wready`` (512 ``axi_wdata``, 64 ``axi_wstrb``, ``axi_wlast``, -93.0
+ps at worst) and ``ack_ready`` (256 ``ack_data``, -85.4 ps), and 65 the AW
+registers from ``axi_awready`` (-102.6 ps). The path read for
+``axi_wstrb[45]`` shows why: the data path from the port is 332.6 ps, but
+the input delay counts from the late arrival of the port budgets' reference
+register (970.7 ps) and the register captures on its early arrival (840.2
+ps), and no common clock path is credited between the two, so 130.5 ps of
+the cycle go to the clock before any logic. On the output side the same
+registers have room: ``axi_wdata`` +184.2 ps, ``axi_wstrb`` +230.3 ps,
+``ack_data`` +85.0 ps at SS. The slew misses are the queue flip-flops' D
+nets of ``u_wb_arbiter``: each round's slew repair stopped on them,
+because their loads are held, and then read no pin over the limit.
+
+Third round
+-----------
+
+A third round ran on the second round's routed database and extraction
+(``make eco3-top``, flow of commit ``309340e`` on 12 threads, with the
+earlier stages kept by ``make -o``). Against the second round it splits
+the nets that its slew repair holds for a held load while the extracted
+wires put their pins over the limit, runs the slew repair once more after
+the delay cells, and gives paths from input ports a hold margin of 20 ps
+(10 ps elsewhere). An earlier try with 20 ps on every path planned 4,374
+delay cells for 4,574 end points under the margin and was stopped by hand
+before its route. Its placement step read:
+
+.. code-block:: text
+
+   Slew: 55 pins over the limit on the extracted wires
+   Slew: 50 of those pins on nets that the slew repair held
+   Slew: 12 nets over the limit after repair_design, 12 split by a buffer
+   Hold end points under 10.0 ps: 41; delay cells 124, 71 of them on port nets, 0 ahead of setup
+   Slew: 0 pins over the limit after the second slew repair
+   Nets routed again: 868 (630 changed, 238 on cells that changed flavor only, 0 with a marker of the first route), 0 clock nets with a marker kept
+   Signal nets without a wire after the incremental global route: 1147 (72 before the ECO, 868 routed again, 207 more)
+
+The 41 end points left under 10 ps are the AXI W, AW and ack output
+registers and ``u_rx_steer``'s skid registers, each with too little setup
+for a delay cell, and none under 0 ps in the plan. The first route try
+stopped in its second iteration on a pin without access point
+(``u_status_cdc.holding[14]/SI``, DRT-1231) after 34 minutes; make ran it
+again with the 46 nets around that pin routed afresh, and it reached no
+marker in five iterations (2,652, 140, 33, 3, 3, 0; 35 minutes, 24.0 GB
+peak). The final step then ran on the flow of commit ``3acc0ea``, which
+only lets it take the third round's database.
+
+.. code-block:: text
+
+   corner   stage        setup (ps) setup TNS (ps)    hold (ps)
+   ss       before           -102.0       -60735.0         11.2
+   ff       before             74.1            0.0        -14.1
+   ss       planned           -99.5       -64319.9         11.2
+   ff       planned            77.2            0.0          0.3
+   ss       routed            -92.6       -62121.5          7.3
+   ff       routed             91.7            0.0          0.3
+   SLVT cells after: 5741 of 82971 cells (6.9%)
+   ECO cells: 204 added (delay cells), 38 resized, 98 changed flavor only
+   Nets routed again: 914
+
+On the routed wires hold at FF stays at its plan's 0.3 ps for the first
+time, and setup at SS gains 9.4 ps. The route step's new electrical report
+(``eco3_electrical_routed.rpt``) leaves five pins over 320 ps at SS, worst
+``wire1928/A`` at 347.7 ps, and three ``u_bank1/in_data`` pins over the
+views' 20 ps input limit (45.4 ps at worst); the queue flip-flops' D nets
+are no longer among them.
+
+Sign-off of the third round
+---------------------------
+
+The whole sign-off ran with ``--record`` on 10 cores from a checkout of
+commit ``1649984``, with run ``bank-13``'s report in the build folder.
+A first start on commit ``3acc0ea`` was stopped after its ``crossings``
+check failed: the new cut of the core scan inputs in functional mode makes
+them asynchronous inputs there, and 8 paths into the banks' ``scan_in``
+pins had no ``[[crossing]]`` entry. Commit ``1649984`` lists them as a
+crossing of scheme ``other`` that cites the own check, and ``crossings``
+then passed in a run with ``--only`` and in the whole run.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.091824 ns, axi_wready to axi_wstrb[45]$_DFF_P_/D; 1151 of 31691 endpoints miss, by 61.32 ns in all
+   fail output_setup/func/SS: -0.03638 ns, axi_awaddr[13]$_DFF_P_/QN to axi_awaddr[13]; 4 of 978 endpoints miss, by 0.05901 ns in all
+   fail slew/func/SS: 8 pins over; worst wire1928/A 0.3477 ns (at most 0.32), u_bank1/in_data[67] 0.04537 ns (at most 0.02)
+   fail slew/func/TT: 6 pins over; worst wire1928/A 0.3416 ns (at most 0.32), wire20007/A 0.3331 ns (at most 0.32)
+   fail slew/func/FF: 5 pins over; worst wire1928/A 0.3395 ns (at most 0.32), wire20007/A 0.3323 ns (at most 0.32)
+
+Hold is met in both modes at every corner, for the first time on this
+floorplan (run ``top-13`` met it on its own floorplan). Of the 1,155
+failing end points in the SS report (1,151 setup and 4 output setup), 833
+are the AXI W and ack output registers from ``axi_wready`` (512
+``axi_wdata``, 64 ``axi_wstrb``, ``axi_wlast``) and ``ack_ready`` (256
+``ack_data``) at -91.8 to -18.7 ps, and 66 the AW registers from
+``axi_awready``. For ``axi_wstrb[45]`` the data path from the port takes
+333.2 ps, the reference register's late clock arrival 969.0 ps and the
+register's early one 840.2 ps. The same registers keep +82 ps
+(``ack_data``), +182 ps (``axi_wdata``) and +229 ps (``axi_wstrb``) on
+their output side. The slew misses are five nets over 320 ps that the
+slew repair and the split left (``wire1928/A`` at 347.7 ps) and three
+``u_bank1/in_data`` pins over the views' 20 ps input limit after the third
+round's changes near them (45.4 ps at worst).
+
+Own checks of the third round
+-----------------------------
+
+The own checks ran on the third round's final files and run ``bank-13``'s,
+one by one beside the sign-off (``make check-scan-false``, ``check-targets``,
+``check-reset-x``, ``check-scan-shift`` and ``check-idle-power`` on a
+checkout of commit ``3acc0ea``, ``check-hierarchy-timing`` on commit
+``1649984``). All pass but the flat setup and the skew:
+
+.. code-block:: text
+
+   PASS  scan-false bank: with scan_en and test_mode low, 0 of the 33458 cells left after optimization read the bank's scan_in port
+   PASS  scan-false top: with scan_en and test_mode low, the core scan inputs [0, 1, 2, 3, 4, 5, 6, 7] reach only the 4 banks' scan_in pins, whose scan_en and test_mode pins are tied low, among 39913 cells
+   PASS  kagu_rxe SLVT share: 5741 of 83010 cells, 6.9% in build/kagu_rxe/6_final.odb (limit 35%)
+   PASS  idle ratio: all standard cells: idle 12.641 mW over workload 92.189 mW is 13.7% (limit 15%)
+   FAIL  setup func ss: WNS -112.5 ps, TNS -80823.6 ps
+   PASS  hold func ff: WNS 0.3 ps, TNS 0.0 ps
+   PASS  setup shift ss: WNS 337.6 ps, TNS 0.0 ps
+   PASS  hold shift ff: WNS 0.3 ps, TNS 0.0 ps
+   FAIL  skew clk func ss: 150.4 ps over 44333 flops, 0 flops unreached (limit 100 ps)
+   FAIL  skew ring_clk func ss: 109.3 ps over 645 flops, 0 flops unreached (limit 100 ps)
+   FAIL  skew clk func ff: 100.8 ps over 44333 flops, 0 flops unreached (limit 100 ps)
+
+The flat timing now fails only on setup, on the same AXI path as sign-off.
+The scan input path that it failed on before is cut, and the proof behind
+the cut, ``check-scan-false``, was seen to fail on its bad input: with
+``scan_en`` and ``test_mode`` left free, 8 of the bank's cells read its
+``scan_in`` port, and at the top each bank's scan controls are free and one
+ring chain flip-flop reads ``scan_in[8]``. A first form of the check
+flattened both levels and listed the readers of the banks' pin wires by
+name; with the controls free it found only 9 readers, because the
+optimization names a connection by one of its aliases, so the check now
+reads each level at its own ports.
+
 Not run
 -------
 
-The second round has no final database, sign-off or own checks. No
-revision was placed on this run.
+No revision was placed on this run.

@@ -10,7 +10,7 @@ with 42 SRAM macros.
 
 ![The routed flow bank in its 46% outline (run bank-13)](runs/rxe_bank_route.png)
 
-![The routed top with its four banks (run top-14)](runs/kagu_rxe_route.png)
+![The routed top with its four banks (run top-14, third ECO round)](runs/kagu_rxe_route.png)
 
 **Status: not signed off.** The flow bank `rxe_bank` signs off: run
 `bank-13` gives SIGNOFF PASS with `--record` (28 checks, the die-area goal
@@ -24,37 +24,31 @@ cells and routes 108 nets to no marker, and that revised bank signs off too. The
 the closure RTL of commit `2dbfd50` and the views of the signed-off bank,
 with a 20 ps input slew limit in the bank views and a repeater at each bank
 pin over it, the grid over the bank pins and leaf trims chosen by measured
-delay, then took it through the clock ECO and one round of the timing ECO
-(`runs/top-14-bank-pin-repeaters.rst`). The static drop at the bank pins
-now passes (0.98% against 4.46% on run `top-13`), and so do LVS, DRC,
-routing, parasitics, port skew and the idle ratio (13.7%). The whole
-sign-off fails on setup (-232.6 ps at SS, through bank pin repeaters that
-every stage stacked in front of the last), on hold at FF (-17.1 ps on 10
-end points) and on 167 pins over the slew limit. The flow now upsizes a
-repeater in place of stacking another, and puts hold ahead of setup where
-hold fails outright; a second ECO round with both changes (setup -102.0
-ps at SS and hold -14.1 ps at FF by the ECO's own reading) has not been
-signed off.
+delay, then took it through the clock ECO and three rounds of the timing
+ECO, each on the routed wires of the one before
+(`runs/top-14-bank-pin-repeaters.rst`). The whole sign-off of the third
+round passes hold at every corner for the first time on this floorplan,
+and LVS, DRC, routing, parasitics, crossings, port skew and the static
+drop. It fails on setup at SS (-91.8 ps, 1,151 end points, most of them
+the AXI W and ack output registers behind `axi_wready` and `ack_ready`),
+output setup (-36.4 ps at `axi_awaddr[13]`) and 8 pins over their slew
+limits. The core scan inputs, whose bank views the functional mode timed
+at the core clock, are now cut in that mode, with an own check as the
+proof that nothing reads them there (`make check-scan-false`).
 
 Figures come from the runs named in the table. The bank's are from run
 `bank-13` (flow of commit `c7d13b4` on the RTL of commit `7afab43`, whole
 sign-off with `--record`). The top's routed figures are from run `top-14`
 (stages up to the clock ECO by the flow of commit `749ce19`, the timing
-ECO's two steps and the final step by commit `db697fb` with
-`TOP_ECO_ROUNDS=1` on 12 threads; bank views, GDS and report of run
+ECO's first round by commit `db697fb`, its second by commit `606568e`, its
+third by commit `309340e` and the final step by commit `3acc0ea` with
+`TOP_ECO_ROUNDS=3`, each on 12 threads; bank views, GDS and report of run
 `bank-13`; whole sign-off with `--record` on a checkout of commit
-`d049804`, with `power`, `ir` and `levels` run again with `--only` after
-the bank's report was copied into the build folder; `make checks` on its
+`1649984`; `make checks` on its
 final files). Revision 1's bank figures are from run
 `eco-03-rev1-bank-13` (the functional ECO of commit `eb185a9` on run
 `bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
 bench, mutants and coverage figures are from CI on commit `41bba7a`.
-The flow has changed since run `top-14`'s first ECO round (the bank pin
-repeaters, the ECO's hold rule and its wire check). Those changes ran in
-its second round up to the routed ECO database only, and commit `7a9a3de`
-changed a comment of the ECO after it. Commit `9bea186` then merged the
-repeater step's driver lookup with top placement's, and a session on run
-`top-14`'s ECO database gave the same repeater counts before and after.
 CI, from a clean clone with an empty HOME, passed all 9 of its steps on
 commit `9bea186`.
 
@@ -84,9 +78,10 @@ move the reset's effect by one edge, which the specification now states
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup +1.7 ps at SS, hold +8.0 ps at FF | sign-off, run `bank-13` |
-| Core clock at SS, top | 941.18 ps, setup and hold met at every corner | setup -232.6 ps at SS (open, through stacked bank pin repeaters; -113.0 ps on the next path), output setup -36.8 ps (open), hold -17.1 ps at FF on 10 end points (open) | sign-off, run `top-14` |
+| Core clock at SS, top | 941.18 ps, setup and hold met at every corner | setup -91.8 ps at SS on 1,151 end points (open, 833 of them the AXI W and ack output registers from `axi_wready` and `ack_ready`), output setup -36.4 ps (open); hold met at every corner | sign-off, run `top-14` (third ECO round) |
+| Slew, top | 320 ps, and the bank views' 20 ps at bank inputs | 8 pins over at SS (open): five nets up to 347.7 ps, three `u_bank1/in_data` pins up to 45.4 ps | sign-off, run `top-14` (third ECO round) |
 | Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-13` |
-| Port skew at port registers, top | 47 ps | passes at SS, TT and FF | sign-off, run `top-14` |
+| Port skew at port registers, top | 47 ps | passes at SS, TT and FF | sign-off, run `top-14` (third ECO round) |
 | Clock slew at TT, bank | 60 ps | passes | sign-off, run `bank-13` |
 | Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
 | Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL |
@@ -96,18 +91,18 @@ move the reset's effect by one edge, which the specification now states
 | Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-13` |
 | Revision 1 bank, cells added plus moved | 200 | 82 (SIGNOFF PASS, setup +1.8 ps at SS, hold +8.1 ps at FF) | sign-off goal, run `eco-03-rev1-bank-13` |
 | Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.31%, 1.499 | final database of run `bank-13` |
-| SLVT share | 35% | 14.3% bank (run `bank-13`), 6.4% top (run `top-14`) | check_targets on final databases |
-| Top channels | 12 um | 10.4 um | check_targets on run `top-14`'s final database |
+| SLVT share | 35% | 14.3% bank (run `bank-13`), 6.9% top (run `top-14`, third ECO round) | check_targets on final databases |
+| Top channels | 12 um | 10.4 um | check_targets on run `top-14`'s final database (third ECO round) |
 | Static IR drop, bank | 1.5% | passes | sign-off `ir`, run `bank-13` |
-| Static IR drop, top | 1.5% | 0.94% VDD, 0.98% VSS at `u_bank0`'s supply pins | sign-off `ir` with `--only`, run `top-14` |
+| Static IR drop, top | 1.5% | 0.98% (6.83 mV) at worst | sign-off `ir`, run `top-14` (third ECO round) |
 | DRC, LVS, bank | clean | clean | sign-off, run `bank-13` |
 | Routing rules, bank | clean | clean | sign-off, run `bank-13` |
-| DRC, LVS, routing rules, top | clean | clean | sign-off, run `top-14` |
+| DRC, LVS, routing rules, top | clean | clean | sign-off, run `top-14` (third ECO round) |
 | Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; 26/30, 17/20 bank | sign-off mutants in CI, commit `41bba7a` |
 | Coverage (lines, branches) | 90% | 100%, 99.8% | sign-off coverage, top |
-| Idle power over workload power | 15% | 13.7% (idle 12.604 mW, workload 92.209 mW at TT) | check_idle_power, runs `top-14` and `bank-13` |
-| Skew across the hierarchy | 100 ps | 154.6 ps at SS and 102.8 ps at FF on the final files of runs `top-14` and `bank-13` (open) | check_hierarchy_timing |
-| Flat timing across the hierarchy | met in both modes at SS and FF | setup -279.5 ps at SS and hold -14.9 ps at FF, functional (open); shift setup passes | check_hierarchy_timing, runs `top-14` and `bank-13` |
+| Idle power over workload power | 15% | 13.7% (idle 12.641 mW, workload 92.189 mW at TT) | check_idle_power, runs `top-14` (third ECO round) and `bank-13` |
+| Skew across the hierarchy | 100 ps | 150.4 ps at SS and 100.8 ps at FF on the final files of runs `top-14` (third ECO round) and `bank-13` (open) | check_hierarchy_timing |
+| Flat timing across the hierarchy | met in both modes at SS and FF | setup -112.5 ps at SS, functional (open); hold met in both modes, shift setup met | check_hierarchy_timing, runs `top-14` (third ECO round) and `bank-13` |
 
 ## Using it
 
@@ -123,8 +118,8 @@ and the ECO revisions' equivalence proofs need Debian's `z3`.
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 | `make synth-bank`, `make synth-top` | each level's netlist |
 | `make place-bank`, `make cts-bank`, `make groute-bank`, `make route-bank`, `make final-bank`, `make views-bank` | the bank's flow by stage, the global route (`5_1_global_route`) and the detailed route as stages of their own; `final-bank` fills the rows (`6_1_fill`), runs the timing ECO and routes again (`flow/eco.tcl`, `6_2_eco`), then swaps flavors in place (`flow/eco_swap.tcl`, `6_final`) |
-| `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top's flow by stage, which stops on bank views without their input slew limit (`make views-bank` writes them again); `TOP_DROUTE_ITERATIONS` bounds the detailed route (run `top-11` used 5 and ended with 5 markers); `final-top` fills the rows (`fill-top`, `6_1_fill`), aligns the regions' clock arrivals (`clock-eco-top`, `flow/top_clock_eco.tcl`, `6_1_clock`), runs the timing ECO and routes again in two rounds (`eco-top`, `flow/top_eco.tcl`, `6_2_eco`, then `eco2-top`, `6_3_eco` on the first round's routed wires; `TOP_ECO_ROUNDS=1` finishes on the first), then writes `6_final`; `make eco-plan-top` stops the ECO after its global route |
-| `make checks` | the project's own checks of the targets that sign-off does not measure |
+| `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top's flow by stage, which stops on bank views without their input slew limit (`make views-bank` writes them again); `TOP_DROUTE_ITERATIONS` bounds the detailed route (run `top-11` used 5 and ended with 5 markers); `final-top` fills the rows (`fill-top`, `6_1_fill`), aligns the regions' clock arrivals (`clock-eco-top`, `flow/top_clock_eco.tcl`, `6_1_clock`), runs the timing ECO and routes again in up to three rounds (`eco-top`, `flow/top_eco.tcl`, `6_2_eco`, then `eco2-top`, `6_3_eco`, and `eco3-top`, `6_4_eco`, each on the round before's routed wires; `TOP_ECO_ROUNDS` of 1, 2 or 3 (the default, as in run `top-14`) picks the last), then writes `6_final`; `make eco-plan-top` stops the ECO after its global route |
+| `make checks` | the project's own checks of the targets that sign-off does not measure, and `check-scan-false`, the proof of the functional mode's cut on the core scan inputs |
 | `make signoff` | every level from its netlist to GDS, each level's whole sign-off, then the own checks (hours, outside CI) |
 | `make handoff` | writes each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff`, for the base and each revision's build folder (`HANDOFF_VARIANTS`) |
 
@@ -157,8 +152,8 @@ flow bank signed off (run `bank-13`, SIGNOFF PASS with `--record`) in its
 with the integration guide, both ECO revisions as specification, model, RTL
 and bench patches whose benches pass on the present base, revision 1's
 bank (its functional ECO on run `bank-13`, SIGNOFF PASS), the top's DRC,
-LVS, routing, parasitics, port skew, static drop and idle ratio (run
-`top-14`; run `top-13` also met hold in every mode and corner), and the
+LVS, routing, parasitics, crossings, port skew, static drop, hold at every
+corner, flat hold and idle ratio (run `top-14`'s third ECO round), and the
 project's own checks, each of which reads only
 final files and was seen to fail on a bad input.
 
@@ -171,33 +166,41 @@ Open:
   from at FF; it stays in the flow, off by default (`CLOCK_GROUP_BALANCE`).
   In run `bank-13` the input registers stand 75 to 90 ps ahead of that
   register at SS, so their hold cells at FF leave them under 2 ps of setup.
-- The top does not sign off (run `top-14`,
-  `runs/top-14-bank-pin-repeaters.rst`). Setup misses by -232.6 ps at SS
-  from `scan_in[7]` into `u_bank0`, through four bank pin repeaters that
-  placement, the tree, the global route and the ECO each put in front of
-  the last with a buffer between, because one `BUFx6f` gives 18.3 ps into
-  the pin's 7.8 fF against the step's 18 ps target. 111 bank pins stand
-  behind four such repeaters. The next misses are at -113.0 ps into
-  `u_cpl_queue.store_record[53]`, then the AXI output registers fed by the
-  decoded `axi_wready` and the port paths, which pay about a tenth of the
-  clock latency to the 5% derates. Hold misses by -17.1 ps at FF on 10 end
-  points from `rx_tuser` that the ECO's hold step left for want of setup
-  room, and 167 pins stay over the slew limit, mostly queue flip-flops
-  behind the ECO's delay cells. signoff/pending lists each open row with
-  its figure.
-- The repeater step now upsizes the repeater nearest a bank pin (up to
-  `BUFx24`) and takes out the other buffers stacked in front of it
-  (commits `4e0c0c9` and `20572c9`). On run `top-14`'s ECO database after
-  `repair_design` it took out 725 buffers and left `u_bank0/scan_in[7]` at
-  15.5 ps, in a session of its own. The ECO
-  now gives a delay cell to an end point whose hold fails outright even
-  without setup room, down to the worst setup slack (commit `d049804`).
-  A second round of the timing ECO on run `top-14`'s routed database with
-  both changes (commit `606568e`) upsized 117 repeaters, took out 729
-  stacked buffers and routed 1,674 nets to no marker over the kept wires.
-  By the ECO's own reading it moved setup at SS from -113.0 to -102.0 ps,
-  but hold at FF, closed in its plan, reads -14.1 ps on the routed wires.
-  It has no final database and no sign-off.
+- The top does not sign off (run `top-14`'s third ECO round,
+  `runs/top-14-bank-pin-repeaters.rst`): SIGNOFF OPEN, 27 checks passed,
+  with only `slack` and `electrical` open, and hold met in both modes at
+  every corner. Setup misses by -91.8 ps at SS on 1,151 end points. 833 of
+  them are the AXI W and ack output registers behind `axi_wready` and
+  `ack_ready`: their data path from the port is about 333 ps, but the
+  input delay counts from the late clock arrival of the port budgets'
+  reference register and the register captures on its own early one,
+  128.8 ps apart with no common path credited, while the same registers
+  keep 82 to 229 ps on their output side. A later clock on those
+  registers' gates, or the ready inputs moved to the last mux level before
+  the flip-flops, would be the next step; neither was tried. Output setup
+  misses by -36.4 ps at `axi_awaddr[13]`, and 8 pins stay over their slew
+  limit (five nets up to 347.7 ps that the ECO's repairs left, three
+  `u_bank1/in_data` pins over the views' 20 ps after the third round's
+  changes near them). signoff/pending lists each open row with its figure.
+- The timing ECO ran in three rounds on run `top-14`, each on the routed
+  wires of the one before (`TOP_ECO_ROUNDS=3`). The second (commit
+  `606568e`) upsized 117 bank pin repeaters in place of stacking more and
+  took out 729 stacked buffers, which took the scan input paths from
+  -232.6 ps to -100.1 ps at worst. The third (commit `309340e`) split the
+  slew nets that the repair holds for a held load (12 nets; sign-off's 55
+  slew pins fell to 8), gave paths from input ports a 20 ps hold margin,
+  and routed 914 nets to no marker, with hold at FF at its plan's 0.3 ps on
+  the routed wires for the first time. Why each round's own reading after
+  its slew repair fell under the limit on the held nets was not found.
+- The functional constraints now cut the core scan inputs, which the bank
+  views timed at the core clock whatever `scan_en` is. The own check
+  `make check-scan-false` is the proof: with `scan_en` and `test_mode` low
+  and the logic optimized by Yosys and ABC, no cell of the bank reads its
+  `scan_in` port, and at the top only the banks' `scan_in` pins read the
+  core scan inputs, with the banks' scan controls tied low. With the
+  controls free both parts fail. The sign-off configuration lists the cut
+  inputs as a crossing of their own, since the cut makes them
+  asynchronous in that mode.
 - The timing ECO is two make steps, placement and route, so that a stop on
   a pin without access repeats only the route (commit `db697fb`). Run
   `top-14`'s ECO routed every net again, because `pin_access` run inside
