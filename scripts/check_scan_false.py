@@ -160,6 +160,9 @@ def main():
     if error:
         report("scan-false top", False, error)
         return 1
+    if not found["banks"].is_file():
+        report("scan-false top", False, f"Yosys wrote no dump of the banks, {found['banks']} is missing")
+        return 1
     instances = bank_cells(found["banks"])
     problems = []
     if len(instances) != BANKS:
