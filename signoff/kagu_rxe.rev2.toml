@@ -64,6 +64,16 @@ scheme = "qualified"
 from = ["u_config_cdc.holding", "u_config_cdc.word_*", "u_status_cdc.holding"]
 reason = "the held copy stays stable from its request until the acknowledge returns, and the far side takes it only on the synchronized request"
 
+# Scan data in functional mode
+# The functional constraints cut the core scan inputs, which makes them
+# asynchronous there. Nothing captures them while scan_en is low, which
+# make check-scan-false shows on the final netlists of both levels.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data, which no register or output reads while scan_en and test_mode are low (make check-scan-false)"
+
 # Each domain's reset seen by the other
 [[crossing]]
 scheme = "reset"
