@@ -416,6 +416,72 @@ slew repair and the split left (``wire1928/A`` at 347.7 ps) and three
 ``u_bank1/in_data`` pins over the views' 20 ps input limit after the third
 round's changes near them (45.4 ps at worst).
 
+Setup misses by start point
+---------------------------
+
+An OpenSTA session on sign-off's final database and SS extraction, with
+the functional constraints read as sign-off reads them, listed the 1,155
+failing end points with their worst path's start point (sign-off counts
+1,151 setup and 4 output setup misses in the same report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start point
+     - End points
+     - Worst (ps)
+     - Total (ns)
+   * - ``axi_wready``
+     - 579
+     - -91.8
+     - -37.67
+   * - ``ack_ready``
+     - 256
+     - -82.0
+     - -14.44
+   * - ``axi_awready``
+     - 66
+     - -75.3
+     - -3.38
+   * - registers and gates of the top
+     - 223
+     - -63.3
+     - -4.82
+   * - other input ports
+     - 31
+     - -52.2
+     - -1.06
+
+The three ready inputs account for 901 end points and 55.5 of the 61.4 ns.
+On the worst path the port's net runs through two NOR2 gates, three
+single-load repair buffers (56 ps), a buffer tree to about 640 loads and
+five gates for each bit (an AND3, an inverter, an AO21 and two OA21) to
+the D pin: synthesis folded the ready's load enable into the beat select
+and the strobe decode, so the ready passes every level of each bit's
+logic. The input budget leaves about 225 ps from the port to D at SS,
+against 317 ps on this path. The clock side cannot give the difference.
+The W registers' clock arrives about 39 ps (nominal) before the
+reference register's, and the port skew check holds every port register
+within 47 ps of the mean, so a later clock on them could gain at most
+about 85 ps, less the move of the mean that they take with them (they are
+a quarter of the port registers, and the reference register,
+``axi_wdata[16]``, is one of them). The ready inputs therefore have to meet the D pins at the last
+level of logic, with the value for each outcome computed ahead of it from
+registered state, which is an RTL change.
+
+The other 254 end points miss by up to 63.3 ps. The worst start at a
+completion-queue comparison (``_64445_``, 58 end points in the tag FIFO,
+``count_completions`` and ``marker_tag``), the receive skid's bank
+registers into the credit counters (51, -53.2 ps), ``axi_bresp[1]`` into
+``b_error`` (-52.2 ps) and ``write_index`` into the arbiter's queues (36,
+-50.7 ps).
+
+The slew misses over 320 ps are wires, not drivers. ``wire1928`` (a
+BUFx6f) is the only load of ``wire36099``, a BUFx16f 164 um below it, and
+reads 347.7 ps at SS and 339.5 ps at FF: the extracted wire sets the
+transition at every corner. The ECO splits such a net only where the slew
+repair held it, and the repair judged this one on its estimate.
+
 Own checks of the third round
 -----------------------------
 
