@@ -1,5 +1,5 @@
 Top run 14: bank pin repeaters, a grid over the bank pins and measured leaf trims
-================================================================================
+=================================================================================
 
 The top was built again from its floorplan on the netlist of run ``top-11``
 (RTL of commit ``2dbfd50``) and the bank of run ``bank-13``, with three
@@ -458,16 +458,18 @@ single-load repair buffers (56 ps), a buffer tree to about 640 loads and
 five gates for each bit (an AND3, an inverter, an AO21 and two OA21) to
 the D pin: synthesis folded the ready's load enable into the beat select
 and the strobe decode, so the ready passes every level of each bit's
-logic. The input budget leaves about 225 ps from the port to D at SS,
-against 317 ps on this path. The clock side cannot give the difference.
-The W registers' clock arrives about 39 ps (nominal) before the
+logic. The input budget leaves about 225 ps from the port pin to D at
+SS, against 317 ps on this path (333.2 ps above counts from the external
+delay). By estimate, not by a run, the clock side cannot give the
+difference. The W registers' clock arrives about 39 ps (nominal) before the
 reference register's, and the port skew check holds every port register
 within 47 ps of the mean, so a later clock on them could gain at most
 about 85 ps, less the move of the mean that they take with them (they are
 a quarter of the port registers, and the reference register,
-``axi_wdata[16]``, is one of them). The ready inputs therefore have to meet the D pins at the last
-level of logic, with the value for each outcome computed ahead of it from
-registered state, which is an RTL change.
+``axi_wdata[16]``, is one of them). The ready inputs therefore have to
+meet the D pins at the last level of logic, with the value for each
+outcome computed ahead of it from registered state, which is an RTL
+change.
 
 The other 254 end points miss by up to 63.3 ps. The worst start at a
 completion-queue comparison (``_64445_``, 58 end points in the tag FIFO,
@@ -476,11 +478,13 @@ registers into the credit counters (51, -53.2 ps), ``axi_bresp[1]`` into
 ``b_error`` (-52.2 ps) and ``write_index`` into the arbiter's queues (36,
 -50.7 ps).
 
-The slew misses over 320 ps are wires, not drivers. ``wire1928`` (a
-BUFx6f) is the only load of ``wire36099``, a BUFx16f 164 um below it, and
-reads 347.7 ps at SS and 339.5 ps at FF: the extracted wire sets the
-transition at every corner. The ECO splits such a net only where the slew
-repair held it, and the repair judged this one on its estimate.
+Of the five slew misses over 320 ps only the worst was read.
+``wire1928`` (a BUFx6f) is the only load of ``wire36099``, a BUFx16f
+164 um below it, and reads 347.7 ps at SS and 339.5 ps at FF, so the
+extracted wire rather than the driver sets its transition. The ECO splits
+a net over the limit on the extracted wires only where the slew repair
+held it. Why the repair left this net was not read, nor were the other
+four nets.
 
 Own checks of the third round
 -----------------------------
