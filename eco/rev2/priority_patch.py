@@ -69,14 +69,18 @@ class Design:
     def exclusive_source(self, name, pin):
         """The net that a pin takes ahead of the repeaters that serve it alone.
         The flow's connect step moves the first such repeater's input, so the
-        new logic reads this net."""
+        new logic reads this net. A repeater that is the only load of its
+        input, as placement puts on a net, is passed too, so that the routed
+        base gives the same net as the synthesized one."""
         net = self.netlist.instances[name][1][pin]
         while True:
             driver = self.simulation.driver.get(net)
-            if driver is None or len(self.loads.get(net, [])) != 1 or net in self.netlist.outputs \
-                    or not self.is_repeater(driver[0]):
+            if driver is None or net in self.netlist.outputs or not self.is_repeater(driver[0]):
                 return net
-            net = self.netlist.instances[driver[0]][1]["A"]
+            source = self.netlist.instances[driver[0]][1]["A"]
+            if len(self.loads.get(net, [])) != 1 and len(self.loads.get(source, [])) != 1:
+                return net
+            net = source
 
     def value(self, net):
         return self.simulation.value(net)
