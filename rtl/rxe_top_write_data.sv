@@ -181,41 +181,37 @@ module rxe_top_write_data #(
     end
 
     // W output register
+    // axi_wready reaches these flip-flops through the take and one select per
+    // bit, because its input budget leaves no room for the strobe decode or the
+    // beat select behind it. The taken values are kept nets, so that ABC cannot
+    // fold the take back into that logic, and the select is an AND-OR, so that
+    // synthesis does not turn it into a clock gate enable.
     logic         wvalid_q;
+    logic         wlast_q;
     logic [511:0] wdata_q;
     logic [63:0]  wstrb_q;
-    logic         wlast_q;
+    logic [63:0]  next_strobe;
 
+    (* keep *) logic         wvalid_taken;
+    (* keep *) logic         wlast_taken;
+    (* keep *) logic [511:0] wdata_taken;
+    (* keep *) logic [63:0]  wstrb_taken;
+
+    assign next_strobe = strobe_of(next_beat[520:513]);
+
+    // Form the taken values
+    assign wvalid_taken = rst_n && next_valid;
+    assign wlast_taken = rst_n && (next_valid ? next_beat[512] : wlast_q);
+    assign wdata_taken = ({512{next_valid}} & next_beat[511:0]) | ({512{!next_valid}} & wdata_q);
+    assign wstrb_taken = ({64{next_valid}} & next_strobe) | ({64{!next_valid}} & wstrb_q);
+
+    // Take or hold
     always_ff @(posedge clk) begin
         if (payload_enable) begin
-            if (!rst_n) begin
-                wvalid_q <= 1'b0;
-                wlast_q <= 1'b0;
-            end else if (w_take) begin
-                wvalid_q <= next_valid;
-                if (next_valid) begin
-                    wlast_q <= next_beat[512];
-                end
-            end
-        end
-    end
-
-    // Load data and strobes through a mux on the data input
-    // The load takes axi_wready, which must not reach a clock gate enable. The hold
-    // is written as an AND-OR, because synthesis turns a feedback mux into a
-    // register enable and gates it.
-    logic         w_load;
-    logic [511:0] wdata_next;
-    logic [63:0]  wstrb_next;
-
-    assign w_load = w_take && next_valid;
-    assign wdata_next = ({512{w_load}} & next_beat[511:0]) | ({512{!w_load}} & wdata_q);
-    assign wstrb_next = ({64{w_load}} & strobe_of(next_beat[520:513])) | ({64{!w_load}} & wstrb_q);
-
-    always_ff @(posedge clk) begin
-        if (payload_enable) begin
-            wdata_q <= wdata_next;
-            wstrb_q <= wstrb_next;
+            wvalid_q <= (w_take && wvalid_taken) || (!w_take && rst_n && wvalid_q);
+            wlast_q <= (w_take && wlast_taken) || (!w_take && rst_n && wlast_q);
+            wdata_q <= ({512{w_take}} & wdata_taken) | ({512{!w_take}} & wdata_q);
+            wstrb_q <= ({64{w_take}} & wstrb_taken) | ({64{!w_take}} & wstrb_q);
         end
     end
 
