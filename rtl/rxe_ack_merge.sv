@@ -90,28 +90,29 @@ module rxe_ack_merge (
     end
 
     // Drive the ack port
+    // ack_ready reaches these flip-flops through the take and one select per
+    // bit, because its input budget leaves no room for the beat select behind
+    // it. The taken values are kept nets, so that ABC cannot fold the take back
+    // into that logic, and the select is an AND-OR, so that synthesis does not
+    // turn it into a clock gate enable.
+    logic         ack_next_valid;
+    logic [255:0] ack_next_data;
+
+    (* keep *) logic         ack_valid_taken;
+    (* keep *) logic [255:0] ack_data_taken;
+
+    assign ack_next_valid = spare_valid_q || packed_valid;
+    assign ack_next_data = spare_valid_q ? spare_q : packed_beat;
+
+    // Form the taken values
+    assign ack_valid_taken = rst_n && ack_next_valid;
+    assign ack_data_taken = ({256{ack_next_valid}} & ack_next_data) | ({256{!ack_next_valid}} & ack_data_q);
+
+    // Take or hold
     always_ff @(posedge clk) begin
         if (arbiter_enable) begin
-            if (!rst_n) begin
-                ack_valid_q <= 1'b0;
-            end else if (take) begin
-                ack_valid_q <= spare_valid_q || packed_valid;
-            end
-        end
-    end
-
-    // Load the beat through a mux on the data input
-    // The load takes ack_ready, which must not reach a clock gate enable. The hold
-    // is an AND-OR, because synthesis would turn a feedback mux into a gate.
-    logic         ack_load;
-    logic [255:0] ack_next;
-
-    assign ack_load = take && (spare_valid_q || packed_valid);
-    assign ack_next = ({256{ack_load}} & (spare_valid_q ? spare_q : packed_beat)) | ({256{!ack_load}} & ack_data_q);
-
-    always_ff @(posedge clk) begin
-        if (arbiter_enable) begin
-            ack_data_q <= ack_next;
+            ack_valid_q <= (take && ack_valid_taken) || (!take && rst_n && ack_valid_q);
+            ack_data_q <= ({256{take}} & ack_data_taken) | ({256{!take}} & ack_data_q);
         end
     end
 
