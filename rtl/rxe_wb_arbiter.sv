@@ -373,10 +373,8 @@ module rxe_wb_arbiter #(
     always_ff @(posedge clk) begin
         if (arbiter_enable) begin
             if (!rst_n) begin
-                awvalid_q <= 1'b0;
                 aw_spare_valid_q <= 1'b0;
             end else if (aw_take) begin
-                awvalid_q <= aw_spare_valid_q || aw_move;
                 aw_spare_valid_q <= 1'b0;
             end else if (aw_move) begin
                 aw_spare_valid_q <= 1'b1;
@@ -384,18 +382,30 @@ module rxe_wb_arbiter #(
         end
     end
 
-    // Load the address through a mux on the data input
-    // The load takes axi_awready, which must not reach a clock gate enable. The
-    // hold is an AND-OR, because synthesis would turn a feedback mux into a gate.
-    logic               aw_load;
-    logic [65:0]        aw_next;
+    // Load the address register through a select on its data input
+    // axi_awready reaches these flip-flops through the take and one select per
+    // bit, because its input budget leaves no room for the address select
+    // behind it. The taken values are kept nets, so that ABC cannot fold the
+    // take back into that logic, and the select is an AND-OR, so that synthesis
+    // does not turn it into a clock gate enable.
+    logic               aw_next_valid;
+    logic [65:0]        aw_next_data;
 
-    assign aw_load = aw_take && (aw_spare_valid_q || aw_move);
-    assign aw_next = ({66{aw_load}} & (aw_spare_valid_q ? aw_spare_q : aw_offer_data)) | ({66{!aw_load}} & aw_q);
+    (* keep *) logic        awvalid_taken;
+    (* keep *) logic [65:0] aw_taken;
 
+    assign aw_next_valid = aw_spare_valid_q || aw_move;
+    assign aw_next_data = aw_spare_valid_q ? aw_spare_q : aw_offer_data;
+
+    // Form the taken values
+    assign awvalid_taken = rst_n && aw_next_valid;
+    assign aw_taken = ({66{aw_next_valid}} & aw_next_data) | ({66{!aw_next_valid}} & aw_q);
+
+    // Take or hold
     always_ff @(posedge clk) begin
         if (arbiter_enable) begin
-            aw_q <= aw_next;
+            awvalid_q <= (aw_take && awvalid_taken) || (!aw_take && rst_n && awvalid_q);
+            aw_q <= ({66{aw_take}} & aw_taken) | ({66{!aw_take}} & aw_q);
         end
     end
 
