@@ -39,7 +39,7 @@ revision's changes as patches, which you apply to a copy.
      - copies the sources into a folder and applies the patches
    * - ``rev1.mk``
      - make rules for that copy and its synthesis
-   * - ``compare_traces.py``, ``trace_tb.sv``
+   * - ``compare_traces.py``
      - the N = 1 comparison against the base revision
    * - ``faults/``
      - deliberate faults that the checks below must catch
@@ -142,9 +142,11 @@ testbench is at its limit of twelve runs:
 The model refuses to write a case in which a packet decided while a new N
 is on its way would get a record that depends on the arrival time.
 
-``compare_traces.py`` builds the base revision and this one with a trace
-wrapper on top of the testbench, runs every run of the base revision's
-testbench on both, and compares every output at every edge of either clock.
+``compare_traces.py`` builds the base revision and this one with the trace
+wrapper ``tests/cases/trace_tb.sv`` on top of the testbench, runs every run
+of the base revision's testbench on both, and compares every output at every
+edge of either clock. It uses the build and comparison steps of
+``scripts/compare_traces.py``.
 Accesses to 0x28 are left out of the base cases, because the base reads the
 reserved address as zero and this revision reads N::
 

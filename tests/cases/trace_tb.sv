@@ -10,6 +10,8 @@ module rxe_trace_tb;
     string         path;
     int            file;
     bit            open;
+    longint        core_edges;
+    longint        ring_edges;
 
     assign outputs = {bench.rx_tready,
                       bench.axi_awaddr, bench.axi_awlen, bench.axi_awvalid,
@@ -21,6 +23,8 @@ module rxe_trace_tb;
 
     initial begin
         open = 0;
+        core_edges = 0;
+        ring_edges = 0;
         if ($value$plusargs("trace=%s", path)) begin
             file = $fopen(path, "w");
             open = file != 0;
@@ -40,16 +44,19 @@ module rxe_trace_tb;
     endtask
 
     always @(posedge bench.clk) begin
+        core_edges++;
         sample();
     end
 
     always @(posedge bench.ring_clk) begin
+        ring_edges++;
         sample();
     end
 
     final begin
         if (open) begin
             $fclose(file);
+            $display("trace: %0d clk and %0d ring_clk edges sampled", core_edges, ring_edges);
         end
     end
 

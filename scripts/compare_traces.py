@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+# Output trace comparison
+#
+# The base commit's sources, exported with git archive, and the working tree
+# are each built with the trace wrapper on top of their own testbench. Every
+# bench run of the top then runs on both, and every output is compared at
+# every edge of either clock. A run that fails its bench, times out or leaves
+# no trace fails the comparison, and so does a build that stops.
+#
+# --fault applies a patch to the copy of the working tree, the bad input on
+# which the comparison must fail.
+
+import argparse
+import json
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+WRAPPER = ROOT / "tests/cases/trace_tb.sv"
+TREE_ITEMS = ["rtl", "tb", "tests", "design.json"]
+RUN_LIMIT_S = 600
+
+# Output fields of the trace wrapper, most significant first
+FIELDS = [("rx_tready", 1), ("axi_awaddr", 64), ("axi_awlen", 8), ("axi_awvalid", 1), ("axi_wdata", 512),
+          ("axi_wstrb", 64), ("axi_wlast", 1), ("axi_wvalid", 1), ("axi_bready", 1), ("ack_data", 256),
+          ("ack_valid", 1), ("ring_out_valid", 1), ("ring_out_data", 64), ("scan_out", 9)]
+
+
+def fail(text):
+    print(f"compare_traces: FAIL: {text}", flush=True)
+    sys.exit(1)
+
+
+def run(command, log, cwd=None, limit=None):
+    with open(log, "w") as output:
+        try:
+            return subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT, timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            return None
+
+
+def build(tree, jobs, wrapper=WRAPPER):
+    """Build the testbench of one tree with the trace wrapper on top."""
+    description = json.loads((tree / "design.json").read_text())
+    sources = sorted(str(path) for path in (tree / "rtl/macros").glob("*.sv"))
+    sources += [str(tree / name) for name in description["files"]]
+    sources += [str(tree / "tests/cases/asap7_clock_gates.sv")]
+    sources += [str(tree / name) for name in description["bench"]["files"]]
+    sources += [str(wrapper)]
+    objects = tree / "obj_trace"
+    print(f"Building {tree.name} with Verilator, log {tree}/build.log", flush=True)
+    # Take the machine's Verilator lock, where it names one, because a build of the top is large
+    lock = ["flock", os.environ["VERILATOR_LOCK"]] if os.environ.get("VERILATOR_LOCK") else []
+    status = run(lock + ["verilator", "--binary", "--timing", "--timescale",
+                  description["bench"].get("timescale", "1ns/1ps"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                  "-j", str(jobs), "--build-jobs", str(jobs), "--top-module", "rxe_trace_tb",
+                  "-Mdir", str(objects), "-o", "bench"] + sources, tree / "build.log")
+    if status != 0 or not (objects / "bench").exists():
+        fail(f"Verilator stopped with exit code {status} on {tree.name}, see {tree}/build.log")
+    return objects / "bench"
+
+
+def first_difference(left, right, names):
+    with open(left) as one, open(right) as other:
+        for number, (line_one, line_two) in enumerate(zip(one, other), 1):
+            if line_one != line_two:
+                break
+        else:
+            return "one trace ends early"
+    time_one, value_one = line_one.split()
+    time_two, value_two = line_two.split()
+    if time_one != time_two:
+        return f"line {number}: a change at {time_one} ps in {names[0]} and at {time_two} ps in {names[1]}"
+    changed = int(value_one, 16) ^ int(value_two, 16)
+    fields, shift = [], sum(width for _, width in FIELDS)
+    for name, width in FIELDS:
+        shift -= width
+        if (changed >> shift) & ((1 << width) - 1):
+            fields.append(name)
+    return f"line {number}, at {time_one} ps: {', '.join(fields)} differ"
+
+
+def edges_of(log):
+    """Clock edges that the wrapper sampled, from its closing line."""
+    found = re.findall(r"^trace: (\d+) clk and (\d+) ring_clk edges sampled$", log.read_text(), flags=re.M)
+    return tuple(int(number) for number in found[-1]) if found else None
+
+
+def compare(binaries, folders, runs, period, work, limit=RUN_LIMIT_S):
+    """Run every bench run on each binary side by side and compare the traces.
+    The first binary is the reference. Returns the failed runs and the clock
+    edges compared."""
+    names = list(binaries)
+    problems = []
+    core_edges = ring_edges = 0
+    for plusargs in runs:
+        label = plusargs.replace("+", "").replace(" ", ",")
+        traces, logs, verdicts, processes = {}, {}, {}, {}
+        for name, binary in binaries.items():
+            traces[name] = work / f"{name}.{label}.trace"
+            logs[name] = work / f"{name}.{label}.log"
+            traces[name].unlink(missing_ok=True)
+            output = open(logs[name], "w")
+            processes[name] = (subprocess.Popen([str(binary)] + plusargs.split() + [f"+period_ns={period}",
+                                                f"+trace={traces[name]}"], cwd=folders[name], stdout=output,
+                                               stderr=subprocess.STDOUT), output)
+        for name, (process, output) in processes.items():
+            try:
+                process.wait(timeout=limit)
+                timed_out = False
+            except subprocess.TimeoutExpired:
+                process.kill()
+                process.wait()
+                timed_out = True
+            output.close()
+            lines = logs[name].read_text().splitlines()
+            if timed_out:
+                verdicts[name] = f"TIMED OUT after {limit} s"
+            elif "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines):
+                verdicts[name] = "pass"
+            else:
+                verdicts[name] = "FAIL"
+        edges = {name: edges_of(logs[name]) for name in names}
+        if not all(traces[name].exists() and traces[name].stat().st_size > 0 for name in names):
+            verdict = "no trace"
+        elif None in edges.values():
+            verdict = "no edge count in a log"
+        elif traces[names[0]].read_bytes() != traces[names[1]].read_bytes():
+            verdict = "DIFFERENT, " + first_difference(traces[names[0]], traces[names[1]], names)
+        elif edges[names[0]] != edges[names[1]]:
+            verdict = f"DIFFERENT, runs end after {edges[names[0]][0]} and {edges[names[1]][0]} clk edges"
+        else:
+            verdict = "identical"
+        reference = edges[names[0]] or (0, 0)
+        changes = sum(1 for _ in open(traces[names[0]])) if traces[names[0]].exists() else 0
+        states = ", ".join(f"{name} {verdicts[name]}" for name in names)
+        print(f"  {plusargs:24s} {states}, {reference[0]} clk and {reference[1]} ring_clk edges, "
+              f"{changes} trace lines, {verdict}", flush=True)
+        if verdict == "identical" and all(state == "pass" for state in verdicts.values()):
+            core_edges += reference[0]
+            ring_edges += reference[1]
+        else:
+            problems.append(plusargs)
+    return problems, core_edges, ring_edges
+
+
+def export(commit, target):
+    """Write the base commit's sources into a folder."""
+    target.mkdir(parents=True)
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit] + TREE_ITEMS, capture_output=True)
+    if archive.returncode != 0:
+        fail(f"git archive {commit}: {archive.stderr.decode().strip()}")
+    subprocess.run(["tar", "-x", "-C", str(target)], input=archive.stdout, check=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare every output in every cycle of every bench run "
+                                                 "between a base commit and the working tree")
+    parser.add_argument("--base", default="3c43e5f", help="commit of the reference sources")
+    parser.add_argument("--work", default=str(ROOT / "build/traces"))
+    parser.add_argument("--fault", help="patch applied to the copy of the working tree")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--limit", type=int, default=RUN_LIMIT_S, help="seconds allowed for one run")
+    arguments = parser.parse_args()
+
+    # Trees of the base commit and of the working tree
+    work = pathlib.Path(arguments.work).resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    base = work / "base"
+    export(arguments.base, base)
+    tree = work / "tree"
+    tree.mkdir()
+    for item in TREE_ITEMS:
+        if (ROOT / item).is_dir():
+            shutil.copytree(ROOT / item, tree / item)
+        else:
+            shutil.copy2(ROOT / item, tree / item)
+    if arguments.fault:
+        fault = pathlib.Path(arguments.fault).resolve()
+        if run(["patch", "-d", str(tree), "-p1", "--batch", "--forward", "-i", str(fault)], work / "fault.log") != 0:
+            fail(f"{arguments.fault} does not apply, see {work}/fault.log")
+    print(f"Trees in {work}: base at {arguments.base}, and tree from the working tree"
+          f"{' with ' + arguments.fault if arguments.fault else ''}", flush=True)
+
+    # Both trees must name the same runs
+    description = json.loads((tree / "design.json").read_text())
+    runs = description["bench"]["plusargs"]
+    if json.loads((base / "design.json").read_text())["bench"]["plusargs"] != runs:
+        fail(f"the bench runs in design.json differ between {arguments.base} and the working tree")
+
+    binaries = {"base": build(base, arguments.jobs), "tree": build(tree, arguments.jobs)}
+    period = description["clocks"][0]["period_ns"]
+    problems, core_edges, ring_edges = compare(binaries, {"base": base, "tree": tree}, runs, period, work,
+                                               arguments.limit)
+    if problems:
+        fail(f"{len(problems)} of {len(runs)} runs differ or fail: {', '.join(problems)}")
+    print(f"compare_traces: PASS, {len(runs)} runs identical in every output over {core_edges} clk and "
+          f"{ring_edges} ring_clk edges", flush=True)
+
+
+if __name__ == "__main__":
+    main()
