@@ -78,3 +78,18 @@ check-targets:
 # both levels' final netlists with the kit's own cell models.
 check-idle-power:
 	$(CHECKS_PINNED) python3 scripts/check_idle_power.py
+
+# Ready select units against a base commit, outside CI and the final checks
+# Both targets must fail with FAULT=tests/cases/faults/w_data_taken_unselected.patch.
+READY_BASE ?= 3c43e5f
+
+.PHONY: check-ready-select check-ready-traces
+
+# Prove each unit equal to its base version, flip-flops matched by name
+check-ready-select:
+	$(CHECKS_PINNED) python3 scripts/check_ready_select.py --base $(READY_BASE) $(if $(FAULT),--fault $(FAULT))
+
+# Compare every output in every cycle of every bench run with the base
+# Set VERILATOR_LOCK to a lock file to run the two builds of the top under flock.
+check-ready-traces:
+	$(CHECKS_PINNED) python3 scripts/compare_traces.py --base $(READY_BASE) $(if $(FAULT),--fault $(FAULT))
