@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
 # Ready select equivalence
-#
-# The W, AW and ack output registers take their ready input through one take
-# or hold select per bit. Each of the three units is proven equal to its form
-# at a base commit, with the flip-flops of both versions matched by name, at
-# the parameters that the top gives it. Yosys pairs every output and every
-# register of the two versions in $equiv cells, proves each pair by SAT over
-# its logic cone up to two cycles back, leaves the rest to induction, and
-# fails on any cell left unproven.
-#
-# --fault applies a patch to the copy of the present sources, the bad input on
-# which the proof must fail.
 
 import argparse
 import json

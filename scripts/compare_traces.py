@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
 # Output trace comparison
-#
-# The base commit's sources, exported with git archive, and the working tree
-# are each built with the trace wrapper on top of their own testbench. Every
-# bench run of the top then runs on both, and every output is compared at
-# every edge of either clock. A run that fails its bench, times out or leaves
-# no trace fails the comparison, and so does a build that stops.
-#
-# --fault applies a patch to the copy of the working tree, the bad input on
-# which the comparison must fail.
 
 import argparse
 import json
