@@ -280,7 +280,11 @@ into the load enable of every register in the group, so each register set is
 gated at a leaf. A flag is up in every cycle in which its unit's registers
 can change, and it may stay up for one idle cycle after. No ready input,
 pop or count sum reaches a flag, because a flag loaded from the next state
-put ``axi_wready`` 100 ps past the period at placement. A root gate spanning
+put ``axi_wready`` 100 ps past the period at placement. The W, AW and ack
+output registers take their ready input only at a take-or-hold select in
+front of each flip-flop, with the value to take formed beforehand, because
+the input budget leaves no room for the strobe decode or the beat select
+behind the ready. A root gate spanning
 the die sees its clock early by its whole gated subtree, and its enable,
 gathered from across the die, missed setup by 532 ps after the first clock
 tree. Nothing runs a

@@ -53,7 +53,7 @@ CI, from a clean clone with an empty HOME, passed all 9 of its steps on
 commit `375506a`.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
-not changed since. The top's RTL has changed three times, each with its
+not changed since. The top's RTL has changed four times, each with its
 reason from a report. Commit `d0e9a26` removes the top's root clock gates,
 because the payload root gate's enable missed setup by 531.9 ps after the
 tree of run `top-04` (`4_cts_setup.rpt`). Commit `499b47c` loads the busy
@@ -71,7 +71,16 @@ in the RTL and chain-driven in the layout. The first two kept every output
 cycle-identical in every bench run. Of the third, the gate and scan changes
 keep every output cycle-identical in all twelve runs, and the reset copies
 move the reset's effect by one edge, which the specification now states
-(minimum `rst_n` of 33 cycles).
+(minimum `rst_n` of 33 cycles). Commits `cf8b76b`, `c7e3303` and `fa0e06e`
+move each ready input to one take-or-hold select in front of each W, ack and
+AW output flip-flop, because 901 of run `top-14`'s 1,155 setup misses at SS
+lay behind the three ready inputs, whose nets passed about five gates per
+bit (sign-off's timing check, third ECO round). `make check-ready-select`
+proves each of the three units equal to its form at commit `3c43e5f`, with
+every flip-flop matched by name, and `make check-ready-traces` found every
+output identical in every cycle of all twelve bench runs (202,724 core clock
+edges); each fails on the faults in `tests/cases/faults`. Bench, mutants
+(27 of 30, 17 of 20) and coverage are unchanged.
 
 ## Targets and results
 
@@ -120,6 +129,7 @@ and the ECO revisions' equivalence proofs need Debian's `z3`.
 | `make place-bank`, `make cts-bank`, `make groute-bank`, `make route-bank`, `make final-bank`, `make views-bank` | the bank's flow by stage, the global route (`5_1_global_route`) and the detailed route as stages of their own; `final-bank` fills the rows (`6_1_fill`), runs the timing ECO and routes again (`flow/eco.tcl`, `6_2_eco`), then swaps flavors in place (`flow/eco_swap.tcl`, `6_final`) |
 | `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top's flow by stage, which stops on bank views without their input slew limit (`make views-bank` writes them again); `TOP_DROUTE_ITERATIONS` bounds the detailed route (run `top-11` used 5 and ended with 5 markers); `final-top` fills the rows (`fill-top`, `6_1_fill`), aligns the regions' clock arrivals (`clock-eco-top`, `flow/top_clock_eco.tcl`, `6_1_clock`), runs the timing ECO and routes again in up to three rounds (`eco-top`, `flow/top_eco.tcl`, `6_2_eco`, then `eco2-top`, `6_3_eco`, and `eco3-top`, `6_4_eco`, each on the round before's routed wires; `TOP_ECO_ROUNDS` of 1, 2 or 3 (the default, as in run `top-14`) picks the last), then writes `6_final`; `make eco-plan-top` stops the ECO after its global route |
 | `make checks` | the project's own checks of the targets that sign-off does not measure, and `check-scan-false`, the proof of the functional mode's cut on the core scan inputs |
+| `make check-ready-select`, `make check-ready-traces` | the proof of the ready select change against commit `3c43e5f` (`READY_BASE`), and the comparison of every output in every cycle of every bench run with that commit; `FAULT` names a patch that each must catch (outside CI) |
 | `make signoff` | every level from its netlist to GDS, each level's whole sign-off, then the own checks (hours, outside CI) |
 | `make handoff` | writes each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff`, for the base and each revision's build folder (`HANDOFF_VARIANTS`) |
 
