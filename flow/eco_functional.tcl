@@ -692,6 +692,232 @@ estimate_touched
 report_corners "the patch as placed"
 set end_slack_placed [end_point_slack $end_pins]
 
+# Tune the patch on its own timing
+# The patch is placed and sized by its connections alone up to here. On run
+# top-14's routed base that left revision 2's flag register at -104.6 ps at
+# SS, and put a shielding buffer and an AND2x2 in series with the base's
+# pick paths, so 489 base end points got worse. Each step below keeps a
+# change only where the worst setup slack around the cell gets better.
+set setup_margin 30.0
+proc pin_slack { iterm } {
+  set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+  if { ![string is double -strict $slack] || $slack > 1e6 } {
+    return 1e6
+  }
+  return $slack
+}
+
+# Worst setup slack through a cell and on the nets that feed it
+proc cell_slack { inst } {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      set worst [expr { min($worst, [pin_slack $iterm]) }]
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set worst [expr { min($worst, [pin_slack $pin]) }]
+      }
+    }
+  }
+  return $worst
+}
+
+# Show the timer a cell's new place or size
+# The timer keeps the delays of a net whose estimate changes, and dropping
+# every delay costs about 15 s on the top, so each pin of the cell is
+# connected again, which drops the delays around that pin alone.
+proc refresh { inst } {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    lappend names [$net getName]
+  }
+  foreach name [lsort -unique $names] {
+    est::estimate_parasitic_net [get_nets [plain $name]]
+  }
+}
+
+# Take out each shield that costs more than it saves
+# A shield puts its delay on every path through the patch's loads. Where the
+# patch stands in series with the base's logic, as the override of
+# last_index does, those are the base's own critical paths.
+set shields_removed 0
+foreach buffer $tap_cells {
+  set net [[$buffer findITerm A] getNet]
+  set tap_net [[$buffer findITerm Y] getNet]
+  set driver ""
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver $pin
+    }
+  }
+  set with [pin_slack $driver]
+  set loads {}
+  foreach pin [$tap_net getITerms] {
+    if { [$pin isInputSignal] } {
+      lappend loads $pin
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  est::estimate_parasitic_net [get_nets [plain [$net getName]]]
+  set without [pin_slack $driver]
+  if { $without < $with } {
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $tap_net
+    }
+    foreach name [list [$net getName] [$tap_net getName]] {
+      est::estimate_parasitic_net [get_nets [plain $name]]
+    }
+    continue
+  }
+  puts [format "Shield %s taken out: %.1f ps at %s with it, %.1f ps without" [$buffer getName] $with \
+    [pin_name $driver] $without]
+  set added [lsearch -all -inline -exact -not $added $buffer]
+  dict unset insts [$buffer getName]
+  dict unset touched [$tap_net getName]
+  dict unset nets [$tap_net getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $tap_net
+  incr shields_removed
+}
+puts "Shields taken out: $shields_removed"
+
+# Move each new cell to the pin place that times best
+# The places tried are those of the cell's own nets' pins, the drivers alone
+# on a net of more than 8 pins. A flip-flop stays beside its clock leaf.
+proc try_places { inst } {
+  set best [cell_slack $inst]
+  set best_place [$inst getLocation]
+  set spots {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set others [$net getITerms]
+    foreach other $others {
+      if { [$other getInst] eq $inst || ([llength $others] > 8 && ![$other isOutputSignal]) } {
+        continue
+      }
+      set box [$other getBBox]
+      lappend spots [list [expr { ([$box xMin] + [$box xMax]) / 2000 * 1000 }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2000 * 1000 }]]
+    }
+  }
+  set core [$::block getCoreArea]
+  foreach spot [lsort -unique $spots] {
+    lassign $spot x y
+    set x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
+    $inst setLocation $x $y
+    refresh $inst
+    set slack [cell_slack $inst]
+    if { $slack > $best + 0.5 } {
+      set best $slack
+      set best_place [list $x $y]
+    }
+  }
+  $inst setLocation {*}$best_place
+  refresh $inst
+  return $best
+}
+
+# Size each new cell to the drive and threshold that time best
+# The sizes are those of the cell's function at its own threshold and at
+# SLVT, without the tall x1p and xp cells that repair leaves out too.
+proc equivalents { master } {
+  if { ![regexp {^(.*[^x])x(p?[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master match family drive vt]
+       || [string match HB* $family] } {
+    return {}
+  }
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      if { [regexp "^${family}x\[0-9\]+f?_ASAP7_75t_($vt|SL)\$" [$cell getName]] } {
+        lappend names [$cell getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+proc try_sizes { inst } {
+  set master [[$inst getMaster] getName]
+  set best [cell_slack $inst]
+  set best_master $master
+  foreach name [equivalents $master] {
+    if { $name eq $master } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    refresh $inst
+    set slack [cell_slack $inst]
+    if { $slack > $best + 0.5 } {
+      set best $slack
+      set best_master $name
+    }
+  }
+  if { [[$inst getMaster] getName] ne $best_master } {
+    $inst swapMaster [[ord::get_db] findMaster $best_master]
+    refresh $inst
+  }
+  return [list $master $best_master $best]
+}
+
+# Tune the cells whose own paths are under the margin, the worst first
+# Each trial takes up to a few seconds, because the timer updates the
+# cell's whole fan-out cone, so cells that only load a critical net are
+# left alone.
+set flop_insts [lmap entry $added_flops { lindex $entry 0 }]
+set resized_new 0
+set moved_new 0
+set order {}
+foreach inst $added {
+  set slack 1e6
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set slack [expr { min($slack, [pin_slack $iterm]) }]
+    }
+  }
+  if { $slack < $setup_margin } {
+    lappend order [list $inst $slack]
+  }
+}
+foreach entry [lsort -real -index 1 $order] {
+  lassign $entry inst slack
+  set start [clock seconds]
+  set place [$inst getLocation]
+  set slack_start [cell_slack $inst]
+  if { [lsearch -exact $flop_insts $inst] < 0 } {
+    try_places $inst
+  }
+  lassign [try_sizes $inst] master best_master best
+  if { $master ne $best_master } {
+    incr resized_new
+  }
+  if { [$inst getLocation] ne $place } {
+    incr moved_new
+  }
+  puts [format "Tuned %s (%s): %.1f ps, now %s at %.1f %.1f, %.1f ps, %d s" [$inst getName] $master $slack_start \
+    $best_master {*}[lmap value [$inst getLocation] { expr { $value / double($dbu) } }] $best \
+    [expr { [clock seconds] - $start }]]
+}
+puts "New cells tuned: $moved_new moves and $resized_new sizes"
+estimate_touched
+report_corners "the tuned patch"
+
 # Repair the slew and load of the patch's own nets
 # Every base cell and net is held, so that repair_design buffers and sizes
 # the patch only. The blocks stay free, because repair_design skips a net
@@ -759,23 +985,28 @@ estimate_touched
 report_corners "the patch's repair"
 
 # Swap the patch's setup paths to SLVT
-# The logic cells on the worst path into each changed end point under the
-# margin go to SLVT, one path an end point a round, so that no more cells
-# than needed get faster and shorten hold paths into the register files.
-# A swap keeps the footprint, so it needs no new placement. Paths that the
-# patch does not reach are the base's and are left alone, unlike
-# swap_to_slvt, which takes every path of the bank. The margin allows for
-# the route, which estimated wires do not show. A cell whose output has
+# The logic cells on the worst path into each changed end point and new
+# flip-flop under the margin go to SLVT, one path an end point a round, so
+# that no more cells than needed get faster and shorten hold paths into the
+# register files. A swap keeps the footprint, so it needs no new placement.
+# Paths that the patch does not reach are the base's and are left alone,
+# unlike swap_to_slvt, which takes every path of the bank. The margin allows
+# for the route, which estimated wires do not show. A cell whose output has
 # less than 30 ps of hold slack is kept, because the swap speeds its short
 # paths too. Swapped, the last gates in front of the context files took
 # their write data under the hold margin, and the delay cells then needed
 # cost 90 ps of setup each at the macro pins.
-set setup_margin 30.0
 set hold_guard 30.0
+set swap_pins $end_pins
+foreach entry $added_flops {
+  if { [lindex $entry 2] ne "moved" } {
+    lappend swap_pins [pin_name [[lindex $entry 0] findITerm D]]
+  }
+}
 set swapped [dict create]
 for { set round 0 } { $round < 6 } { incr round } {
   set cells {}
-  foreach pin $end_pins {
+  foreach pin $swap_pins {
     foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay max -slack_max $setup_margin \
         -group_path_count 1 -endpoint_path_count 1] {
       foreach point [get_property $path_end points] {
@@ -974,6 +1205,9 @@ foreach key {added removed resized moved} {
   puts $channel [format "%-28s %8d" "Cells $key" [dict get $counts $key]]
 }
 puts $channel [format "%-28s %8d" "Cells swapped to SLVT" [dict size $swapped]]
+puts $channel [format "%-28s %8d" "Shields taken out" $shields_removed]
+puts $channel [format "%-28s %8d" "New cells moved by timing" $moved_new]
+puts $channel [format "%-28s %8d" "New cells resized" $resized_new]
 puts $channel [format "%-28s %8d" "Repair buffers" $repair_cells]
 puts $channel [format "%-28s %8d" "Hold delay cells" $delay_cells]
 puts $channel [format "%-28s %8d" "Hold end points left" [llength $hold_left]]
@@ -995,6 +1229,19 @@ foreach pin $end_pins {
     lappend values [expr { $value eq "none" ? "none" : [format %.1f $value] }]
   }
   puts $channel [format "%-60s %10s %10s %10s" $pin {*}$values]
+}
+puts $channel ""
+puts $channel "Setup slack in ps at each new flip-flop's data pin, legalized"
+foreach entry $added_flops {
+  if { [lindex $entry 2] ne "moved" } {
+    set pin [pin_name [[lindex $entry 0] findITerm D]]
+    puts $channel [format "%-60s %10.1f" $pin [worst_slack [get_pins $pin] max]]
+  }
+}
+puts $channel ""
+puts $channel "Cells swapped to SLVT: cell and the master it had"
+dict for {name master} $swapped {
+  puts $channel "  [plain $name] $master"
 }
 puts $channel ""
 puts $channel "Hold end points mended, worst corner: slack before, delay cell, hold and setup slack after"
