@@ -315,3 +315,12 @@ changes have their reasons in the README.
      - 0 (global route), 0 markers (detailed route and ECO route)
      - pass
      - 69%
+   * - ``eco-05-rev2-top-14``
+     - ``kagu_rxe`` revision 2 on run ``top-14``
+     - functional ECO, placed, estimated wires
+     - -92.6 (the base's), -50.0 (worst path through the patch)
+     - -61.3 (the base's -62.1)
+     - +0.3 (FF, the base's)
+     - not run
+     - not run
+     - not read
