@@ -285,7 +285,6 @@ report_corners "the return chains"
 # The resizer stops (RSZ-3006) on a net with a held load, such as a clock
 # gate's scan enable or a bank input. Each such net is held and the repair
 # run again, up to 60 times.
-set repair_held [dict create]
 proc repair_around_stops { command } {
   set held {}
   for { set try 0 } { $try < 60 } { incr try } {
@@ -304,7 +303,6 @@ proc repair_around_stops { command } {
     }
     $net setDoNotTouch 1
     lappend held $net
-    dict set ::repair_held $name 1
     puts "Repair stopped at net $name, which is held for the rest of this repair"
   }
   if { $failed } {
@@ -316,6 +314,19 @@ proc repair_around_stops { command } {
   return [llength $held]
 }
 
+# Repair slew and capacitance, and read the slews again
+# repair_design leaves the late slew of every pin that it finds over its
+# limit pinned at the limit, and a new reading of the parasitics keeps it.
+# On run top-14's round-3 database wire1928/A read 347.7 ps at SS before the
+# repair and 320.0 ps after it, and three bank pins that a BUFx3 drove at 40
+# to 45 ps read 20.0 ps, so each later check of the round found no pin over
+# its limit. The annotations are removed after every repair.
+proc repair_slew { } {
+  repair_around_stops { repair_design -slew_margin 10 -cap_margin 10 }
+  sta::remove_delay_slew_annotations
+  refresh_parasitics
+}
+
 # Free the banks for the slew repair
 # With the views' 20 ps limit at every bank input, repair_design buffers
 # the nets into the banks, and a held bank stopped it on more than 20 such
@@ -324,96 +335,98 @@ set banks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "rxe_bank" } {
     lappend banks [list $inst [$inst isDoNotTouch]]
-    $inst setDoNotTouch 0
   }
 }
-repair_around_stops { repair_design -slew_margin 10 -cap_margin 10 }
-refresh_parasitics
+proc free_banks { free } {
+  foreach item $::banks {
+    lassign $item inst held
+    $inst setDoNotTouch [expr { $free ? 0 : $held }]
+  }
+}
+free_banks 1
+repair_slew
 
 # Give the bank pins still over their slew limit repeaters of their own
 # Pins held constant are included here, because the timer still reports the
 # slew of a tie cell's long net at a bank pin (u_bank1's cfg_reserved at
 # 378 ps on run top-14's global route).
 buffer_bank_pins $prefix 10 1
-foreach item $banks {
-  lassign $item inst held
-  $inst setDoNotTouch $held
-}
+free_banks 0
 refresh_parasitics
 
 # Split the nets still over the slew limit
-# repair_design skips nets with held drivers or loads, such as the skid leads
-# that climb the second channel on M3 (496 ps on run top-11). Each gets a
-# BUFx12f halfway between its driver and loads.
-# The pins that the extracted wires put over the limit are split too where
-# the repair held their net for a load that it may not buffer. Run top-14's
-# second round held the queue flip-flops' D nets so and then read no pin
-# over the limit, while sign-off read them at 409 ps after it and a session
-# on its routed database read them so before any change. Why the round's
-# own reading fell under the limit was not found.
-set split_nets [dict create]
-set held_slew_pins {}
-foreach name $slew_pins_before {
-  set pin [get_pins -quiet $name]
-  if { $pin ne "" } {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if { $net ne "NULL" && [dict exists $repair_held [$net getName]] } {
-      lappend held_slew_pins $name
+# repair_design skips held nets, such as the skid leads between the channels,
+# and it buffers a net that it does take by its own estimate of the wire.
+# That estimate left wire1928's 170 um input net of M3 as it was on run
+# top-14's round-3 database, where the placement estimate reads 205 ps at
+# wire1928/A and the extracted wire 348 ps, both from about 5.5 kohm and
+# 30 fF. Each net with a pin still over the limit gets a BUFx12f halfway
+# between its driver and loads.
+set split_count 0
+proc split_slew_nets { pins } {
+  set split_nets [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    # Leave the bank pins to their repeaters
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { [[[$db_pin getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$db_pin getNet]
+    if { $net ne "NULL" && ![dict exists $::clock_nets [$net getName]] } {
+      dict set split_nets [$net getName] $net
     }
   }
-}
-puts "Slew: [llength $held_slew_pins] of those pins on nets that the slew repair held"
-foreach name [lsort -unique [concat [slew_violators] $held_slew_pins]] {
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if { $net ne "NULL" && ![dict exists $clock_nets [$net getName]] } {
-    dict set split_nets [$net getName] $net
-  }
-}
-set split 0
-dict for {name net} $split_nets {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lappend loads $iterm
+  set split 0
+  dict for {name net} $split_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver eq "" || [llength $loads] == 0 } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set load_x 0.0
+    set load_y 0.0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] lx ly
+      set load_x [expr { $load_x + $lx / double([llength $loads]) }]
+      set load_y [expr { $load_y + $ly / double([llength $loads]) }]
+    }
+    set location [list [ord::dbu_to_microns [expr { round(($x + $load_x) / 2) }]] \
+      [ord::dbu_to_microns [expr { round(($y + $load_y) / 2) }]]]
+    # Release the net and its loads for the insertion, which a held load stops
+    set held [lmap inst [concat [list $net] [lmap iterm $loads { $iterm getInst }]] {
+      expr { [$inst isDoNotTouch] ? $inst : [continue] } }]
+    foreach item $held {
+      $item setDoNotTouch 0
+    }
+    set index $::split_count
+    if { [catch { insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap iterm $loads { get_pins [pin_name $iterm] }] \
+                    -location $location -buffer_name slew_${::prefix}_$index -net_name slew_${::prefix}_net_$index } message] } {
+      puts "Slew: no buffer on net $name ($message)"
+    } else {
+      incr split
+      incr ::split_count
+    }
+    foreach item $held {
+      $item setDoNotTouch 1
     }
   }
-  if { $driver eq "" || [llength $loads] == 0 } {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x y
-  set load_x 0.0
-  set load_y 0.0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] lx ly
-    set load_x [expr { $load_x + $lx / double([llength $loads]) }]
-    set load_y [expr { $load_y + $ly / double([llength $loads]) }]
-  }
-  set location [list [ord::dbu_to_microns [expr { round(($x + $load_x) / 2) }]] \
-    [ord::dbu_to_microns [expr { round(($y + $load_y) / 2) }]]]
-  # Release the net and its loads for the insertion, which a held load stops
-  set held [lmap inst [concat [list $net] [lmap iterm $loads { $iterm getInst }]] {
-    expr { [$inst isDoNotTouch] ? $inst : [continue] } }]
-  foreach item $held {
-    $item setDoNotTouch 0
-  }
-  if { [catch { insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap iterm $loads { get_pins [pin_name $iterm] }] \
-                  -location $location -buffer_name slew_${prefix}_$split -net_name slew_${prefix}_net_$split } message] } {
-    puts "Slew: no buffer on net $name ($message)"
-  } else {
-    incr split
-  }
-  foreach item $held {
-    $item setDoNotTouch 1
-  }
+  return [list [dict size $split_nets] $split]
 }
-puts "Slew: [dict size $split_nets] nets over the limit after repair_design, $split split by a buffer"
+set slew_pins [slew_violators]
+lassign [split_slew_nets $slew_pins] over split
+puts "Slew: [llength $slew_pins] pins on $over nets over the limit after repair_design, $split split by a buffer"
 refresh_parasitics
 report_corners "the slew repair"
 repair_around_stops [list repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal \
@@ -608,10 +621,20 @@ report_corners "the second flavor swaps"
 # slew repair, and sign-off's timing checks then found 55 pins over 320 ps at
 # SS in the functional mode, worst the D pins of u_wb_arbiter's queue
 # flip-flops at 409 ps behind one BUFx3 that drives them from 178 um away.
-# The repair therefore runs once more after every other change of the round.
-repair_around_stops { repair_design -slew_margin 10 -cap_margin 10 }
+# The repair therefore runs once more after every other change of the round,
+# with the bank pin repeaters and the split after it. The repair put a BUFx3
+# in front of three u_bank1 pins in run top-14's third round, which left
+# them at 37 to 45 ps on the routed wires.
+repair_slew
+free_banks 1
+buffer_bank_pins ${prefix}_late 10 1
+free_banks 0
 refresh_parasitics
-puts "Slew: [llength [slew_violators]] pins over the limit after the second slew repair"
+set slew_pins [slew_violators]
+lassign [split_slew_nets $slew_pins] over split
+puts "Slew: [llength $slew_pins] pins on $over nets over the limit after the second slew repair, $split split by a buffer"
+refresh_parasitics
+puts "Slew: [llength [slew_violators]] pins over the limit at the end of the slew repair"
 report_corners "the second slew repair"
 report_checks -path_delay min -group_path_count 5 > $reports/${prefix}_hold_planned.rpt
 report_checks -path_delay max -group_path_count 5 > $reports/${prefix}_setup_planned.rpt
