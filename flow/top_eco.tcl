@@ -315,12 +315,14 @@ proc repair_around_stops { command } {
 }
 
 # Repair slew and capacitance, and read the slews again
-# repair_design leaves the late slew of every pin that it finds over its
-# limit pinned at the limit, and a new reading of the parasitics keeps it.
-# On run top-14's round-3 database wire1928/A read 347.7 ps at SS before the
-# repair and 320.0 ps after it, and three bank pins that a BUFx3 drove at 40
-# to 45 ps read 20.0 ps, so each later check of the round found no pin over
-# its limit. The annotations are removed after every repair.
+# A repair_design that stops on a held load (RSZ-3006) leaves the late slew
+# of each pin that it had found over its limit annotated at the limit, and a
+# new reading of the parasitics keeps it. After the 21 stops of run top-14's
+# third round, wire1928/A read 320.0 ps at SS in place of 347.7 ps, and three
+# bank pins that a BUFx3 or BUFx4f drove at 36 to 45 ps read 20.0 ps, so
+# every later check of the round found no pin over its limit. A repair that
+# ran through without a stop left the readings as they were. The annotations
+# are removed after every repair.
 proc repair_slew { } {
   repair_around_stops { repair_design -slew_margin 10 -cap_margin 10 }
   sta::remove_delay_slew_annotations
@@ -355,13 +357,14 @@ free_banks 0
 refresh_parasitics
 
 # Split the nets still over the slew limit
-# repair_design skips held nets, such as the skid leads between the channels,
-# and it buffers a net that it does take by its own estimate of the wire.
-# That estimate left wire1928's 170 um input net of M3 as it was on run
-# top-14's round-3 database, where the placement estimate reads 205 ps at
-# wire1928/A and the extracted wire 348 ps, both from about 5.5 kohm and
-# 30 fF. Each net with a pin still over the limit gets a BUFx12f halfway
-# between its driver and loads.
+# repair_design skips held nets, such as the skid leads between the
+# channels, and it buffers a net that it does take by its own estimate of
+# the wire. On run top-14's round-3 database the placement estimate reads
+# 205 ps at wire1928/A, whose 170 um input net runs on M3, and the
+# extraction 348 ps, because it puts 25 of the net's 32 fF at the far end of
+# one 4.8 kohm segment. The repair left that net as it was. Each net with a
+# pin still over the limit gets a BUFx12f halfway between its driver and
+# loads.
 set split_count 0
 proc split_slew_nets { pins } {
   set split_nets [dict create]
