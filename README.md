@@ -200,8 +200,17 @@ Open:
   slew nets that the repair holds for a held load (12 nets; sign-off's 55
   slew pins fell to 8), gave paths from input ports a 20 ps hold margin,
   and routed 914 nets to no marker, with hold at FF at its plan's 0.3 ps on
-  the routed wires for the first time. Why each round's own reading after
-  its slew repair fell under the limit on the held nets was not found.
+  the routed wires for the first time. Each round's own reading fell under
+  the limit because a `repair_design` that stops on a held load leaves the
+  slow corner's slew of every pin it found over its limit annotated at the
+  limit (wire1928/A read 320.0 ps for 347.7 ps, three bank pins 20.0 ps for
+  36 to 45 ps). Commit `899cd93` removes those annotations after each
+  repair, splits every net still over the limit by its true reading, and
+  gives bank pins their repeaters after the last repair. Its placement step
+  on a copy of the third round's input reads no pin over a limit, where the
+  third round's placed database had the same 8 as sign-off; it was not
+  routed. The placement, tree and route steps also call `repair_design`,
+  and whether their stops pin readings was not checked.
 - The functional constraints now cut the core scan inputs, which the bank
   views timed at the core clock whatever `scan_en` is. The own check
   `make check-scan-false` is the proof: with `scan_en` and `test_mode` low
@@ -237,7 +246,12 @@ Open:
   synthesis with z3 and replayed against the revised bench
   (`runs/eco-04-rev2-top-edit-list.rst`, commit `7f298b9`); placed on run
   `top-13` it adds
-  71 cells and moves none, and it was not routed. No revision's own checks
+  71 cells and moves none. On run `top-14` the same list first put its flag
+  register at -104.6 ps and 489 base end points lower; commit `7b09e42`
+  times the placed patch, takes out shields that slow their driver's
+  paths, and moves and sizes the new cells, after which it adds 67 cells,
+  keeps the base's -92.6 ps and lowers 7 end points by 2.5 ps
+  (`runs/eco-05-rev2-top-14.rst`). Neither placement was routed. No revision's own checks
   were run, so no revision is signed off
   at every level, and `make signoff` has not been run from a clean
   checkout.
