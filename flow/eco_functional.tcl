@@ -77,8 +77,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 set nets [dict create]
+set base_nets [dict create]
 foreach net [$block getNets] {
   dict set nets [plain [$net getName]] $net
+  dict set base_nets [$net getName] 1
 }
 puts "Base: [dict size $insts] cells, [llength $fillers] fillers, [dict size $nets] nets"
 
@@ -193,11 +195,30 @@ if { $design eq "kagu_rxe" } {
 }
 global_route -start_incremental
 
+# Note each net whose pins change
+# A base net's pins are noted before its first change, so that a net that
+# ends with the base's pins again keeps its wires and extraction.
 set touched [dict create]
-proc touch { net } {
-  if { $net ne "NULL" } {
-    dict set ::touched [$net getName] $net
+set base_pins [dict create]
+proc pin_set { net } {
+  set names {}
+  foreach pin [$net getITerms] {
+    lappend names [pin_name $pin]
   }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+proc touch { net } {
+  if { $net eq "NULL" } {
+    return
+  }
+  set name [$net getName]
+  if { [dict exists $::base_nets $name] && ![dict exists $::base_pins $name] } {
+    dict set ::base_pins $name [pin_set $net]
+  }
+  dict set ::touched $name $net
 }
 
 # Connect a pin, noting both nets
@@ -206,14 +227,40 @@ proc attach { iterm net } {
   if { [$iterm getNet] ne "NULL" } {
     $iterm disconnect
   }
-  $iterm connect $net
   touch $net
+  $iterm connect $net
+}
+
+# Leave alone the base nets whose pins are as they were
+# A net whose patch loads moved on, as to a base buffer with room, keeps its
+# wires, and its extraction is read back with those of the nets that the
+# patch left alone. Estimated instead, the south reset register's two nets
+# took 8 ps from the status registers behind them with their base pins.
+proc settle_touched { } {
+  set settled 0
+  dict for {name pins} $::base_pins {
+    if { ![dict exists $::touched $name] } {
+      continue
+    }
+    set net [$::block findNet $name]
+    if { $net ne "NULL" && [pin_set $net] eq $pins } {
+      dict unset ::touched $name
+      incr settled
+    }
+  }
+  return $settled
 }
 
 # The pin ahead of an end point's own repeaters
 # Hold delay cells and buffers that feed only this end point stay in front of
-# it, so the new logic connects ahead of them.
+# it, so the new logic connects ahead of them. A chain that starts at a tie
+# cell only carried a constant, so the new logic connects at the end point
+# and the sweep takes the chain out with the tie. On run top-14's base the
+# slew repair had put two buffers between a tie and each of u_bank1's
+# cfg_reserved pins, and repair_design stopped with RSZ-3006 when it tried
+# to buffer the new net in front of the first of them, a held base cell.
 proc source_pin { iterm } {
+  set end_pin $iterm
   while { 1 } {
     set net [$iterm getNet]
     if { [llength [$net getBTerms]] || [llength [$net getITerms]] != 2 } {
@@ -224,6 +271,9 @@ proc source_pin { iterm } {
       if { [$pin isOutputSignal] } {
         set driver [$pin getInst]
       }
+    }
+    if { $driver ne "" && [regexp {^TIE} [[$driver getMaster] getName]] } {
+      return $end_pin
     }
     if { $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
       return $iterm
@@ -422,7 +472,52 @@ set new_names [dict create]
 foreach inst $added {
   dict set new_names [$inst getName] 1
 }
+
+# Find a buffer of a net's repeater tree whose output has room
+# The patch reads the same value there, so neither its loads nor a shield
+# land on the critical net. The nearest level of plain buffers that has one
+# over the limit gives the buffer with the most slack. On run top-14's base
+# revision 1 read the south reset register's output (68.3 ps) and its
+# inverter (74.8 ps), and the two shields took up to 14 ps from the status
+# registers behind them, while buffers of the same trees had 191.7 and
+# 472.3 ps.
+proc spare_repeater { net } {
+  set level [list $net]
+  for { set depth 0 } { $depth < 4 && [llength $level] } { incr depth } {
+    set best ""
+    set best_slack $::tap_limit
+    set next {}
+    foreach current $level {
+      foreach pin [$current getITerms] {
+        set inst [$pin getInst]
+        if { ![$pin isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]
+             || [dict exists $::new_names [$inst getName]] } {
+          continue
+        }
+        set output [$inst findITerm Y]
+        set output_net [$output getNet]
+        if { $output_net eq "NULL" || [$output_net isDoNotTouch] || [llength [$output_net getBTerms]]
+             || [$output_net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        lappend next $output_net
+        set slack [get_property [get_pins [pin_name $output]] slack_max]
+        if { [string is double -strict $slack] && $slack >= $best_slack } {
+          set best $output_net
+          set best_slack $slack
+        }
+      }
+    }
+    if { $best ne "" } {
+      return [list $best $best_slack]
+    }
+    set level $next
+  }
+  return ""
+}
+
 set tap_cells {}
+set repeater_reads 0
 dict for {net_name slack} $tap_slack {
   if { $slack >= $tap_limit } {
     continue
@@ -447,6 +542,20 @@ dict for {net_name slack} $tap_slack {
   if { $driver eq "" || ![llength $loads] || $base_loads == 0 } {
     continue
   }
+
+  # Read the value behind a base buffer with room where there is one
+  set spare [spare_repeater $net]
+  if { [llength $spare] } {
+    lassign $spare spare_net spare_slack
+    foreach pin $loads {
+      attach $pin $spare_net
+    }
+    puts [format "Net %s (%.1f ps at its driver %s): %d patch loads moved to %s (%.1f ps)" $net_name $slack \
+      [$driver getName] [llength $loads] [$spare_net getName] $spare_slack]
+    incr repeater_reads
+    continue
+  }
+
   set taps [llength $tap_cells]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${prefix}_tap_$taps]
   set tap_net [odb::dbNet_create $block ${prefix}_tap_net_$taps]
@@ -463,6 +572,7 @@ dict for {net_name slack} $tap_slack {
   puts [format "Net %s (%.1f ps at its driver %s): %d patch loads behind %s" $net_name $slack \
     [$driver getName] [llength $loads] ${prefix}_tap_$taps]
 }
+puts "Critical nets read behind a base buffer: $repeater_reads"
 puts "Critical nets shielded: [llength $tap_cells]"
 
 # Place the new cells where their connections are
@@ -920,9 +1030,10 @@ report_corners "the tuned patch"
 
 # Repair the slew and load of the patch's own nets
 # Every base cell and net is held, so that repair_design buffers and sizes
-# the patch only. The blocks stay free, because repair_design skips a net
-# with a held load. On run top-12's database one INVx1 of the patch drove the
-# four banks' cfg_reserved pins with a 1.3 ns slew at SS on estimated wires.
+# the patch only. The blocks stay free, because repair_design cannot buffer
+# in front of a held load and stops (RSZ-3006). On run top-12's database one
+# INVx1 of the patch drove the four banks' cfg_reserved pins with a 1.3 ns
+# slew at SS on estimated wires.
 set held_before {}
 foreach item [concat [$block getInsts] [$block getNets]] {
   if { [$item isDoNotTouch] } {
@@ -971,6 +1082,7 @@ foreach inst [$block getInsts] {
 puts "Buffers added by the patch's repair: $repair_cells"
 
 # Read the base's extraction back for every net that the patch left alone
+puts "Base nets with their own pins again: [settle_touched]"
 set changed_list $build_dir/eco_changed_nets.txt
 set channel [open $changed_list w]
 foreach name [dict keys $touched] {
@@ -1205,6 +1317,7 @@ foreach key {added removed resized moved} {
   puts $channel [format "%-28s %8d" "Cells $key" [dict get $counts $key]]
 }
 puts $channel [format "%-28s %8d" "Cells swapped to SLVT" [dict size $swapped]]
+puts $channel [format "%-28s %8d" "Reads behind base buffers" $repeater_reads]
 puts $channel [format "%-28s %8d" "Shields taken out" $shields_removed]
 puts $channel [format "%-28s %8d" "New cells moved by timing" $moved_new]
 puts $channel [format "%-28s %8d" "New cells resized" $resized_new]
