@@ -324,3 +324,12 @@ changes have their reasons in the README.
      - not run
      - not run
      - not read
+   * - ``eco-06-rev1-top-14``
+     - ``kagu_rxe`` revision 1 on run ``top-14`` (bank views of run ``eco-03``)
+     - functional ECO, placed, estimated wires
+     - -92.6 (the base's), +294.1 (worst path through the patch)
+     - -62.1 (the base's)
+     - +0.3 (FF, the base's)
+     - not run
+     - not run
+     - not read
