@@ -241,7 +241,12 @@ Open:
   and, on the signed-off bank of run `bank-13`, adds 82 cells and routes
   108 nets to no marker; its bank gives SIGNOFF PASS with `--record`
   (`runs/eco-03-rev1-bank-13.rst`). Revision 1's top has been placed
-  only (158 cells added plus moved on run `top-12`). Revision 2's top is a
+  only. On run `top-14` the ECO script of commit `e898594` adds 173 cells
+  and moves none, keeps the base's -92.6 ps at SS and 0.3 ps at FF with no
+  base end point more than 2 ps worse, and its netlist was proved against
+  the revised synthesis by hand (`runs/eco-06-rev1-top-14.rst`). The
+  revised bank of run `eco-03-rev1-bank-13` was made with the script of
+  commit `eb185a9`, before the placed patch was timed. Revision 2's top is a
   45-cell edit list on the routed base, proved equal to the revised
   synthesis with z3 and replayed against the revised bench
   (`runs/eco-04-rev2-top-edit-list.rst`, commit `7f298b9`); placed on run
