@@ -5,8 +5,10 @@ Revision 2's edit list (``eco/rev2/priority_patch.txt``, 45 cells) was put
 on the routed base of run ``top-14`` with ``make
 eco-rev2-top-placed``, which stops after the legalized patch. The figures
 are on estimated wires for the changed nets over the base's extraction, and
-nothing was routed. The edit list and its generator are unchanged, and the
-points found on the routed base equal the committed list.
+nothing was routed. The edit list is the one of commit ``375506a``, written
+for run ``top-14``'s RTL (commit ``2dbfd50``), and the points found on the
+routed base equal it. Commit ``b308ea7`` later wrote the list again for the
+ready select RTL, with the same cells on that netlist's net names.
 
 Cause
 -----
