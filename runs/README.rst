@@ -11,8 +11,9 @@ RTL freeze stands at commit ``7afab43``. Every bank run from ``bank-08`` on
 is made on that RTL. Run ``top-06`` is made on commit ``d0e9a26``, whose
 RTL change has its reason in the record of ``top-05``, run ``top-07`` on
 commit ``499b47c``, whose change has its reason in the record of
-``top-07``, and runs ``top-08`` to ``top-14`` on commit ``2dbfd50``, whose
-changes have their reasons in the README.
+``top-07``, runs ``top-08`` to ``top-14`` on commit ``2dbfd50``, and run
+``top-15`` on commit ``fa0e06e``, whose changes have their reasons in the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +334,12 @@ changes have their reasons in the README.
      - not run
      - not run
      - not read
+   * - ``top-15-ready-select``
+     - ``kagu_rxe``
+     - first timing ECO round placed, its route running
+     - +4.1 (placement), -102.0 (tree), -104.4 (global route), -49.5 (ECO plan)
+     - 0.0 (placement)
+     - +5.2 (ECO plan, FF)
+     - 0 (global route), 0 markers (detailed route)
+     - not run
+     - 69%

@@ -34,7 +34,10 @@ the AXI W and ack output registers behind `axi_wready` and `ack_ready`),
 output setup (-36.4 ps at `axi_awaddr[13]`) and 8 pins over their slew
 limits. The core scan inputs, whose bank views the functional mode timed
 at the core clock, are now cut in that mode, with an own check as the
-proof that nothing reads them there (`make check-scan-false`).
+proof that nothing reads them there (`make check-scan-false`). The top's
+RTL has changed once more since, to take each ready input at the last
+select before its output registers, and run `top-15` on that RTL has
+been routed but not yet signed off.
 
 Figures come from the runs named in the table. The bank's are from run
 `bank-13` (flow of commit `c7d13b4` on the RTL of commit `7afab43`, whole
@@ -185,13 +188,22 @@ Open:
   input delay counts from the late clock arrival of the port budgets'
   reference register and the register captures on its own early one,
   128.8 ps apart with no common path credited, while the same registers
-  keep 82 to 229 ps on their output side. A later clock on those
-  registers' gates, or the ready inputs moved to the last mux level before
-  the flip-flops, would be the next step; neither was tried. Output setup
+  keep 82 to 229 ps on their output side. Output setup
   misses by -36.4 ps at `axi_awaddr[13]`, and 8 pins stay over their slew
   limit (five nets up to 347.7 ps that the ECO's repairs left, three
   `u_bank1/in_data` pins over the views' 20 ps after the third round's
   changes near them). signoff/pending lists each open row with its figure.
+- Run `top-15` (`runs/top-15-ready-select.rst`) builds the top again on
+  the ready select RTL with the same floorplan and bank. It reads +4.1 ps
+  at placement, -102.0 ps after the tree and -104.4 ps at the global route
+  (run `top-14`: -79.0, -152.1 and -171.6 ps), routes to 0 markers in
+  88 minutes on 8 threads, and its first timing ECO round plans -49.5 ps at
+  SS with hold met (run `top-14`'s first round: -106.5 ps). The worst paths
+  are still the W registers behind `axi_wready`, 285 ps from the pin. The
+  round's route and sign-off had not finished when this README was written,
+  so no figure in the table comes from this run. Moving the ready pins to
+  the middle of their channels and the output registers to their pins made
+  placement worse and was not kept.
 - The timing ECO ran in three rounds on run `top-14`, each on the routed
   wires of the one before (`TOP_ECO_ROUNDS=3`). The second (commit
   `606568e`) upsized 117 bank pin repeaters in place of stacking more and
