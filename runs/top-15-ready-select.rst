@@ -171,8 +171,11 @@ fewer loads behind each ready input.
 Not run
 -------
 
-The first ECO round's route, the final step, the whole sign-off and the
-project's own checks had not finished when this record was written, so the
+The first ECO round's route had 24,277 markers after its first iteration
+and was 22 minutes into its second on 12 threads (21.3 GB) when this record
+was written. Its placed database is saved, so the route can start again from
+it. The final step, the whole sign-off and the project's own checks were not
+run, so the
 run has no routed timing, slew or drop figure, and the README's table keeps
 run ``top-14``'s. The readings above at placement, after the tree and at the
 global route are the flow's own, with ideal clocks at placement. The figures
