@@ -322,11 +322,8 @@ proc repair_around_stops { command } {
 # bank pins that a BUFx3 or BUFx4f drove at 36 to 45 ps read 20.0 ps, so
 # every later check of the round found no pin over its limit. A repair that
 # ran through without a stop left the readings as they were. The annotations
-# are removed after every repair. The parasitics are read again first,
-# because the resizer stops (EST-0104) on cells that changed master outside
-# it, as the flavor swaps before the second repair do.
+# are removed after every repair.
 proc repair_slew { } {
-  refresh_parasitics
   repair_around_stops { repair_design -slew_margin 10 -cap_margin 10 }
   sta::remove_delay_slew_annotations
   refresh_parasitics
@@ -620,6 +617,7 @@ report_corners "the hold delay cells"
 hold_fixed_cells 1
 swap_to_slvt 3.0
 hold_fixed_cells 0
+refresh_parasitics
 report_corners "the second flavor swaps"
 
 # Mend the slew again after the setup repair and the delay cells
