@@ -92,8 +92,10 @@ Timing ECO, first round
 The round ran with ``TOP_THREADS=12``. Its first try stopped at the second
 slew repair with ``[ERROR EST-0104] inconsistent parasitics state``, after
 the second flavor swaps had changed 23 cells' masters outside the resizer.
-Commit ``6cce1cc`` reads the parasitics again before each slew repair, and
-the second try read:
+Commit ``6cce1cc`` read the parasitics again before each slew repair, and
+the second try read as follows. The flow now reads them right after the
+second swaps instead, as it already did after the first, which gives the
+resizer the same parasitics with one read fewer (not run since):
 
 .. code-block:: text
 
