@@ -53,8 +53,7 @@ final files). Revision 1's bank figures are from run
 `bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
 bench, mutants and coverage figures are from CI on commit `41bba7a`.
 CI, from a clean clone with an empty HOME, passed all 9 of its steps on
-commit `ebc6a32`; the commits after it change only the README and the run
-records.
+commit `12df8e9`.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed four times, each with its
