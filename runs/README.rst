@@ -235,6 +235,15 @@ README.
      - 0
      - 0
      - 46.3%
+   * - ``bank-14-clean-rebuild``
+     - ``rxe_bank``
+     - run ``bank-13`` rebuilt from a clean checkout, whole sign-off (SIGNOFF PASS)
+     - +1.7 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0
+     - 46.3%
    * - ``top-09-skid-leads-region-tree``
      - ``kagu_rxe``
      - global route (bank views of run ``bank-12``)

@@ -35,7 +35,7 @@ rxe_bank,excepted_endpoints,8
 rxe_bank,exceptions,5
 rxe_bank,hold_slack_ns,0.008048
 rxe_bank,period_ns,0.94118
-rxe_bank,power_mw,77.9324
+rxe_bank,power_mw,77.9323
 rxe_bank,setup_slack_ns,0.001708
 rxe_bank,synth_cells,33457
 rxe_bank,timed_endpoints,35678
