@@ -13,6 +13,8 @@ import random
 import re
 import subprocess
 import sys
+import tempfile
+import threading
 
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
@@ -799,21 +801,119 @@ def symbol(text):
     return "|" + text.replace("|", "_").replace("\\", "_") + "|"
 
 
-class Formulas:
-    """SMT-LIB definitions of the nets of one simulated netlist."""
+# z3 limits
+# A query that runs out of time answers unknown and counts as not proved. A
+# trial merge gets less time, because a failed one only leaves two nets apart.
+QUERY_TIMEOUT_MS = 20000
+MERGE_TIMEOUT_MS = 1000
+PROOF_TIMEOUT_S = 1800
 
-    def __init__(self, simulation, side, leaves, lines):
+
+class Solver:
+    """One z3 process that answers one query at a time, so that the nets it
+    has proved equal shape the definitions sent after them."""
+
+    def __init__(self):
+        self.lines = []
+        self.sent = 0
+        self.expired = False
+        self.errors = tempfile.TemporaryFile(mode="w+")
+        try:
+            self.process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                            stderr=self.errors, text=True)
+        except OSError as error:
+            raise SystemExit(f"eco_cones: z3 did not start: {error}")
+        self.timer = threading.Timer(PROOF_TIMEOUT_S, self.expire)
+        self.timer.daemon = True
+        self.timer.start()
+
+    def expire(self):
+        self.expired = True
+        self.process.kill()
+
+    def check(self, assertion, timeout_ms):
+        """sat, unsat or unknown for one assertion in its own scope."""
+        commands = self.lines[self.sent:] + [f"(set-option :timeout {timeout_ms})", "(push 1)",
+                                             f"(assert {assertion})", "(check-sat)", "(pop 1)"]
+        self.sent = len(self.lines)
+        try:
+            self.process.stdin.write("\n".join(commands) + "\n")
+            self.process.stdin.flush()
+            answer = self.process.stdout.readline().strip()
+        except OSError:
+            answer = ""
+        if answer in ("sat", "unsat", "unknown"):
+            return answer
+        self.close()
+        if self.expired:
+            raise SystemExit(f"eco_cones: z3 did not finish within {PROOF_TIMEOUT_S} s")
+        self.errors.seek(0)
+        raise SystemExit(f"eco_cones: z3 gave no answer: {answer[:300]} {self.errors.read()[:300]}")
+
+    def close(self):
+        self.timer.cancel()
+        try:
+            self.process.stdin.close()
+        except OSError:
+            pass
+        self.process.kill()
+        self.process.wait()
+        self.errors.close()
+
+
+class Formulas:
+    """SMT-LIB definitions of the nets of one simulated netlist.
+
+    A gate whose term is already defined, on either side, takes that
+    definition. On the side with a partner, a gate whose simulated value
+    matches a partner net, or its complement, takes the partner's term once
+    z3 proves the two equal. Synthesis and the timing ECO restructure the
+    logic, and without these merges z3 ran past its time on the miters of
+    whole cones."""
+
+    def __init__(self, simulation, side, leaves, solver, terms, partner=None):
         self.simulation = simulation
         self.side = side
         self.leaves = leaves
-        self.lines = lines
+        self.solver = solver
+        self.terms = terms
+        self.partner = partner
         self.defined = {}
+        self.by_value = {}
+        self.tried = 0
+        self.merged = 0
 
     def leaf(self, key):
         if key not in self.leaves:
             self.leaves[key] = symbol(key)
-            self.lines.append(f"(declare-const {self.leaves[key]} Bool)")
+            self.solver.lines.append(f"(declare-const {self.leaves[key]} Bool)")
         return self.leaves[key]
+
+    def define(self, net, term, inputs):
+        """The term that stands for a gate's output net."""
+        if term in inputs or term in self.terms:
+            return self.terms.get(term, term)
+        name = symbol(f"{self.side}:{net}")
+        self.solver.lines.append(f"(define-fun {name} () Bool {term})")
+        self.terms[term] = name
+        value = self.simulation.value(net)
+        if self.partner is None:
+            self.by_value.setdefault(value, name)
+            return name
+
+        # Try the partner net of the same or the complemented value
+        for key, negated in ((value, False), (MASK ^ value, True)):
+            if key not in self.partner.by_value:
+                continue
+            other = self.partner.by_value[key]
+            candidate = f"(not {other})" if negated else other
+            self.tried += 1
+            if self.solver.check(f"(not (= {name} {candidate}))", MERGE_TIMEOUT_MS) == "unsat":
+                self.merged += 1
+                self.terms[term] = candidate
+                return candidate
+            break
+        return name
 
     def net(self, net):
         simulation = self.simulation
@@ -849,9 +949,7 @@ class Formulas:
                     values = {input_pin: self.defined[pins[input_pin]]
                               for input_pin in simulation.library[master][0] if input_pin in pins}
                     term = smt_function(FUNCTIONS[(master, pin)]).format(**values)
-                    name = symbol(f"{self.side}:{current}")
-                    self.lines.append(f"(define-fun {name} () Bool {term})")
-                    self.defined[current] = name
+                    self.defined[current] = self.define(current, term, set(values.values()))
             stack.pop()
         return self.defined[net]
 
@@ -922,33 +1020,29 @@ def prove(checks, left, right, label, quiet=False):
     pair of functions that give the term of each side."""
     if not checks:
         return []
-    lines = ["(set-option :timeout 20000)"]
-    leaves = {}
-    left_formulas = Formulas(left, "a", leaves, lines)
-    right_formulas = Formulas(right, "b", leaves, lines)
-    queries = []
-    for name, left_term, right_term in checks:
-        queries.append((name, left_term(left_formulas), right_term(right_formulas)))
-    for name, left_value, right_value in queries:
-        lines.append("(push 1)")
-        lines.append(f"(assert (not (= {left_value} {right_value})))")
-        lines.append("(check-sat)")
-        lines.append("(pop 1)")
     if not quiet:
         progress(f"{label}: proving {len(checks)} end points behind rare nets with z3")
-    try:
-        answer = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n", capture_output=True,
-                                text=True, timeout=1800)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        raise SystemExit(f"eco_cones: z3 did not finish: {error}")
-    results = answer.stdout.split()
-    if len(results) != len(queries) or any(result not in ("sat", "unsat", "unknown") for result in results):
-        raise SystemExit(f"eco_cones: z3 gave {len(results)} answers to {len(queries)} queries: "
-                         f"{answer.stdout[:300]} {answer.stderr[:300]}")
-    failed = [name for (name, _, _), result in zip(queries, results) if result != "unsat"]
+    solver = Solver()
+    leaves = {}
+    terms = {}
+    left_formulas = Formulas(left, "a", leaves, solver, terms)
+    right_formulas = Formulas(right, "b", leaves, solver, terms, partner=left_formulas)
+
+    # Define each end point's cones, left side first, then ask for a difference
+    results = []
+    for index, (name, left_term, right_term) in enumerate(checks, 1):
+        left_value = left_term(left_formulas)
+        right_value = right_term(right_formulas)
+        results.append(solver.check(f"(not (= {left_value} {right_value}))", QUERY_TIMEOUT_MS))
+        if not quiet and (index % 100 == 0 or index == len(checks)):
+            progress(f"{label}: {index} of {len(checks)} end points answered, "
+                     f"{right_formulas.merged} of {right_formulas.tried} net pairs merged")
+    solver.close()
+
+    failed = [name for (name, _, _), result in zip(checks, results) if result != "unsat"]
     unknown = sum(1 for result in results if result == "unknown")
     if not quiet:
-        progress(f"{label}: {len(queries) - len(failed)} proved equal, {len(failed) - unknown} differ, "
+        progress(f"{label}: {len(checks) - len(failed)} proved equal, {len(failed) - unknown} differ, "
                  f"{unknown} unknown")
     return failed
 
