@@ -12,7 +12,7 @@ is made on that RTL. Run ``top-06`` is made on commit ``d0e9a26``, whose
 RTL change has its reason in the record of ``top-05``, run ``top-07`` on
 commit ``499b47c``, whose change has its reason in the record of
 ``top-07``, runs ``top-08`` to ``top-14`` on commit ``2dbfd50``, and run
-``top-15`` on commit ``fa0e06e``, whose changes have their reasons in the
+``top-15`` on commit ``fa0e06e`` and run ``top-16`` on the same RTL, whose changes have their reasons in the
 README.
 
 .. list-table::
@@ -352,3 +352,12 @@ README.
      - 0 (global route), 0 markers (detailed route)
      - not run
      - 69%
+   * - ``top-16-clean-rebuild``
+     - ``kagu_rxe``
+     - run ``top-15`` rebuilt from a clean checkout, global route; its detailed route running
+     - -6.5 (placement), -118.8 (tree), -107.8 (global route)
+     - -0.01 (placement)
+     - -69.5 (placement, not repaired)
+     - 0 (global route)
+     - not run
+     - 68%
