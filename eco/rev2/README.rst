@@ -169,7 +169,8 @@ of the committed one (``ECO_REV2_CHECK_EDITS`` or
      - ``eco_check.py`` in simulation (``cq_priority_q``), and the replay
        of ``backlog`` in its case of 192 records
    * - ``grant_without_request``, no ``owed_limit`` term
-     - ``eco_check.py`` in simulation (266 registers)
+     - ``eco_check.py`` in simulation (271 registers on the edit list of
+       the ready select synthesis)
    * - ``flag_at_682_empty``, the flag also set with both indices at 682
      - ``eco_check.py`` in the z3 proof only, since no random pattern
        gives both indices that value
