@@ -17,7 +17,10 @@ with 42 SRAM macros.
 included), in the outline that the specification's 46% utilization gives
 (145.584 x 218.16 um, 46.31%). Its timing ECO now routes only the nets it
 changes over the routed bank, clock tree included, and plans on estimated
-wires for those nets (`runs/bank-13-incremental-eco.rst`). Revision 1's
+wires for those nets (`runs/bank-13-incremental-eco.rst`). Run `bank-14`
+built it again from a clean checkout on a new machine, and every figure of
+run `bank-13`'s record and sign-off came out the same
+(`runs/bank-14-clean-rebuild.rst`). Revision 1's
 functional ECO on that bank (`runs/eco-03-rev1-bank-13.rst`) adds 82
 cells and routes 108 nets to no marker, and that revised bank signs off too. The top
 `kagu_rxe` does not sign off. Run `top-14` built it from its floorplan on
@@ -36,12 +39,14 @@ limits. The core scan inputs, whose bank views the functional mode timed
 at the core clock, are now cut in that mode, with an own check as the
 proof that nothing reads them there (`make check-scan-false`). The top's
 RTL has changed once more since, to take each ready input at the last
-select before its output registers, and run `top-15` on that RTL has
-been routed but not yet signed off.
+select before its output registers. Run `top-15` on that RTL was routed on
+the earlier machine, whose build was lost with it, and run `top-16` built
+it again on the new one. Neither has been signed off.
 
 Figures come from the runs named in the table. The bank's are from run
 `bank-13` (flow of commit `c7d13b4` on the RTL of commit `7afab43`, whole
-sign-off with `--record`). The top's routed figures are from run `top-14`
+sign-off with `--record`), which run `bank-14` repeated at commit
+`5a7c0da`. The top's routed figures are from run `top-14`
 (stages up to the clock ECO by the flow of commit `749ce19`, the timing
 ECO's first round by commit `db697fb`, its second by commit `606568e`, its
 third by commit `309340e` and the final step by commit `3acc0ea` with
@@ -200,10 +205,21 @@ Open:
   88 minutes on 8 threads, and its first timing ECO round plans -49.5 ps at
   SS with hold met (run `top-14`'s first round: -106.5 ps). The worst paths
   are still the W registers behind `axi_wready`, 285 ps from the pin. The
-  round's route and sign-off had not finished when this README was written,
-  so no figure in the table comes from this run. Moving the ready pins to
-  the middle of their channels and the output registers to their pins made
-  placement worse and was not kept.
+  round's route had not finished when the machine was replaced, and its
+  databases went with it, so no figure in the table comes from this run.
+  Moving the ready pins to the middle of their channels and the output
+  registers to their pins made placement worse and was not kept.
+- Run `top-16` (`runs/top-16-clean-rebuild.rst`) builds the top again from
+  a clean checkout on the new machine, with the same RTL, flow and thread
+  count. Synthesis repeats (44,176 cells) but placement does not: -6.5 ps
+  at placement, -118.8 ps after the tree and -107.8 ps at the global route,
+  with no overflow. After the tree the ready registers' clocks already stand
+  about 34 ps after the flip-flops' mean at SS, near the 47 ps that the port
+  skew check allows, so aiming their leaf cells later gained nothing, and a
+  select tree of the project's own for each ready input was no faster than
+  placement's after repair. Neither trial was kept. Its detailed route, on
+  11 threads, was in its first iteration when this README was written, so
+  no figure in the table comes from this run either.
 - The timing ECO ran in three rounds on run `top-14`, each on the routed
   wires of the one before (`TOP_ECO_ROUNDS=3`). The second (commit
   `606568e`) upsized 117 bank pin repeaters in place of stacking more and
@@ -252,7 +268,20 @@ Open:
   functional ECO now repairs its own timing (`runs/eco-02-rev1-repair.rst`)
   and, on the signed-off bank of run `bank-13`, adds 82 cells and routes
   108 nets to no marker; its bank gives SIGNOFF PASS with `--record`
-  (`runs/eco-03-rev1-bank-13.rst`). Revision 1's top has been placed
+  (`runs/eco-03-rev1-bank-13.rst`). The z3 proof in its cones step
+  (`flow/eco_cones.py`) came after that run, and on the new machine's
+  z3 4.13.3 it stopped at its 1,800 s limit with about 180 of 1,353 end
+  points at the 20 s query limit. Commit `032718d` merges the nets that z3
+  proves equal while the two cones are built and asks one query at a time,
+  and the step now proves all 1,353 end points equal in 73 s; a gate
+  swapped behind a rare net in a copy of the patched netlist was still
+  found (8 end points differ). Revision 2's check runs the same proof: its
+  edit list passes (836 end points proved), and its fault that only the
+  proof catches fails (1 end point differs). Two of its three faults no
+  longer applied to the edit list after commit `b308ea7` renamed its nets
+  and were written again (commit `ddd1a00`). Revision 1's ECO on run
+  `bank-14` was routing when this README was written and has no sign-off
+  yet. Revision 1's top has been placed
   only. On run `top-14` the ECO script of commit `e898594` adds 173 cells
   and moves none, keeps the base's -92.6 ps at SS and 0.3 ps at FF with no
   base end point more than 2 ps worse, and its netlist was proved against
