@@ -102,3 +102,7 @@ Stage times
    * - Global route with repair
      - 8
      - 36
+
+The detailed route ran on 11 threads, beside revision 1's bank ECO and CI.
+Its first iteration ended with 28,314 markers (run ``top-15``: 27,708),
+and the route was still running when this record was written.

@@ -58,7 +58,7 @@ final files). Revision 1's bank figures are from run
 `bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
 bench, mutants and coverage figures are from CI on commit `41bba7a`.
 CI, from a clean clone with an empty HOME, passed all 9 of its steps on
-commit `12df8e9`.
+commit `c5e1f0e`, on the new machine.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed four times, each with its
@@ -218,8 +218,9 @@ Open:
   skew check allows, so aiming their leaf cells later gained nothing, and a
   select tree of the project's own for each ready input was no faster than
   placement's after repair. Neither trial was kept. Its detailed route, on
-  11 threads, was in its first iteration when this README was written, so
-  no figure in the table comes from this run either.
+  11 threads, had 28,314 markers after its first iteration (run `top-15`:
+  27,708) and was still running when this README was written, so no figure
+  in the table comes from this run either.
 - The timing ECO ran in three rounds on run `top-14`, each on the routed
   wires of the one before (`TOP_ECO_ROUNDS=3`). The second (commit
   `606568e`) upsized 117 bank pin repeaters in place of stacking more and
@@ -280,8 +281,9 @@ Open:
   proof catches fails (1 end point differs). Two of its three faults no
   longer applied to the edit list after commit `b308ea7` renamed its nets
   and were written again (commit `ddd1a00`). Revision 1's ECO on run
-  `bank-14` was routing when this README was written and has no sign-off
-  yet. Revision 1's top has been placed
+  `bank-14` passed its cones step (62 cells) and was stopped in its route,
+  beside the top's detailed route and CI, when free memory fell under
+  3 GB, so it has no result yet. Revision 1's top has been placed
   only. On run `top-14` the ECO script of commit `e898594` adds 173 cells
   and moves none, keeps the base's -92.6 ps at SS and 0.3 ps at FF with no
   base end point more than 2 ps worse, and its netlist was proved against
