@@ -18,9 +18,9 @@ included), in the outline that the specification's 46% utilization gives
 (145.584 x 218.16 um, 46.31%). Its timing ECO now routes only the nets it
 changes over the routed bank, clock tree included, and plans on estimated
 wires for those nets (`runs/bank-13-incremental-eco.rst`). Run `bank-14`
-built it again from a clean checkout on a new machine, and every figure of
-run `bank-13`'s record and sign-off came out the same
-(`runs/bank-14-clean-rebuild.rst`). Revision 1's
+built it again from a clean checkout on a new machine, and the figures of
+run `bank-13`'s record and sign-off came out the same, but for the sixth
+digit of the power (`runs/bank-14-clean-rebuild.rst`). Revision 1's
 functional ECO on that bank (`runs/eco-03-rev1-bank-13.rst`) adds 82
 cells and routes 108 nets to no marker, and that revised bank signs off too. The top
 `kagu_rxe` does not sign off. Run `top-14` built it from its floorplan on
@@ -210,8 +210,8 @@ Open:
   Moving the ready pins to the middle of their channels and the output
   registers to their pins made placement worse and was not kept.
 - Run `top-16` (`runs/top-16-clean-rebuild.rst`) builds the top again from
-  a clean checkout on the new machine, with the same RTL, flow and thread
-  count. Synthesis repeats (44,176 cells) but placement does not: -6.5 ps
+  a clean checkout on the new machine, with the same RTL and flow, and the
+  same 8 threads up to the global route. Synthesis repeats (44,176 cells) but placement does not: -6.5 ps
   at placement, -118.8 ps after the tree and -107.8 ps at the global route,
   with no overflow. After the tree the ready registers' clocks already stand
   about 34 ps after the flip-flops' mean at SS, near the 47 ps that the port
