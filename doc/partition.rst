@@ -184,7 +184,8 @@ Writeback request
      - ``length`` bits 5:0 (bytes of the last beat, 0 for 64)
      - zero
    * - 70
-     - zero
+     - set when the packet's first slot has the parity of the last slot of the
+       packet placed before it (slots of dropped packets lie between)
      - zero
 
 A bank sends its requests in the order of its packets, and a completion
@@ -194,17 +195,46 @@ Dropped packets send no request.
 Return bus
 ----------
 
-The top grants one request of one bank at a time. For a payload burst it
-issues the AW requests (two where the burst crosses a 4 KB boundary) and
-then sends the bank one ``wb_send`` pulse for each beat, at most one a cycle,
-while its W buffer has room for every beat asked for. The bank answers
-each pulse with one beat, in order, as soon as that beat has been staged, so
-a beat can come any number of cycles after its pulse. The top passes the bus
-to another bank only after the last beat of the burst has arrived, so two
-banks never drive it in one cycle. A marker carries no beat: the top pushes
-it into the completion queue when it reaches the head of the bank's request
-queue, and tags it with the number of bursts granted until then (a burst
-split at 4 KB counts twice).
+The top grants one request at a time, and a grant covers one whole burst.
+For a payload burst it issues the AW requests (two where the burst crosses a
+4 KB boundary) and then sends the bank one ``wb_send`` pulse for each beat,
+at most one a cycle, while its W buffer has room for every beat asked for.
+The bank answers each pulse with one beat, in order. A beat that is staged
+when its pulse arrives leaves on ``wb_beat_valid`` exactly five cycles after
+the pulse at the pins, because the bank holds a beat read early for the one
+cycle that a read can wait for its half of the staging RAM. A beat that is
+not yet staged leaves once it is, later than that. The slots of dropped
+packets are passed over by the first read of the next placed packet, so no
+read waits for them.
+
+The top marks each pulse on time or late. A beat counts as staged when its
+packet's broadcast has ended, or when the beat itself has been broadcast.
+A packet still in broadcast whose header left the broadcast register less
+than six cycles earlier is never the one that a request names, because a
+bank takes longer than that from header to request, so only an older packet
+in broadcast makes its bank's pulses late. Every pulse to a bank that still
+owes a late beat is late as well. The top grants a bank only while no other
+bank owes a late beat, and the completion queue only while no bank owes one.
+A completion record then takes the bus slot of a pulse in its grant cycle,
+seven cycles after the grant at the top's return register. Beats therefore
+reach the bus in the order of their pulses, which is the AW order, and two
+banks never drive it in one cycle. RTL assertions in the top check both, and
+that every on-time beat arrives in its cycle, in every bench run.
+
+A packet whose bit 70 is set starts on the half of the staging RAM that the
+bank read last, so its first read can wait one cycle longer than the one
+cycle that the bank absorbs. The top therefore sends its first pulse no
+earlier than two cycles after the last pulse to the same bank.
+
+A marker carries no beat: the top pushes it into the completion queue when
+it reaches the head of the bank's request queue, and tags it with the number
+of bursts granted until then (a burst split at 4 KB counts twice).
+
+The W buffer holds 16 beats. A beat holds its place from its pulse until it
+leaves the buffer, ten cycles at one beat a cycle (seven to the return
+register, one each in the east register, the buffer and the pop), so 16
+entries keep W back to back with room for one more register on the return
+path and for short ``axi_wready`` stalls.
 
 Timing budgets
 --------------

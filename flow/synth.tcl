@@ -59,6 +59,9 @@ if { [info exists ::env(SYNTH_BLACKBOXES)] } {
 read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $top
 
+# Drop the RTL's assertions, which only simulation checks
+chformal -remove
+
 # Strip parameters from hardened block instances
 # A hardened block has one build, and the back end reads no parameter
 # overrides on a cell.

@@ -43,7 +43,7 @@ module kagu_rxe #(
     output logic [8:0]   scan_out
 );
 
-    localparam int W_BUFFER_DEPTH = 8;
+    localparam int W_BUFFER_DEPTH = 16;
     localparam int STATUS_BITS = 246;
 
     // Reset synchronizers
@@ -331,14 +331,14 @@ module kagu_rxe #(
     );
 
     // Writeback arbiter
-    logic         beat_valid;
-    logic         beat_last;
+    logic [3:0]   beat_bank_valid;
     logic         w_pop;
     logic         w_pop_last;
     logic         w_address_ready;
     logic         tag_push;
     logic [6:0]   tag_data;
     logic         send_waiting;
+    logic         inject_load;
     logic         inject;
     logic         marker_push;
     logic [63:0]  marker_record;
@@ -361,14 +361,17 @@ module kagu_rxe #(
         .wb_req         (wb_req),
         .wb_req_credit  (wb_req_credit),
         .wb_send        (wb_send),
-        .beat_valid     (beat_valid),
-        .beat_last      (beat_last),
+        .in_valid       (in_valid),
+        .in_first       (in_first),
+        .in_last        (in_last),
+        .beat_bank_valid (beat_bank_valid),
         .w_pop          (w_pop),
         .w_pop_last     (w_pop_last),
         .w_address_ready (w_address_ready),
         .tag_push       (tag_push),
         .tag_data       (tag_data),
         .send_waiting   (send_waiting),
+        .inject_load    (inject_load),
         .inject         (inject),
         .marker_push    (marker_push),
         .marker_record  (marker_record),
@@ -407,11 +410,11 @@ module kagu_rxe #(
         .wb_beat_valid (wb_beat_valid),
         .wb_beat_last  (wb_beat_last),
         .wb_beat_data  (wb_beat_data),
-        .beat_valid    (beat_valid),
-        .beat_last     (beat_last),
+        .beat_bank_valid (beat_bank_valid),
         .tag_push      (tag_push),
         .tag_data      (tag_data),
         .send_waiting  (send_waiting),
+        .inject_load   (inject_load),
         .inject        (inject),
         .inject_record (write_record),
         .inject_lane   (write_lane),

@@ -65,18 +65,21 @@ module rxe_bank #(
     logic         lookup_ready;
 
     logic         read_allowed;
-    logic [7:0]   staged_beats;
+    logic         release_allowed;
     logic         read_enable;
+    logic         read_first;
+    logic [7:0]   read_start;
     logic         read_last;
-    logic         skip_enable;
-    logic [6:0]   skip_beats;
+    logic         release_enable;
+    logic [7:0]   release_slot;
+    logic         read_data_take;
     logic         read_data_valid;
     logic         read_data_last;
     logic [511:0] read_data;
     logic         staging_idle;
 
     logic         descriptor_done;
-    logic [6:0]   beat_return;
+    logic [7:0]   beat_return;
     logic         writeback_idle;
     logic         ack_sent;
     logic         ack_idle;
@@ -155,11 +158,15 @@ module rxe_bank #(
         .write_valid     (write_valid),
         .write_data      (data_q),
         .read_enable     (read_enable),
+        .read_first      (read_first),
+        .read_start      (read_start),
         .read_last       (read_last),
-        .skip_enable     (skip_enable),
-        .skip_beats      (skip_beats),
+        .release_enable  (release_enable),
+        .release_slot    (release_slot),
+        .read_data_take  (read_data_take),
         .read_allowed    (read_allowed),
-        .staged_beats    (staged_beats),
+        .release_allowed (release_allowed),
+        .returned_beats  (beat_return),
         .read_data_valid (read_data_valid),
         .read_data_last  (read_data_last),
         .read_data       (read_data),
@@ -186,16 +193,18 @@ module rxe_bank #(
         .wb_beat_last    (wb_beat_last),
         .wb_beat_data    (wb_beat_data),
         .read_allowed    (read_allowed),
-        .staged_beats    (staged_beats),
+        .release_allowed (release_allowed),
         .read_enable     (read_enable),
+        .read_first      (read_first),
+        .read_start      (read_start),
         .read_last       (read_last),
-        .skip_enable     (skip_enable),
-        .skip_beats      (skip_beats),
+        .release_enable  (release_enable),
+        .release_slot    (release_slot),
         .read_data_valid (read_data_valid),
         .read_data_last  (read_data_last),
         .read_data       (read_data),
+        .read_data_take  (read_data_take),
         .descriptor_done (descriptor_done),
-        .beat_return     (beat_return),
         .idle            (writeback_idle)
     );
 

@@ -7,7 +7,7 @@ module rxe_bank_credits (
     input  logic       descriptor_done,
     input  logic       ack_push,
     input  logic       ack_pop,
-    input  logic [6:0] beat_return,
+    input  logic [7:0] beat_return,
     output logic       hdr_credit,
     output logic [6:0] beat_credit,
     output logic       idle
@@ -45,7 +45,7 @@ module rxe_bank_credits (
             beat_pending_q <= 8'(BEAT_CREDITS);
         end else begin
             header_balance_q <= header_balance_q + {6'd0, descriptor_done} + {6'd0, ack_pop} - {6'd0, ack_push} - {6'd0, header_release};
-            beat_pending_q <= beat_pending_q + {1'b0, beat_return} - {1'b0, beat_release};
+            beat_pending_q <= beat_pending_q + beat_return - {1'b0, beat_release};
         end
     end
 

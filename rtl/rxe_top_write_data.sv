@@ -1,7 +1,7 @@
 // Write data path
 
 module rxe_top_write_data #(
-    parameter int W_BUFFER_DEPTH = 8
+    parameter int W_BUFFER_DEPTH = 16
 ) (
     input  logic                clk,
     input  logic                rst_n,
@@ -11,11 +11,11 @@ module rxe_top_write_data #(
     input  logic [3:0]          wb_beat_last,
     input  logic [3:0][511:0]   wb_beat_data,
 
-    output logic                beat_valid,
-    output logic                beat_last,
+    output logic [3:0]          beat_bank_valid,
     input  logic                tag_push,
     input  logic [6:0]          tag_data,
     input  logic                send_waiting,
+    input  logic                inject_load,
     input  logic                inject,
     input  logic [63:0]         inject_record,
     input  logic [2:0]          inject_lane,
@@ -46,7 +46,7 @@ module rxe_top_write_data #(
     endfunction
 
     // Capture the return bus
-    // Only the granted bank drives the bus and the others hold zero. The four are ORed in front of one register.
+    // At most one bank drives the bus in a cycle and the others hold zero. The four are ORed in front of one register.
     logic [3:0]   bank_valid_q;
     logic [3:0]   bank_last_q;
     logic [511:0] bus_data_q;
@@ -69,8 +69,34 @@ module rxe_top_write_data #(
         end
     end
 
+    logic         beat_valid;
+    logic         beat_last;
+
     assign beat_valid = |bank_valid_q;
     assign beat_last = |(bank_valid_q & bank_last_q);
+    assign beat_bank_valid = bank_valid_q;
+
+    // Hold granted completion records until their bus slot
+    // A record is loaded the cycle after its grant and leaves RETURN_CYCLES after
+    // it, and grants come at most every other cycle, so four entries suffice.
+    logic         record_empty;
+    logic         record_full;
+    logic [66:0]  record_head;
+
+    rxe_fifo #(
+        .WIDTH (67),
+        .DEPTH (4)
+    ) u_record_fifo (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (inject_load && payload_enable),
+        .push_data ({inject_lane, inject_record}),
+        .pop       (inject && payload_enable),
+        .pop_data  (record_head),
+        .empty     (record_empty),
+        .full      (record_full),
+        .count     ()
+    );
 
     // Beat tags in send order
     logic         tag_empty;
@@ -116,9 +142,9 @@ module rxe_top_write_data #(
                 east_wlast_q <= tag_head[6];
                 east_code_q <= (beat_last && tag_head[5:0] != 6'd0) ? {STROBE_LENGTH, tag_head[5:0]} : {STROBE_FULL, 6'd0};
             end else if (inject) begin
-                east_data_q <= {8{inject_record}};
+                east_data_q <= {8{record_head[63:0]}};
                 east_wlast_q <= 1'b1;
-                east_code_q <= {STROBE_LANE, 3'd0, inject_lane};
+                east_code_q <= {STROBE_LANE, 3'd0, record_head[66:64]};
             end
         end
     end
@@ -223,7 +249,7 @@ module rxe_top_write_data #(
     logic         busy_q;
 
     assign busy_next = (wb_beat_valid != 4'd0) || beat_valid || inject || send_waiting || east_valid_q
-                       || !buffer_empty || spare_valid_q || wvalid_q || !tag_empty;
+                       || !buffer_empty || spare_valid_q || wvalid_q || !tag_empty || !record_empty || inject_load;
 
     always_ff @(posedge clk) begin
         if (payload_enable) begin
@@ -232,6 +258,26 @@ module rxe_top_write_data #(
             end else begin
                 busy_q <= busy_next;
             end
+        end
+    end
+
+    // Check only after the first reset, because a random start state breaks every invariant
+    logic         checking_q;
+
+    initial checking_q = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking_q <= 1'b1;
+        end
+    end
+
+    // Check the record slots
+    always_ff @(posedge clk) begin
+        if (rst_n && checking_q && payload_enable) begin
+            assert (!(inject_load && record_full && !inject)) else $error("completion record queue overflow");
+            assert (!(inject && record_empty)) else $error("completion record slot with no record");
+            assert (!(inject && beat_valid)) else $error("completion record slot taken by a beat");
         end
     end
 

@@ -1,7 +1,7 @@
 // Writeback arbiter
 
 module rxe_wb_arbiter #(
-    parameter int W_BUFFER_DEPTH = 8
+    parameter int W_BUFFER_DEPTH = 16
 ) (
     input  logic                clk,
     input  logic                rst_n,
@@ -12,14 +12,18 @@ module rxe_wb_arbiter #(
     output logic [3:0]          wb_req_credit,
     output logic [3:0]          wb_send,
 
-    input  logic                beat_valid,
-    input  logic                beat_last,
+    input  logic [3:0]          in_valid,
+    input  logic                in_first,
+    input  logic                in_last,
+
+    input  logic [3:0]          beat_bank_valid,
     input  logic                w_pop,
     input  logic                w_pop_last,
     output logic                w_address_ready,
     output logic                tag_push,
     output logic [6:0]          tag_data,
     output logic                send_waiting,
+    output logic                inject_load,
     output logic                inject,
 
     output logic                marker_push,
@@ -53,6 +57,9 @@ module rxe_wb_arbiter #(
     localparam int QUEUE_DEPTH = 4;
     localparam int AW_DEPTH = 4;
     localparam int USED_BITS = $clog2(W_BUFFER_DEPTH + 1);
+    localparam int OPEN_BITS = $clog2(W_BUFFER_DEPTH + 2);
+    localparam int RETURN_CYCLES = 7;
+    localparam logic [3:0] STAGED_AGE = 4'd6;
 
     // Request queues
     // Requests are written into the queue registers from the bank pins on the free clock. The head can then be granted in the next cycle.
@@ -115,7 +122,7 @@ module rxe_wb_arbiter #(
     logic [6:0]         sends_left;
     logic [6:0]         part_left;
     logic [5:0]         send_bytes;
-    logic [3:0]         bursts_in_flight;
+    logic [6:0]         beats_sent;
     logic [USED_BITS-1:0] w_used;
     logic               split_pending;
     logic [51:0]        split_page;
@@ -133,6 +140,48 @@ module rxe_wb_arbiter #(
     logic [3:0]         wb_send_q;
     logic [3:0]         wb_req_credit_q;
     logic               cq_request_q;
+    logic [RETURN_CYCLES-1:0] cq_history;
+    logic               beat_valid;
+
+    assign beat_valid = (beat_bank_valid != 4'd0);
+
+    // Track the packet that each bank is being sent
+    // The beats of a packet reach the staging RAM of its bank a few cycles after
+    // broadcast. A packet still in broadcast whose header left STAGED_AGE cycles
+    // ago may be the one that the bank's request names, so only its beats already
+    // broadcast count as staged. A younger packet is never the requested one,
+    // because a bank takes more than STAGED_AGE cycles from header to request.
+    // These flip-flops run on the free clock, so that no broadcast is missed.
+    logic [3:0]         open_q;
+    logic [3:0][3:0]    age_q;
+    logic [3:0][6:0]    broadcast_beats_q;
+    logic [3:0]         unstaged_q;
+    logic [3:0][6:0]    staged_beats_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open_q <= '0;
+            age_q <= '0;
+            broadcast_beats_q <= '0;
+            unstaged_q <= '0;
+            staged_beats_q <= '0;
+        end else begin
+            for (int bank = 0; bank < 4; bank++) begin
+                if (in_valid[bank]) begin
+                    open_q[bank] <= !in_last;
+                end
+                if (in_valid[bank] && in_first) begin
+                    age_q[bank] <= 4'd1;
+                    broadcast_beats_q[bank] <= 7'd1;
+                end else begin
+                    age_q[bank] <= (age_q[bank] == 4'hf) ? 4'hf : age_q[bank] + 4'd1;
+                    broadcast_beats_q[bank] <= broadcast_beats_q[bank] + {6'd0, in_valid[bank]};
+                end
+                unstaged_q[bank] <= open_q[bank] && (age_q[bank] >= STAGED_AGE);
+                staged_beats_q[bank] <= broadcast_beats_q[bank];
+            end
+        end
+    end
 
     // Take the completion request one cycle late
     // The late copy cannot grant one record twice, because a grant blocks the next one for a cycle through inject_pending.
@@ -164,13 +213,39 @@ module rxe_wb_arbiter #(
         end
     end
 
+    // Count each bank's beats on their way back
+    // A beat sent while its bank's packet may still be unstaged can come late, and
+    // so can every later beat of that bank until it arrives. Every other beat
+    // arrives exactly RETURN_CYCLES after its send. A bank's late beats are always
+    // its newest, so an arrival retires a late one only when no other is open.
+    logic [3:0][OPEN_BITS-1:0] open_beats_q;
+    logic [3:0][OPEN_BITS-1:0] late_beats_q;
+    logic [3:0]         bank_late;
+    logic [3:0]         send_to;
+    logic               send_late;
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            bank_late[bank] = (late_beats_q[bank] != '0);
+        end
+    end
+
     // Decide the grant
-    // The bus may pass to another source in the cycle in which the last beat of the open bursts arrives.
+    // A bank's beats stay in send order on the bus, and beats that arrive on time
+    // stay in send order with every other source. A source may therefore be
+    // granted while no other bank owes a late beat. A completion record takes the
+    // bus slot RETURN_CYCLES after its grant, so it waits until no bank owes one.
+    // A packet whose first slot parity breaks from the packet before it in the
+    // same bank waits one cycle after a send to that bank, because its first read
+    // waits for its half of the staging RAM.
     logic               pick_cq;
     logic [1:0]         pick_bank;
     logic               w_room;
     logic               aw_room;
-    logic               bus_free;
+    logic               pick_late_free;
+    logic               pick_parity_wait;
+    logic               last_send_q;
+    logic [1:0]         last_send_bank_q;
     logic               grant_allowed;
     logic               grant;
     logic               grant_payload;
@@ -183,10 +258,10 @@ module rxe_wb_arbiter #(
     assign pick_cq = (pick_index == CQ_SOURCE);
     assign pick_bank = pick_index[1:0];
     assign w_room = (w_used < USED_BITS'(W_BUFFER_DEPTH));
-    assign bus_free = (bursts_in_flight == 4'd0) || (bursts_in_flight == 4'd1 && beat_valid && beat_last);
+    assign pick_late_free = pick_cq ? (bank_late == 4'd0) : ((bank_late & ~(4'd1 << pick_bank)) == 4'd0);
+    assign pick_parity_wait = !pick_cq && head[pick_bank][70] && last_send_q && (last_send_bank_q == pick_bank);
     assign grant_allowed = (sends_left == 7'd0) && !split_pending && !inject_pending && aw_room && !owed_limit;
-    assign grant = pick_valid && grant_allowed
-                   && (pick_cq ? (bus_free && w_room) : (bus_free || pick_bank == owner));
+    assign grant = pick_valid && grant_allowed && pick_late_free && !pick_parity_wait && (!pick_cq || w_room);
     assign grant_payload = grant && !pick_cq;
     assign cq_grant = grant && pick_cq;
     assign pick_address = head[pick_bank][57:0];
@@ -231,6 +306,18 @@ module rxe_wb_arbiter #(
     assign continue_send = (sends_left != 7'd0) && w_room;
     assign send_now = continue_send || (grant_payload && w_room);
     assign send_bank = grant_payload ? pick_bank : owner;
+
+    // Mark a beat late if its bank owes one, or if it may not be staged yet
+    logic [6:0]         send_index;
+
+    assign send_index = grant_payload ? 7'd0 : beats_sent;
+    assign send_late = bank_late[send_bank] || (unstaged_q[send_bank] && !(send_index < staged_beats_q[send_bank]));
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            send_to[bank] = send_now && (send_bank == 2'(bank));
+        end
+    end
     assign tag_push = send_now;
     assign tag_data = grant_payload ? {pick_first_beats == 7'd1, pick_bytes}
                                     : {part_left == 7'd1, send_bytes};
@@ -242,8 +329,18 @@ module rxe_wb_arbiter #(
                 sends_left <= 7'd0;
                 part_left <= 7'd0;
                 send_bytes <= 6'd0;
+                beats_sent <= 7'd0;
                 last_index <= CQ_SOURCE;
+                last_send_q <= 1'b0;
+                last_send_bank_q <= 2'd0;
             end else begin
+                last_send_q <= send_now;
+                last_send_bank_q <= send_bank;
+                if (grant_payload) begin
+                    beats_sent <= {6'd0, w_room};
+                end else if (continue_send) begin
+                    beats_sent <= beats_sent + 7'd1;
+                end
                 if (grant) begin
                     last_index <= pick_index;
                 end
@@ -280,24 +377,36 @@ module rxe_wb_arbiter #(
         end
     end
 
-    // Count buffer space and open bursts
+    // Count buffer space, open and late beats
     always_ff @(posedge clk) begin
         if (arbiter_enable) begin
             if (!rst_n) begin
                 w_used <= '0;
-                bursts_in_flight <= 4'd0;
-                inject_pending <= 1'b0;
+                open_beats_q <= '0;
+                late_beats_q <= '0;
+                cq_history <= '0;
                 marker_last <= 2'd3;
             end else begin
                 w_used <= w_used + USED_BITS'(send_now) + USED_BITS'(cq_grant) - USED_BITS'(w_pop);
-                bursts_in_flight <= bursts_in_flight + {3'd0, grant_payload} - {3'd0, beat_valid && beat_last};
-                inject_pending <= cq_grant;
+                for (int bank = 0; bank < 4; bank++) begin
+                    open_beats_q[bank] <= open_beats_q[bank] + OPEN_BITS'(send_to[bank])
+                                          - OPEN_BITS'(beat_bank_valid[bank]);
+                    late_beats_q[bank] <= late_beats_q[bank] + OPEN_BITS'(send_to[bank] && send_late)
+                                          - OPEN_BITS'(beat_bank_valid[bank] && bank_late[bank]
+                                                       && (open_beats_q[bank] == late_beats_q[bank]));
+                end
+                cq_history <= {cq_history[RETURN_CYCLES-2:0], cq_grant};
                 if (marker_push) begin
                     marker_last <= marker_pick;
                 end
             end
         end
     end
+
+    // Load the granted record in the next cycle and put it on the bus in its slot
+    assign inject_pending = cq_history[0];
+    assign inject_load = cq_history[0];
+    assign inject = cq_history[RETURN_CYCLES-1];
 
     // Queue write addresses
     logic               aw_push;
@@ -412,17 +521,19 @@ module rxe_wb_arbiter #(
     // Let W beats of a burst leave only after its address
     // AXI4 allows write data ahead of its address, but many fabrics stall on it. Every burst therefore waits for its AW handshake,
     // which is counted a cycle late so that axi_awready drives a single flip-flop here.
+    localparam int AHEAD_BITS = $clog2(W_BUFFER_DEPTH + AW_DEPTH + 4);
+
     logic               aw_accepted_q;
-    logic [3:0]         addresses_ahead;
+    logic [AHEAD_BITS-1:0] addresses_ahead;
 
     always_ff @(posedge clk) begin
         if (arbiter_enable) begin
             if (!rst_n) begin
                 aw_accepted_q <= 1'b0;
-                addresses_ahead <= 4'd0;
+                addresses_ahead <= '0;
             end else begin
                 aw_accepted_q <= awvalid_q && axi_awready;
-                addresses_ahead <= addresses_ahead + {3'd0, aw_accepted_q} - {3'd0, w_pop_last};
+                addresses_ahead <= addresses_ahead + AHEAD_BITS'(aw_accepted_q) - AHEAD_BITS'(w_pop_last);
             end
         end
     end
@@ -501,11 +612,11 @@ module rxe_wb_arbiter #(
     logic               requests_queued_q;
 
     assign requests_next = (wb_req_valid != 4'd0) || (queue_empty != 4'hf);
-    assign send_next = requests_next || (sends_left != 7'd0) || (bursts_in_flight != 4'd0) || beat_valid
-                       || inject_pending || cq_request_q;
+    assign send_next = requests_next || (sends_left != 7'd0) || (open_beats_q != '0) || beat_valid
+                       || (cq_history != '0) || cq_request_q;
     assign other_next = split_pending || (w_used != '0) || !aw_fifo_empty || aw_spare_valid_q || awvalid_q
                         || aw_accepted_q || (bursts_granted != bursts_done_q) || b_valid_q
-                        || (axi_bvalid && bready_q) || (addresses_ahead != 4'd0);
+                        || (axi_bvalid && bready_q) || (addresses_ahead != '0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -519,10 +630,9 @@ module rxe_wb_arbiter #(
         end
     end
 
-    assign w_address_ready = (addresses_ahead != 4'd0);
+    assign w_address_ready = (addresses_ahead != '0);
     assign wb_send = wb_send_q;
     assign wb_req_credit = wb_req_credit_q;
-    assign inject = inject_pending;
     assign cq_write_open = cq_open;
     assign bursts_done = bursts_done_q;
     assign axi_awaddr = {aw_q[65:8], 6'd0};
@@ -536,5 +646,46 @@ module rxe_wb_arbiter #(
     assign marker_waiting = (marker_head != 4'd0);
     assign send_busy = send_busy_q;
     assign busy = busy_q;
+
+    // Check only after the first reset, because a random start state breaks every invariant
+    logic         checking_q;
+
+    initial checking_q = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking_q <= 1'b1;
+        end
+    end
+
+    // Check that every beat sent on time arrives on time, and that the bus carries one source at a time
+    logic [3:0][RETURN_CYCLES-1:0] on_time_history;
+    logic [4:0]         bus_sources;
+
+    assign bus_sources = {inject, beat_bank_valid};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            on_time_history <= '0;
+        end else begin
+            for (int bank = 0; bank < 4; bank++) begin
+                on_time_history[bank] <= {on_time_history[bank][RETURN_CYCLES-2:0], send_to[bank] && !send_late};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && checking_q) begin
+            assert ((bus_sources & (bus_sources - 5'd1)) == 5'd0)
+                else $error("two sources on the return bus");
+            for (int bank = 0; bank < 4; bank++) begin
+                assert (!on_time_history[bank][RETURN_CYCLES-1] || beat_bank_valid[bank])
+                    else $error("bank %0d beat late after an on-time send", bank);
+                assert (!beat_bank_valid[bank] || on_time_history[bank][RETURN_CYCLES-1]
+                        || (bank_late[bank] && open_beats_q[bank] == late_beats_q[bank]))
+                    else $error("bank %0d beat early or unmatched", bank);
+            end
+        end
+    end
 
 endmodule

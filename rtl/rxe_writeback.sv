@@ -19,16 +19,18 @@ module rxe_writeback (
     output logic         wb_beat_last,
     output logic [511:0] wb_beat_data,
     input  logic         read_allowed,
-    input  logic [7:0]   staged_beats,
+    input  logic         release_allowed,
     output logic         read_enable,
+    output logic         read_first,
+    output logic [7:0]   read_start,
     output logic         read_last,
-    output logic         skip_enable,
-    output logic [6:0]   skip_beats,
+    output logic         release_enable,
+    output logic [7:0]   release_slot,
     input  logic         read_data_valid,
     input  logic         read_data_last,
     input  logic [511:0] read_data,
+    output logic         read_data_take,
     output logic         descriptor_done,
-    output logic [6:0]   beat_return,
     output logic         idle
 );
 
@@ -69,14 +71,19 @@ module rxe_writeback (
     logic        send_request;
 
     logic        segment_push;
-    logic [6:0]  segment_push_data;
+    logic [13:0] segment_push_data;
     logic        segment_pop;
-    logic [6:0]  segment_head;
+    logic [13:0] segment_head;
     logic        segment_empty;
     logic        segment_full;
-    logic        segment_skip;
     logic [5:0]  segment_last_beat;
     logic        send_available;
+    logic [7:0]  push_slot_q;
+    logic        drop_parity_q;
+    logic [6:0]  descriptor_beats;
+    logic [2:0]  due_q;
+    logic [7:0]  due_owed_q;
+    logic        due_available;
 
     // Build entries
     assign descriptor_kind = desc_init ? KIND_INIT : (desc_place ? KIND_PLACE : KIND_DROP);
@@ -97,7 +104,6 @@ module rxe_writeback (
         case (head_kind)
             KIND_PLACE: head_taken = head_valid && credit_available && !segment_full;
             KIND_MARKER: head_taken = head_valid && credit_available;
-            KIND_DROP: head_taken = head_valid && !segment_full;
             default: head_taken = head_valid;
         endcase
     end
@@ -156,18 +162,39 @@ module rxe_writeback (
         end
     end
 
+    // Flag a placed packet whose first slot parity breaks from the packet placed before it
+    // The top then leaves a cycle between the two packets' beats, because the first read
+    // of this packet waits for its half of the staging RAM.
     always_ff @(posedge clk) begin
         if (send_request) begin
-            wb_req <= {head_kind == KIND_MARKER, 1'b0, head_entry[69:0]};
+            wb_req <= {head_kind == KIND_MARKER, drop_parity_q && (head_kind == KIND_PLACE), head_entry[69:0]};
         end
     end
 
-    // Queue the staged segments in packet order
-    assign segment_push = head_taken && ((head_kind == KIND_PLACE) || (head_kind == KIND_DROP));
-    assign segment_push_data = {head_kind == KIND_DROP, head_entry[63:58]};
+    // Place each packet's beats after those of every packet before it
+    // Dropped packets take slots but no segment. The first read of the next placed
+    // packet passes over their slots, so no read ever waits for a skip.
+    assign descriptor_beats = {1'b0, head_entry[63:58]} + 7'd1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            push_slot_q <= 8'd0;
+            drop_parity_q <= 1'b0;
+        end else if (head_taken && (head_kind == KIND_PLACE)) begin
+            push_slot_q <= push_slot_q + {1'b0, descriptor_beats};
+            drop_parity_q <= 1'b0;
+        end else if (head_taken && (head_kind == KIND_DROP)) begin
+            push_slot_q <= push_slot_q + {1'b0, descriptor_beats};
+            drop_parity_q <= drop_parity_q ^ descriptor_beats[0];
+        end
+    end
+
+    // Queue the placed segments in packet order
+    assign segment_push = head_taken && (head_kind == KIND_PLACE);
+    assign segment_push_data = {push_slot_q, head_entry[63:58]};
 
     rxe_fifo #(
-        .WIDTH (7),
+        .WIDTH (14),
         .DEPTH (SEGMENT_DEPTH)
     ) u_segments (
         .clk       (clk),
@@ -181,17 +208,19 @@ module rxe_writeback (
         .count     ()
     );
 
-    assign segment_skip = segment_head[6];
     assign segment_last_beat = segment_head[5:0];
 
-    // Read a placed beat for each send, or skip a dropped packet once all its beats are written
+    // Read a placed beat for each send
     assign send_available = (owed_q != 8'd0) || send;
-    assign read_enable = !segment_empty && !segment_skip && send_available && read_allowed;
+    assign read_enable = !segment_empty && send_available && read_allowed;
+    assign read_first = (beat_index_q == 6'd0);
+    assign read_start = segment_head[13:6];
     assign read_last = (beat_index_q == segment_last_beat);
-    assign skip_enable = !segment_empty && segment_skip && (staged_beats > {2'd0, segment_last_beat});
-    assign skip_beats = {1'b0, segment_last_beat} + 7'd1;
-    assign segment_pop = skip_enable || (read_enable && read_last);
-    assign beat_return = skip_enable ? skip_beats : {6'd0, read_enable};
+    assign segment_pop = read_enable && read_last;
+
+    // Free the slots of dropped packets that no placed packet follows
+    assign release_slot = push_slot_q;
+    assign release_enable = segment_empty && release_allowed;
 
     // Count sends and beats
     always_ff @(posedge clk) begin
@@ -206,21 +235,38 @@ module rxe_writeback (
         end
     end
 
+    // Return each beat four cycles after its send, or later if its read came late
+    // A read waits at most one cycle for its half when its beat is staged, so the
+    // top can count on the four cycles for every beat that it knows to be staged.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            due_q <= 3'd0;
+            due_owed_q <= 8'd0;
+        end else begin
+            due_q <= {due_q[1:0], send};
+            due_owed_q <= due_owed_q + {7'd0, due_q[2]} - {7'd0, read_data_take};
+        end
+    end
+
+    assign due_available = due_q[2] || (due_owed_q != 8'd0);
+    assign read_data_take = read_data_valid && due_available;
+
     // Register the return beat, driving zeros between beats for the OR bus
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wb_beat_valid <= 1'b0;
             wb_beat_last <= 1'b0;
         end else begin
-            wb_beat_valid <= read_data_valid;
-            wb_beat_last <= read_data_valid && read_data_last;
+            wb_beat_valid <= read_data_take;
+            wb_beat_last <= read_data_take && read_data_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        wb_beat_data <= read_data_valid ? read_data : 512'd0;
+        wb_beat_data <= read_data_take ? read_data : 512'd0;
     end
 
-    assign idle = queue_empty && segment_empty && (owed_q == 8'd0) && !wb_req_valid && !wb_beat_valid;
+    assign idle = queue_empty && segment_empty && (owed_q == 8'd0) && (due_q == 3'd0) && (due_owed_q == 8'd0)
+                  && !wb_req_valid && !wb_beat_valid;
 
 endmodule

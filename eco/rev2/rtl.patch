@@ -1,6 +1,6 @@
 --- a/rtl/rxe_wb_arbiter.sv
 +++ b/rtl/rxe_wb_arbiter.sv
-@@ -28,6 +28,7 @@
+@@ -32,6 +32,7 @@
      output logic                marker_waiting,
      input  logic                marker_ready,
      input  logic                cq_request,
@@ -8,7 +8,7 @@
      input  logic [57:0]         cq_address,
      output logic                cq_grant,
      output logic                cq_write_open,
-@@ -50,6 +51,7 @@
+@@ -54,6 +55,7 @@
  
      localparam int SOURCES = 5;
      localparam logic [2:0] CQ_SOURCE = 3'd4;
@@ -16,11 +16,15 @@
      localparam int QUEUE_DEPTH = 4;
      localparam int AW_DEPTH = 4;
      localparam int USED_BITS = $clog2(W_BUFFER_DEPTH + 1);
-@@ -133,23 +135,28 @@
+@@ -140,6 +142,7 @@
      logic [3:0]         wb_send_q;
      logic [3:0]         wb_req_credit_q;
      logic               cq_request_q;
 +    logic               cq_priority_q;
+     logic [RETURN_CYCLES-1:0] cq_history;
+     logic               beat_valid;
+ 
+@@ -185,20 +188,24 @@
  
      // Take the completion request one cycle late
      // The late copy cannot grant one record twice, because a grant blocks the next one for a cycle through inject_pending.
@@ -46,10 +50,10 @@
  
      always_comb begin
          pick_valid = 1'b0;
-@@ -244,7 +251,8 @@
-                 send_bytes <= 6'd0;
-                 last_index <= CQ_SOURCE;
-             end else begin
+@@ -341,7 +348,8 @@
+                 end else if (continue_send) begin
+                     beats_sent <= beats_sent + 7'd1;
+                 end
 -                if (grant) begin
 +                // Leave the round robin where it was on a priority grant, so the banks keep their turns
 +                if (grant && !cq_priority_q) begin
@@ -66,7 +70,7 @@
  
      rxe_wb_arbiter #(
          .W_BUFFER_DEPTH (W_BUFFER_DEPTH)
-@@ -376,6 +377,7 @@
+@@ -379,6 +380,7 @@
          .marker_waiting (marker_waiting),
          .marker_ready   (marker_ready),
          .cq_request     (cq_request),
@@ -74,7 +78,7 @@
          .cq_address     (cq_address),
          .cq_grant       (cq_grant),
          .cq_write_open  (cq_write_open),
-@@ -432,7 +434,6 @@
+@@ -435,7 +437,6 @@
      logic [15:0]  cq_consumer;
      logic         writer_running;
      logic [15:0]  producer;
