@@ -247,16 +247,24 @@ module rxe_cpl_queue (
     logic [15:0]  size_mask;
     logic         ring_room;
     logic         head_eligible;
+    logic         stopping;
 
     assign size_mask = 16'hffff >> (5'd16 - active_size);
     assign ring_room = (next_producer != (cfg_consumer & size_mask));
     assign head_eligible = !prefetch_empty && (head_index != release_index);
-    assign cq_request = running && head_eligible && ring_room;
+    assign stopping = base_event || ring_reset;
+
+    // Drop the request in a cycle that stops the writer
+    // The arbiter can grant its registered copy in the next cycle, when the writer
+    // has stopped and a base write has already moved the ring.
+    assign cq_request = running && !stopping && head_eligible && ring_room;
 
     // Restart on a base write once no completion write is open
+    // The request stays low while the writer waits, so no grant can come in this
+    // cycle or the next, and cq_write_open covers the record granted before the stop.
     logic         apply_now;
 
-    assign apply_now = apply_pending && !cq_write_open && !ring_reset && !base_event;
+    assign apply_now = apply_pending && !cq_write_open && !stopping;
 
     always_ff @(posedge clk) begin
         if (completion_enable) begin
