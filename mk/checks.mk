@@ -6,6 +6,15 @@ CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
 CHECKS_NAMES := reset-x scan-shift scan-false hierarchy-timing targets idle-power
 CHECKS_PINNED ?= taskset -c 12-14
 
+# Final files of each level, and the folder of the results
+# A revision's release step names its own folders and keeps the base's
+# results. The RTL that reset-x, the probe bench of check-targets and the
+# recording of check-idle-power simulate is the checkout's, that is the base's.
+CHECKS_BANK_FINAL ?= build/rxe_bank
+CHECKS_TOP_FINAL ?= build/kagu_rxe
+CHECKS_RESULTS ?= $(CHECKS_BUILD)
+CHECKS_FILES := CHECK_BANK_FINAL=$(CHECKS_BANK_FINAL) CHECK_TOP_FINAL=$(CHECKS_TOP_FINAL) CHECK_RESULTS=$(CHECKS_RESULTS)
+
 # Liberty of every flavour at the typical corner, and the LEF of each flavour
 CHECKS_LIBERTY := $(foreach vt,LVT RVT SLVT, \
   $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -21,14 +30,14 @@ CHECKS_LEF := $(foreach vt,L R SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 # A check fails with the name of a final file that is missing or older than
 # its level's 6_final.odb, and never falls back to an earlier stage.
 checks: $(CHECKS_CELLS)
-	@mkdir -p $(CHECKS_BUILD)
+	@mkdir -p $(CHECKS_RESULTS)
 	@passed=0; failed=0; \
 	for name in $(CHECKS_NAMES); do \
-	  echo "Running check-$$name, log $(CHECKS_BUILD)/$$name.log"; \
-	  if $(MAKE) --no-print-directory check-$$name > $(CHECKS_BUILD)/$$name.log 2>&1; then \
+	  echo "Running check-$$name on $(CHECKS_BANK_FINAL) and $(CHECKS_TOP_FINAL), log $(CHECKS_RESULTS)/$$name.log"; \
+	  if $(MAKE) --no-print-directory check-$$name > $(CHECKS_RESULTS)/$$name.log 2>&1; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; tail -n 15 $(CHECKS_BUILD)/$$name.log; \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -n 15 $(CHECKS_RESULTS)/$$name.log; \
 	  fi; \
 	  echo "$$verdict  check-$$name"; \
 	done; \
@@ -51,33 +60,33 @@ $(CHECKS_CELLS): $(CHECKS_LIBERTY) $(CHECKS_LEF)
 # No control output unknown after reset, on the RTL and on the final netlists
 check-reset-x: $(CHECKS_CELLS)
 	@status=0; \
-	$(CHECKS_PINNED) python3 scripts/check_reset_x.py || status=1; \
-	$(CHECKS_PINNED) python3 scripts/check_reset_x.py --final || status=1; \
+	$(CHECKS_FILES) $(CHECKS_PINNED) python3 scripts/check_reset_x.py || status=1; \
+	$(CHECKS_FILES) $(CHECKS_PINNED) python3 scripts/check_reset_x.py --final || status=1; \
 	exit $$status
 
 # Every chain of each level shifts intact
 check-scan-shift: $(CHECKS_CELLS)
-	$(CHECKS_PINNED) python3 scripts/check_scan_shift.py
+	$(CHECKS_FILES) $(CHECKS_PINNED) python3 scripts/check_scan_shift.py
 
 # No cell reads a scan input with scan_en and test_mode low, the proof of the
 # functional constraints' cut on the core chains' scan inputs
 # (--free shows it failing with the scan controls left free)
 check-scan-false: $(CHECKS_CELLS)
-	$(CHECKS_PINNED) python3 scripts/check_scan_false.py
+	$(CHECKS_FILES) $(CHECKS_PINNED) python3 scripts/check_scan_false.py
 
 # Flat timing and clock skew across the hierarchy, one corner a session
 check-hierarchy-timing:
-	$(CHECKS_PINNED) python3 scripts/check_hierarchy_timing.py
+	$(CHECKS_FILES) $(CHECKS_PINNED) python3 scripts/check_hierarchy_timing.py
 
 # Utilization, aspect, channels, SLVT share and both latencies
 check-targets:
-	$(CHECKS_PINNED) openroad -python -no_splash -exit scripts/check_targets.py
+	$(CHECKS_FILES) $(CHECKS_PINNED) openroad -python -no_splash -exit scripts/check_targets.py
 
 # Idle over workload power of the standard cells
 # The bench records the top's inputs on the RTL, and Icarus replays them on
 # both levels' final netlists with the kit's own cell models.
 check-idle-power:
-	$(CHECKS_PINNED) python3 scripts/check_idle_power.py
+	$(CHECKS_FILES) $(CHECKS_PINNED) python3 scripts/check_idle_power.py
 
 # Ready select units against a base commit, outside CI and the final checks
 # Both targets must fail with FAULT=tests/cases/faults/w_data_taken_unselected.patch.

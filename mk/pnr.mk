@@ -100,7 +100,8 @@ views-bank:
 
 .PHONY: bank-view
 bank-view:
-	$(call bank_step,flow/views.tcl,views_$(VIEW_SOURCE)_$(CORNERS),CORNERS=$(CORNERS) VIEW_SOURCE=$(VIEW_SOURCE))
+	$(call bank_step,flow/views.tcl,views_$(VIEW_SOURCE)_$(CORNERS),CORNERS=$(CORNERS) VIEW_SOURCE=$(VIEW_SOURCE) \
+	  VIEW_BUILD=$(BANK_BUILD))
 
 # Layout picture of the latest database
 picture-bank:

@@ -13,9 +13,12 @@ import time
 sys.dont_write_bytecode = True
 import check_annotation
 
-BUILD = pathlib.Path("build/checks/hierarchy_timing")
+BUILD = pathlib.Path(os.environ.get("CHECK_RESULTS", "build/checks")) / "hierarchy_timing"
 SESSION = "scripts/check_hierarchy_timing.tcl"
 LEVELS = ["kagu_rxe", "rxe_bank"]
+# Final files of each level, the base's unless make names a revision's
+FINAL = {"kagu_rxe": os.environ.get("CHECK_TOP_FINAL", "build/kagu_rxe"),
+         "rxe_bank": os.environ.get("CHECK_BANK_FINAL", "build/rxe_bank")}
 CORNERS = ["ss", "ff"]
 MODES = ["func", "shift"]
 SKEW_LIMIT_PS = 100.0
@@ -36,9 +39,9 @@ def fail(reason):
 
 def final_inputs(level):
     """A level's final netlist and SPEF, unless given, each no older than the database."""
-    database = pathlib.Path(f"build/{level}/6_final.odb")
-    netlist = pathlib.Path(netlists.get(level, f"build/{level}/6_final.v"))
-    spef = spefs.get(level, f"build/{level}/6_final.spef")
+    database = pathlib.Path(f"{FINAL[level]}/6_final.odb")
+    netlist = pathlib.Path(netlists.get(level, f"{FINAL[level]}/6_final.v"))
+    spef = spefs.get(level, f"{FINAL[level]}/6_final.spef")
     spef = None if spef == "none" else pathlib.Path(spef)
     problems = [f"{path} is missing" for path in (netlist, spef) if path is not None and not path.exists()]
     for path, option in ((netlist, netlists), (spef, spefs)):
@@ -53,9 +56,9 @@ def final_inputs(level):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
-                    help="a level's netlist in place of build/LEVEL/6_final.v")
+                    help="a level's netlist in place of its final 6_final.v")
 parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
-                    help="a level's SPEF in place of build/LEVEL/6_final.spef, or none for ideal wires")
+                    help="a level's SPEF in place of its final 6_final.spef, or none for ideal wires")
 parser.add_argument("--corner", action="append", choices=CORNERS, help="time only this corner")
 parser.add_argument("--mode", action="append", choices=MODES, help="time only this mode")
 parser.add_argument("--build", default=str(BUILD), help="build folder")

@@ -14,7 +14,7 @@ import sys
 sys.dont_write_bytecode = True
 import check_annotation
 
-BUILD = pathlib.Path("build/checks/idle_power")
+BUILD = pathlib.Path(os.environ.get("CHECK_RESULTS", "build/checks")) / "idle_power"
 SESSION = "scripts/check_idle_power.tcl"
 RECORDER = "tests/cases/power_tb.sv"
 REPLAY = "tests/cases/power_replay_tb.sv"
@@ -23,6 +23,9 @@ FLIP_FLOPS = "tests/cases/asap7_flip_flops.sv"
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 LEVELS = ["kagu_rxe", "rxe_bank"]
+# Final files of each level, the base's unless make names a revision's
+FINAL = {"kagu_rxe": os.environ.get("CHECK_TOP_FINAL", "build/kagu_rxe"),
+         "rxe_bank": os.environ.get("CHECK_BANK_FINAL", "build/rxe_bank")}
 BANKS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
 SCOPE = "power_replay_tb/dut"
 TESTS = ["workload", "idle"]
@@ -60,9 +63,9 @@ def fail(reason):
 
 def final_inputs(level):
     """A level's final netlist and SPEF, unless given, each no older than the database."""
-    database = pathlib.Path(f"build/{level}/6_final.odb")
-    netlist = pathlib.Path(netlists.get(level, f"build/{level}/6_final.v"))
-    spef = spefs.get(level, f"build/{level}/6_final.spef")
+    database = pathlib.Path(f"{FINAL[level]}/6_final.odb")
+    netlist = pathlib.Path(netlists.get(level, f"{FINAL[level]}/6_final.v"))
+    spef = spefs.get(level, f"{FINAL[level]}/6_final.spef")
     spef = None if spef == "none" else pathlib.Path(spef)
     problems = [f"{path} is missing" for path in (netlist, spef) if path is not None and not path.exists()]
     for path, option in ((netlist, netlists), (spef, spefs)):
@@ -168,9 +171,9 @@ def compare(reference, netlist, from_ps, to_ps):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
-                    help="a level's netlist in place of build/LEVEL/6_final.v")
+                    help="a level's netlist in place of its final 6_final.v")
 parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
-                    help="a level's SPEF in place of build/LEVEL/6_final.spef, or none for pin loads alone")
+                    help="a level's SPEF in place of its final 6_final.spef, or none for pin loads alone")
 parser.add_argument("--rtl-commit", metavar="COMMIT",
                     help="record the stimulus on the RTL of this commit, from which the netlists were synthesized")
 parser.add_argument("--cycles", type=int, default=WINDOW_CYCLES, help="clk cycles in each window")

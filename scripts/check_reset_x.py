@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import subprocess
 import sys
@@ -10,7 +11,10 @@ import sys
 BENCH = "tests/cases/reset_x_tb.sv"
 CLOCK_GATES = "tests/cases/asap7_clock_gates.sv"
 CELLS = "build/checks/cells/asap7_cells.v"
-BUILD = pathlib.Path("build/checks/reset_x")
+BUILD = pathlib.Path(os.environ.get("CHECK_RESULTS", "build/checks")) / "reset_x"
+# Final files of each level, the base's unless make names a revision's
+FINAL = {"kagu_rxe": os.environ.get("CHECK_TOP_FINAL", "build/kagu_rxe"),
+         "rxe_bank": os.environ.get("CHECK_BANK_FINAL", "build/rxe_bank")}
 TIME_LIMIT_S = 600
 
 
@@ -21,7 +25,7 @@ def fail(reason):
 
 def final_netlists():
     """The flow's final netlists of the top and of the bank."""
-    netlists = [f"build/{level}/6_final.v" for level in ("kagu_rxe", "rxe_bank")]
+    netlists = [f"{FINAL[level]}/6_final.v" for level in ("kagu_rxe", "rxe_bank")]
     missing = [path for path in netlists if not pathlib.Path(path).exists()]
     if missing:
         fail(f"{' and '.join(missing)} {'is' if len(missing) == 1 else 'are'} missing, so the final netlists cannot be simulated")

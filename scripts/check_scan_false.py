@@ -24,15 +24,18 @@
 # must fail, since the scan flip-flops then read their scan inputs.
 
 import argparse
+import os
 import pathlib
 import re
 import subprocess
 import sys
 
-BUILD = pathlib.Path("build/checks/scan_false")
+BUILD = pathlib.Path(os.environ.get("CHECK_RESULTS", "build/checks")) / "scan_false"
 CELLS = "build/checks/cells/asap7_cells.v"
 CLOCK_GATES = "tests/cases/asap7_clock_gates.sv"
-NETLISTS = {"rxe_bank": "build/rxe_bank/6_final.v", "kagu_rxe": "build/kagu_rxe/6_final.v"}
+# Final netlist of each level, the base's unless make names a revision's
+NETLISTS = {"rxe_bank": os.environ.get("CHECK_BANK_FINAL", "build/rxe_bank") + "/6_final.v",
+            "kagu_rxe": os.environ.get("CHECK_TOP_FINAL", "build/kagu_rxe") + "/6_final.v"}
 BANK = "rxe_bank"
 BANKS = 4
 CORE_CHAINS = 8

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import random
 import re
@@ -10,11 +11,14 @@ import subprocess
 import sys
 import threading
 
-BUILD = pathlib.Path("build/checks/scan_shift")
+BUILD = pathlib.Path(os.environ.get("CHECK_RESULTS", "build/checks")) / "scan_shift"
 CELLS = "build/checks/cells/asap7_cells.v"
 CLOCK_GATES = "tests/cases/asap7_clock_gates.sv"
 DESCRIPTIONS = {"kagu_rxe": "design.json", "rxe_bank": "designs/rxe_bank.json"}
 CHAINS = {"kagu_rxe": 9, "rxe_bank": 8}
+# Final files of each level, the base's unless make names a revision's
+FINAL = {"kagu_rxe": os.environ.get("CHECK_TOP_FINAL", "build/kagu_rxe"),
+         "rxe_bank": os.environ.get("CHECK_BANK_FINAL", "build/rxe_bank")}
 BANK = "rxe_bank"
 CHECK_BITS = 256
 SHIFT_PERIOD_NS = 10.0
@@ -191,8 +195,8 @@ def description(level):
 
 def find_netlist(level):
     """The flow's final netlist, or the one given for the level, with the reason when it can't be read."""
-    netlist = pathlib.Path(given.get(level, f"build/{level}/6_final.v"))
-    database = pathlib.Path(f"build/{level}/6_final.odb")
+    netlist = pathlib.Path(given.get(level, f"{FINAL[level]}/6_final.v"))
+    database = pathlib.Path(f"{FINAL[level]}/6_final.odb")
     if not netlist.exists():
         return netlist, None, f"{netlist} is missing"
     if level not in given and (not database.exists() or netlist.stat().st_mtime < database.stat().st_mtime):
@@ -407,9 +411,9 @@ def check_level(level, bank_chains=None, bank_netlist=None):
 parser = argparse.ArgumentParser()
 parser.add_argument("levels", nargs="*", default=["rxe_bank", "kagu_rxe"])
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
-                    help="a level's netlist in place of build/LEVEL/6_final.v")
+                    help="a level's netlist in place of its final 6_final.v")
 parser.add_argument("--build", default=str(BUILD), help="build folder")
-parser.add_argument("--rtl-netlist", default="build/kagu_rxe/1_synth.v",
+parser.add_argument("--rtl-netlist", default=f"{FINAL['kagu_rxe']}/1_synth.v",
                     help="the top's synthesized netlist, whose bank links the layout must keep")
 arguments = parser.parse_args()
 rtl_netlist = arguments.rtl_netlist

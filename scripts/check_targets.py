@@ -21,7 +21,10 @@ LATENCIES = {"latency_cycles": ("header to AW", 11),
 REACK = "drop_latency_cycles"
 BANK = "rxe_bank"
 TOP_FLOORPLAN = pathlib.Path("doc/floorplan_top.rst")
-BENCH_BUILD = pathlib.Path("build/checks/targets/bench")
+BENCH_BUILD = pathlib.Path(os.environ.get("CHECK_RESULTS", "build/checks")) / "targets" / "bench"
+# Final database of each level, the base's unless make names a revision's
+FINAL = {"kagu_rxe": os.environ.get("CHECK_TOP_FINAL", "build/kagu_rxe"),
+         BANK: os.environ.get("CHECK_BANK_FINAL", "build/rxe_bank")}
 BENCH_TIME_LIMIT_S = 600
 
 # The bench that sign-off runs may not reach inside its design, so the discard decision is counted by a wrapper
@@ -39,7 +42,7 @@ def report(name, passed, detail):
 
 
 def final_database(level):
-    path = pathlib.Path(given.get(level, f"build/{level}/6_final.odb"))
+    path = pathlib.Path(given.get(level, f"{FINAL[level]}/6_final.odb"))
     return path, path.stem
 
 

@@ -67,8 +67,8 @@ reason = "the held copy stays stable from its request until the acknowledge retu
 # Scan data in functional mode
 # The functional constraints cut the core scan inputs, which makes them
 # asynchronous there. Nothing captures them while scan_en is low, which
-# make check-scan-false shows on the base's final netlists of both levels;
-# it reads only the base, and has not been run on this revision's netlists.
+# make check-scan-false shows on the final netlists of both levels. make
+# signoff runs it on this revision's, where it has not been run yet.
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]

@@ -136,9 +136,9 @@ and the ECO revisions' equivalence proofs need Debian's `z3`.
 | `make synth-bank`, `make synth-top` | each level's netlist |
 | `make place-bank`, `make cts-bank`, `make groute-bank`, `make route-bank`, `make final-bank`, `make views-bank` | the bank's flow by stage, the global route (`5_1_global_route`) and the detailed route as stages of their own; `final-bank` fills the rows (`6_1_fill`), runs the timing ECO and routes again (`flow/eco.tcl`, `6_2_eco`), then swaps flavors in place (`flow/eco_swap.tcl`, `6_final`) |
 | `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top's flow by stage, which stops on bank views without their input slew limit (`make views-bank` writes them again); `TOP_DROUTE_ITERATIONS` bounds the detailed route (run `top-11` used 5 and ended with 5 markers); `final-top` fills the rows (`fill-top`, `6_1_fill`), aligns the regions' clock arrivals (`clock-eco-top`, `flow/top_clock_eco.tcl`, `6_1_clock`), runs the timing ECO and routes again in up to three rounds (`eco-top`, `flow/top_eco.tcl`, `6_2_eco`, then `eco2-top`, `6_3_eco`, and `eco3-top`, `6_4_eco`, each on the round before's routed wires; `TOP_ECO_ROUNDS` of 1, 2 or 3 (the default, as in run `top-14`) picks the last), then writes `6_final`; `make eco-plan-top` stops the ECO after its global route |
-| `make checks` | the project's own checks of the targets that sign-off does not measure, and `check-scan-false`, the proof of the functional mode's cut on the core scan inputs |
+| `make checks` | the project's own checks of the targets that sign-off does not measure, and `check-scan-false`, the proof of the functional mode's cut on the core scan inputs, on the base's final files or on the folders that `CHECKS_BANK_FINAL` and `CHECKS_TOP_FINAL` name (a revision's), with results in `CHECKS_RESULTS` |
 | `make check-ready-select`, `make check-ready-traces` | the proof of the ready select change against commit `3c43e5f` (`READY_BASE`), and the comparison of every output in every cycle of every bench run with that commit; `FAULT` names a patch that each must catch (outside CI) |
-| `make signoff` | every level from its netlist to GDS, each level's whole sign-off, then the own checks (hours, outside CI) |
+| `make signoff` | every level of the base from its netlist to GDS, its whole sign-off and the own checks, then the same for revision 1's bank and top and revision 2's top, each an ECO on the base's final databases (hours, outside CI). A verdict other than SIGNOFF PASS, or a failing check, fails the run |
 | `make handoff` | writes each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff`, for the base and each revision's build folder (`HANDOFF_VARIANTS`) |
 
 Every stage saves its database in `build/LEVEL/` and restarts from the one
