@@ -61,6 +61,7 @@ module rxe_rx_steer (
     logic [3:0]   wake_q;
     logic [3:0]   in_valid_q;
     logic         init_pending;
+    logic [1:0]   headers_ahead;
     logic [1:0]   init_bank;
     logic [9:0]   init_flow_q;
     logic [23:0]  init_psn_q;
@@ -107,7 +108,8 @@ module rxe_rx_steer (
     logic [1:0]   target_bank;
     logic [127:0] init_header;
 
-    assign init_go = !steer_in_packet && init_pending && (header_credits[init_bank] != 5'd0);
+    assign init_go = !steer_in_packet && init_pending && (headers_ahead == 2'd0)
+                     && (header_credits[init_bank] != 5'd0);
     assign packet_go = !steer_in_packet && !init_go && head_valid
                        && (header_credits[head_bank] != 5'd0)
                        && (beat_credits[head_bank] >= {1'b0, head_beats});
@@ -185,19 +187,30 @@ module rxe_rx_steer (
     end
 
     // Hold a flow-init command until it is broadcast
+    // The command waits behind every header that is in the skid buffer when
+    // it arrives, because those packets may belong to its flow. A header taken
+    // at rx_ in the same cycle is not counted, so that no path runs from the
+    // port to the count.
     logic         init_pending_next;
     logic [1:0]   init_bank_next;
+    logic [1:0]   skid_headers;
+    logic [1:0]   headers_ahead_next;
 
     assign init_pending_next = init_request || (init_pending && !init_go);
     assign init_bank_next = init_request ? flow_bank(init_flow) : init_bank;
+    assign skid_headers = {1'b0, head_valid && !steer_in_packet} + {1'b0, (skid_count == 2'd2) && head_last};
+    assign headers_ahead_next = init_request ? skid_headers - {1'b0, packet_go}
+                                             : headers_ahead - {1'b0, packet_go && (headers_ahead != 2'd0)};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             init_pending <= 1'b0;
+            headers_ahead <= 2'd0;
             init_bank <= 2'd0;
             init_taken_q <= 1'b0;
         end else begin
             init_pending <= init_pending_next;
+            headers_ahead <= headers_ahead_next;
             init_bank <= init_bank_next;
             init_taken_q <= init_go;
         end
