@@ -52,6 +52,8 @@ OP_MEASURE = 0x0D
 OP_LATENCY = 0x0E
 OP_EXPECT_WAIT = 0x0F
 OP_RING_FRAME = 0x10
+OP_RATE = 0x16
+OP_ACCEPTED = 0x17
 OP_HOLD = 0x11
 OP_QUEUE = 0x13
 OP_PHASE = 0x12
@@ -68,6 +70,13 @@ RESET_MID_BURST = 2
 
 MEASURE_WORKLOAD = 1
 MEASURE_IDLE = 2
+
+RATE_HEADERS = 0
+RATE_BEATS = 1
+RATE_PAYLOAD = 2
+
+MARK_START = 1
+MARK_END = 2
 
 PAYLOAD_BASE = 0x0000_0040_0000_0000
 RING_BASES = [0x0000_0000_1000_0000 + 0x10_0000 * index for index in range(16)]
@@ -163,10 +172,12 @@ class Scenario:
             self.ring.consume(consume)
         self.settle_ring()
 
-    # With wait_valid the AXI slave and the ack sink raise ready only for a valid that is already waiting
-    def axi(self, aw=100, w=100, bmin=0, bmax=0, ack=100, bubble=0, stall=False, error=False, wait_valid=False):
+    # With wait_valid the AXI slave and the ack sink raise ready only for a valid that is already waiting, and
+    # with always the slave holds AWREADY and WREADY high
+    def axi(self, aw=100, w=100, bmin=0, bmax=0, ack=100, bubble=0, stall=False, error=False, wait_valid=False,
+            always=False):
         fields = aw | (w << 8) | (bmin << 16) | (bmax << 32) | (ack << 48) | (bubble << 56)
-        fields |= (int(stall) << 64) | (int(error) << 65) | (int(wait_valid) << 66)
+        fields |= (int(stall) << 64) | (int(error) << 65) | (int(wait_valid) << 66) | (int(always) << 67)
         self.command(OP_AXI, fields)
 
     def set_ring(self, base, size):
@@ -184,6 +195,17 @@ class Scenario:
 
     def hold(self, cycles):
         self.command(OP_HOLD, cycles)
+
+    # Arm a rate window, which the next packets marked MARK_START and MARK_END open and close
+    def rate(self, label, kind, limit):
+        text = label.encode()
+        assert len(text) <= 23, label
+        fields = kind | (round(limit * 1000) << 32) | (int.from_bytes(text.ljust(23, b"\0"), "big") << 64)
+        self.command(OP_RATE, fields)
+
+    # Wait until the header of the last packet sent has been accepted at rx
+    def accepted(self, timeout=4000):
+        self.command(OP_ACCEPTED, timeout)
 
     def expect_wait(self, cycles):
         self.command(OP_EXPECT_WAIT, cycles)
@@ -242,7 +264,7 @@ class Scenario:
         self.messages[flow] = number + 1
         return number & 0xFFFF
 
-    def packet(self, header, gap=0, expect=None):
+    def packet(self, header, gap=0, expect=None, mark=0):
         key = (header.flow, header.psn, header.message)
         copy = self.copies.get(key, 0)
         self.copies[key] = copy + 1
@@ -254,7 +276,7 @@ class Scenario:
                                  % (self.name, header.flow, header.psn, outcome.verdict, expect))
         record = outcome.record or 0
         fields = header.encode() | (record << 128) | (outcome.verdict << 192) | ((copy & 0xFF) << 196)
-        fields |= gap << 204
+        fields |= (gap << 204) | (mark << 220)
         index = self.command(OP_PACKET, fields)
         for completion in outcome.completions:
             self.completions.append((index, completion))
@@ -808,10 +830,42 @@ def case_tracker():
         s.send(heads, expect=PLACED)
         s.drain()
 
+    # Flow-init behind a packet of its flow whose header was accepted while it waits for beat credits.
+    # Two 4 KB packets of another flow in the bank hold the staging buffer behind a stalled write channel.
+    s.phase("initord")
+    waiting = flows_of_bank(0, 1, 29)[0]
+    filler, beyond = flows_of_bank(0, 2, 30)
+    init_behind(s, filler, s.message(waiting, 1, 4096, align=4096)[0], 20400, PLACED)
+
+    # The same with a packet beyond the flow's window, which must be dropped against the old head
+    s.phase("initbyd")
+    header = Header(ONLY, beyond, 0x5E3AA7, s.new_message(beyond), 4096, s.allocate(4096, align=4096))
+    init_behind(s, filler, header, 0x79CEA4, BEYOND)
+
     s.phase("counters")
     s.check_counters()
     s.end()
     return s
+
+
+# Send FLOW_INIT once the header is in, while the packet waits behind a full staging buffer
+def init_behind(s, filler, header, start, verdict):
+    s.axi(stall=True)
+    s.send(s.message(filler, 2, 4096, align=4096), expect=PLACED)
+    s.packet(header, expect=verdict)
+    s.accepted()
+    s.hold(30)
+    s.ring_write(FLOW_INIT, header.flow | (start << 16))
+    s.hold(100)
+    s.axi()
+    s.drain()
+    s.ring_poll(FLOW_INIT, 0, 1 << 63)
+    s.ring_read(FLOW_INIT, header.flow | (start << 16), (1 << 40) - 1)
+    s.engine.flow_init(header.flow, start)
+    s.sender(header.flow).psn = start
+    s.flow_position.pop(header.flow, None)
+    s.send(s.message(header.flow, 2, 64), expect=PLACED)
+    s.drain()
 
 
 # Completion order behind payload, splits, strobes and an error response
@@ -972,10 +1026,38 @@ def case_wake():
     s.send(blocking[9:], expect=PLACED)
     s.drain()
 
+    # Receive rate at one beat a cycle, with the write slave and the ack channel always ready
+    s.phase("rate")
+    s.axi(always=True)
+    one = [flows_of_bank(0, 1, 70)[0]]
+    four = [flows_of_bank(bank, 1, 70)[0] for bank in range(BANKS)]
+    rate_window(s, "headers_64B_one_flow", RATE_HEADERS, 1.0, one, 64, 128, 384, 32)
+    rate_window(s, "headers_64B_four_banks", RATE_HEADERS, 1.0, four, 64, 128, 384, 32)
+    rate_window(s, "w_beats_4KB_one_flow", RATE_BEATS, 1.0, one, 4096, 4, 16, 2)
+    for length in (128, 256, 512, 1024, 2048, 4096):
+        size = "%dB" % length if length < 1024 else "%dKB" % (length // 1024)
+        beats = beats_of(length)
+        rate_window(s, "payload_%s_four_banks" % size, RATE_PAYLOAD, 400.0, four, length, 512 // beats,
+                    2048 // beats, max(BANKS, 256 // beats))
+    s.axi()
+
     s.phase("counters")
     s.check_counters()
     s.end()
     return s
+
+
+# Offer one long message in each flow, round robin, and measure the packets from warm to warm + window
+# The last packets fall in the tail, so no completion is written inside the window.
+def rate_window(s, label, kind, limit, flows, length, warm, window, tail):
+    count = -(-(warm + window + tail) // len(flows))
+    streams = [s.message(flow, count, length, align=length) for flow in flows]
+    order = [header for group in zip(*streams) for header in group]
+    s.rate(label, kind, limit)
+    for position, header in enumerate(order):
+        mark = MARK_START if position == warm else MARK_END if position == warm + window else 0
+        s.packet(header, expect=PLACED, mark=mark)
+    s.drain()
 
 
 # Completion backlog: a full ring and a full completion queue back up the receive port
@@ -984,6 +1066,25 @@ def case_backlog():
     s.prologue(ring_size=3)
     s.axi(aw=90, w=90, bmin=0, bmax=8, ack=90)
     s.host(auto=False)
+
+    # Move a full ring of 16 slots at producer 14 and consumer 15, while more records wait for room
+    s.phase("move")
+    s.set_ring(RING_BASES[5], 4)
+    flows = [flows_of_bank(bank, 1, 62)[0] for bank in range(BANKS)]
+    for index in range(15):
+        s.send(s.message(flows[index % BANKS], 1, 64), gap=8, expect=PLACED)
+    s.drain(DRAIN_ACKS | DRAIN_PAYLOAD)
+    s.poll_producer()
+    s.host(auto=False, consume=15)
+    for index in range(21):
+        s.send(s.message(flows[index % BANKS], 1, 64), gap=8, expect=PLACED)
+    s.drain(DRAIN_ACKS | DRAIN_PAYLOAD)
+    s.wait(4000)
+    s.poll_producer()
+    s.set_ring(RING_BASES[6], 4)
+    s.drain()
+    s.poll_producer()
+    s.set_ring(RING_BASES[7], 3)
 
     s.phase("fill")
     s.queue(4096)

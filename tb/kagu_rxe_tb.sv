@@ -26,6 +26,8 @@ module kagu_rxe_tb;
     localparam logic [7:0] OP_LATENCY = 8'h0E;
     localparam logic [7:0] OP_EXPECT_WAIT = 8'h0F;
     localparam logic [7:0] OP_RING_FRAME = 8'h10;
+    localparam logic [7:0] OP_RATE = 8'h16;
+    localparam logic [7:0] OP_ACCEPTED = 8'h17;
     localparam logic [7:0] OP_HOLD = 8'h11;
     localparam logic [7:0] OP_QUEUE = 8'h13;
     localparam logic [7:0] OP_PHASE = 8'h12;
@@ -567,6 +569,7 @@ module kagu_rxe_tb;
                     packet.verdict = word[195:192];
                     packet.copy = word[203:196];
                     packet.gap = word[219:204];
+                    packet.mark = word[221:220];
                     while (board.rx_queue.size() >= queue_depth) begin
                         @(posedge clk);
                     end
@@ -631,6 +634,7 @@ module kagu_rxe_tb;
                     board.bubble_percent = int'(word[63:56]);
                     board.stall = word[64];
                     board.wait_valid = word[66];
+                    board.always_ready = word[67];
                     if (word[65]) begin
                         board.error_next = 1;
                     end
@@ -695,6 +699,34 @@ module kagu_rxe_tb;
                         board.fail("no packet waited at rx while the receive port was held");
                     end
                 end
+                OP_RATE: begin
+                    rate_t rate;
+                    rate.label = "";
+                    for (int position = 247; position >= 64; position -= 8) begin
+                        if (word[position -: 8] != 8'd0) begin
+                            rate.label = $sformatf("%s%c", rate.label, word[position -: 8]);
+                        end
+                    end
+                    rate.kind = int'(word[7:0]);
+                    rate.limit = int'(word[63:32]);
+                    board.rate_armed.push_back(rate);
+                end
+                OP_ACCEPTED: begin
+                    int last;
+                    longint waited;
+                    last = board.last_pushed;
+                    waited = 0;
+                    while (last >= 0 && !board.accepted[last] && waited < longint'(word[31:0])) begin
+                        @(posedge clk);
+                        waited++;
+                    end
+                    if (last < 0 || !board.accepted[last]) begin
+                        board.fail("the last packet's header was not accepted at rx");
+                    end else begin
+                        $display("header of flow %0d PSN %h accepted at cycle %0d", flow_of(board.packets[last].header),
+                                 psn_of(board.packets[last].header), board.accept_cycle[last]);
+                    end
+                end
                 OP_QUEUE: begin
                     queue_depth = int'(word[15:0]);
                 end
@@ -703,6 +735,9 @@ module kagu_rxe_tb;
                 end
                 OP_END: begin
                     drain(7, 2000);
+                    if (board.rate_open || board.rate_armed.size() > 0) begin
+                        board.fail("a rate window was armed and never closed");
+                    end
                     if (board.latency_samples > 0) begin
                         $display("FIGURE latency_cycles %0d", board.latency_worst);
                     end

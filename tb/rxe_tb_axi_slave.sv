@@ -153,8 +153,14 @@ module rxe_tb_axi_slave (
             end
 
             // Draw the readies, W only behind an AW, and in wait_valid mode only for a valid that is still waiting
-            axi_awready <= !board.stall && chance(board.aw_percent) && (!board.wait_valid || (axi_awvalid && !axi_awready));
-            axi_wready <= !board.stall && beats_open > 0 && chance(board.w_percent) && (!board.wait_valid || (axi_wvalid && !axi_wready));
+            // An always-ready slave holds both high, so that W never waits for the AW count.
+            if (board.always_ready) begin
+                axi_awready <= 1'b1;
+                axi_wready <= 1'b1;
+            end else begin
+                axi_awready <= !board.stall && chance(board.aw_percent) && (!board.wait_valid || (axi_awvalid && !axi_awready));
+                axi_wready <= !board.stall && beats_open > 0 && chance(board.w_percent) && (!board.wait_valid || (axi_wvalid && !axi_wready));
+            end
         end
     end
 

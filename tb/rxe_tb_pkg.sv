@@ -23,7 +23,19 @@ package rxe_tb_pkg;
         logic [3:0]   verdict;
         logic [7:0]   copy;
         logic [15:0]  gap;
+        logic [1:0]   mark;
     } packet_t;
+
+    // Rate window kinds
+    localparam int RATE_HEADERS = 0;
+    localparam int RATE_BEATS = 1;
+    localparam int RATE_PAYLOAD = 2;
+
+    typedef struct {
+        string label;
+        int    kind;
+        int    limit;
+    } rate_t;
 
     typedef struct {
         int          packet;
@@ -182,6 +194,7 @@ package rxe_tb_pkg;
         bit          stall;
         bit          wait_valid;
         bit          error_next;
+        bit          always_ready;
 
         // Measurement
         bit          measuring;
@@ -192,6 +205,23 @@ package rxe_tb_pkg;
         int          latency_samples;
         int          drop_latency_worst;
         int          drop_latency_samples;
+
+        // Rate windows, armed and open
+        rate_t       rate_armed[$];
+        rate_t       rate_now;
+        bit          rate_open;
+        longint      rate_start;
+        int          rate_headers;
+        longint      rate_beats;
+        longint      rate_bytes;
+        int          rate_idle;
+
+        // Ring move checks
+        bit          move_closed;
+        bit          next_started;
+        int          ring_written;
+        longint      move_cycle;
+        longint      last_record_b;
 
         // Packets owed a discard decision per bank, and the decisions seen
         int          decide_queue[4][$];
@@ -230,6 +260,7 @@ package rxe_tb_pkg;
             stall = 0;
             wait_valid = 0;
             error_next = 0;
+            always_ready = 0;
             measuring = 0;
             measure_start = 0;
             measure_bytes = 0;
@@ -243,6 +274,17 @@ package rxe_tb_pkg;
             decision_reack_worst = 0;
             contended_worst = 0;
             contended_samples = 0;
+            rate_open = 0;
+            rate_start = 0;
+            rate_headers = 0;
+            rate_beats = 0;
+            rate_bytes = 0;
+            rate_idle = 0;
+            move_closed = 0;
+            next_started = 0;
+            ring_written = 0;
+            move_cycle = 0;
+            last_record_b = 0;
             ack_offered = 0;
             mid_burst_beat = -1;
             mid_burst_seen = 0;
@@ -286,6 +328,15 @@ package rxe_tb_pkg;
             accept_cycle[index] = now;
             accepts++;
             rx_current_accepted = 1;
+            if (packet.mark[1]) begin
+                close_rate(now);
+            end
+            if (packet.mark[0]) begin
+                open_rate(now);
+            end
+            if (rate_open) begin
+                rate_headers++;
+            end
             if (latency_armed) begin
                 latency_packet[index] = 1;
                 latency_armed = 0;
@@ -543,8 +594,52 @@ package rxe_tb_pkg;
 
         // Check a completion AW
         function void completion_aw(logic [63:0] address, logic [7:0] length);
+            bit to_next;
             if (length != 0) begin
                 fail($sformatf("completion burst of %0d beats", length + 1));
+            end
+
+            // Refuse old-ring records after a move that found the writer idle
+            to_next = switch_pending && line_in_ring(next_ring, address);
+            if (move_closed && !to_next && ring_valid && line_in_ring(ring, address)) begin
+                fail($sformatf("completion record to %h in the old ring %0d cycles after the CQ_BASE write, which found the writer with no record in progress",
+                               address, cycle - move_cycle));
+            end
+            if (to_next && !next_started) begin
+                next_started = 1;
+                start_ring(address);
+            end
+        endfunction
+
+        // Check the new ring's start against open writes
+        function void start_ring(logic [63:0] address);
+            int open;
+            open = 0;
+            foreach (bursts[position]) begin
+                if (bursts[position].completion) begin
+                    open++;
+                end
+            end
+            if (open > 0) begin
+                fail($sformatf("first record of the new ring at %h while %0d completion writes to the old ring have no B", address, open));
+            end else if (last_record_b > 0) begin
+                $display("new ring's first record at %h at cycle %0d, %0d cycles after the last completion B", address, cycle, cycle - last_record_b);
+            end
+            move_closed = 0;
+        endfunction
+
+        // Compare the old ring's indices with its unread records
+        function void leave_ring();
+            int size;
+            int unread;
+            int indexed;
+            size = 1 << ring.size_log;
+            unread = ring_written - ring.host_read;
+            indexed = (ring.producer - ring.host_read % size + size) % size;
+            $display("old ring at %h holds %0d records by its indices (producer %0d, consumer %0d), %0d written and not read",
+                     ring.base, indexed, ring.producer, ring.host_read % size, unread);
+            if (indexed != unread) begin
+                fail($sformatf("old ring at %h reads %0d records by its indices, but %0d were written and not read", ring.base, indexed, unread));
             end
         endfunction
 
@@ -552,11 +647,15 @@ package rxe_tb_pkg;
         function void completion_slot(logic [63:0] address, longint aw_time);
             int slot;
             if (switch_pending && in_ring(next_ring, address)) begin
+                if (ring_valid) begin
+                    leave_ring();
+                end
                 ring = next_ring;
                 ring_valid = 1;
                 switch_pending = 0;
                 writer_stopped = 0;
                 grace_writes = 0;
+                ring_written = 0;
             end
             if (ring_valid && in_ring(ring, address)) begin
                 if (writer_stopped) begin
@@ -574,6 +673,7 @@ package rxe_tb_pkg;
                     fail($sformatf("completion written to slot %0d with consumer at %0d: ring overrun", slot, ring.consumer));
                 end
                 ring.producer = (ring.producer + 1) % (1 << ring.size_log);
+                ring_written++;
             end else begin
                 fail($sformatf("completion write to %h outside the current ring", address));
             end
@@ -592,6 +692,10 @@ package rxe_tb_pkg;
             end
             if (mid_burst_beat >= 0 && !burst.completion && burst.received == mid_burst_beat && burst.beats > mid_burst_beat + 1) begin
                 mid_burst_seen = 1;
+            end
+            if (rate_open && !burst.completion) begin
+                rate_beats++;
+                rate_bytes += $countones(strobe);
             end
             if (burst.completion) begin
                 completion_w(data, strobe, burst);
@@ -691,6 +795,7 @@ package rxe_tb_pkg;
             void'(bursts.pop_front());
             w_burst--;
             if (burst.completion) begin
+                last_record_b = now;
                 if (ring_valid && line_in_ring(ring, burst.address)) begin
                     ring.acked++;
                     if (auto_consume) begin
@@ -721,8 +826,82 @@ package rxe_tb_pkg;
 
         // Expect a new ring
         function void set_ring(logic [63:0] base, int size_log);
+            bit open;
             next_ring = '{base: {base[63:3], 3'd0}, size_log: size_log, producer: 0, consumer: 0, host_read: 0, acked: 0};
             switch_pending = 1;
+            next_started = 0;
+
+            // Note a move of a full ring with no record in progress
+            open = 0;
+            foreach (bursts[position]) begin
+                if (bursts[position].completion) begin
+                    open = 1;
+                end
+            end
+            if (ring_valid && !writer_stopped && !open && (ring.producer + 1) % (1 << ring.size_log) == ring.consumer) begin
+                move_closed = 1;
+                move_cycle = cycle;
+                $display("CQ_BASE written at cycle %0d with the ring at %h full (producer %0d, consumer %0d) and no record in progress",
+                         cycle, ring.base, ring.producer, ring.consumer);
+            end
+        endfunction
+
+        // Open and close a rate window
+        function void open_rate(longint now);
+            if (rate_armed.size() == 0) begin
+                fail("rate window marked with no rate armed");
+                return;
+            end
+            rate_now = rate_armed.pop_front();
+            rate_open = 1;
+            rate_start = now;
+            rate_headers = 0;
+            rate_beats = 0;
+            rate_bytes = 0;
+            rate_idle = 0;
+            $display("rate window %s opens at cycle %0d", rate_now.label, now);
+        endfunction
+
+        function void close_rate(longint now);
+            longint span;
+            real headers;
+            real beats;
+            real gbps;
+            real figure;
+            real limit;
+            string text;
+            if (!rate_open) begin
+                fail("rate window closed without being opened");
+                return;
+            end
+            rate_open = 0;
+            span = now - rate_start;
+            if (span <= 0) begin
+                fail($sformatf("rate window %s is empty", rate_now.label));
+                return;
+            end
+            headers = real'(rate_headers) / real'(span);
+            beats = real'(rate_beats) / real'(span);
+            gbps = real'(rate_bytes) * 8.0 / real'(span) * 1.0625;
+            limit = real'(rate_now.limit) / 1000.0;
+            if (rate_now.kind == RATE_HEADERS) begin
+                figure = headers;
+            end else if (rate_now.kind == RATE_BEATS) begin
+                figure = beats;
+            end else begin
+                figure = gbps;
+            end
+            text = (rate_now.kind == RATE_PAYLOAD) ? $sformatf("%.1f", figure) : $sformatf("%.3f", figure);
+            $display("rate window %s: %0d headers at rx, %0d W beats and %0d payload bytes in %0d cycles (%.3f headers and %.3f beats a cycle, %.1f Gbit/s)",
+                     rate_now.label, rate_headers, rate_beats, rate_bytes, span, headers, beats, gbps);
+            $display("RATE %s %s", rate_now.label, text);
+            if (rate_idle > 0) begin
+                fail($sformatf("rx_tvalid low in %0d cycles of the %s window", rate_idle, rate_now.label));
+            end
+            if (figure < limit - 1.0e-9) begin
+                fail($sformatf("%s %s, below the limit of %s", rate_now.label, text,
+                               (rate_now.kind == RATE_PAYLOAD) ? $sformatf("%.1f", limit) : $sformatf("%.3f", limit)));
+            end
         endfunction
 
         // Compute the host's consumer index

@@ -61,6 +61,11 @@ module rxe_tb_rx_source (
             bit handshake;
             handshake = rx_tvalid && rx_tready;
 
+            // Count idle cycles in a rate window
+            if (board.rate_open && rx_tvalid !== 1'b1) begin
+                board.rate_idle++;
+            end
+
             // Record the beat taken in the last cycle
             if (handshake) begin
                 if (beat == 0) begin
