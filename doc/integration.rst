@@ -100,8 +100,11 @@ Clocks
      - 10 ns
      - 28 ps, 8 ps
 
-The two clocks are asynchronous, and you need not relate them in phase or
-frequency. Every transfer between them is a request and acknowledge
+The two clocks are asynchronous. You need not relate them in phase, and in
+functional mode ``ring_clk`` must run between 152 MHz and 250 MHz. The
+minimum reset lengths and the crossing bounds of the interface specification
+hold over that range, whose upper end is the frequency at which the block is
+timed. Every transfer between the clocks is a request and acknowledge
 handshake through two-stage synchronizers, with the data held stable until
 the acknowledge returns. The block's constraints bound each crossing to one
 core period and cut its hold check. The block is timed with the
@@ -386,10 +389,10 @@ one revision's views for another's.
      - Behaviour
    * - base
      - none
-     - A hole is NACKed when a new packet leaves the head where it was, once
-       for each head position. The arbiter takes the four banks and the
-       completion queue in round robin. ``NACK_DISTANCE`` (0x28) reads 0 and
-       ignores writes.
+     - A hole is NACKed by the first record after which ``head`` is before
+       ``highest``, once for each head position. The arbiter takes the four
+       banks and the completion queue in round robin. ``NACK_DISTANCE``
+       (0x28) reads 0 and ignores writes.
    * - ``rev1``, NACK distance
      - ``rxe_bank`` and ``kagu_rxe``
      - A hole is NACKed only once it lies N PSNs behind the highest PSN

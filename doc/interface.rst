@@ -169,8 +169,10 @@ Flow banks
 A flow belongs to bank ``b = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^ f[9:8]``
 and to slot ``f[9:2]`` inside it. Each bank handles its 256 flows
 independently, and packets of one flow are processed in arrival order.
-Packets of different banks are independent, and their writes and records may
-be interleaved in any order.
+Packets of different banks are independent. Their ack records may be
+interleaved in any order. Their writes are issued by one arbiter, which takes
+banks 0 to 3 and the completion queue in round robin, one burst, or both
+halves of a split burst, for each grant.
 
 Window rules
 ------------
@@ -214,11 +216,13 @@ after every earlier packet of the flow:
      - dropped, no record, counted
 
 Note that the engine may classify against a head that lags the true head by
-one packet of the same flow, so a packet between the lagging and the true
-head is a duplicate in both cases and the outcome is the same. A packet
-from the lagging head + 128 up to the true head + 127 is dropped as beyond
-(for example PSN 0 then PSN 128 back to back on a fresh flow). A sender that
-keeps at most 128 PSNs outstanding never sends one.
+one packet of the same flow. This can happen only to a packet whose header
+beat directly follows on ``rx_`` a one-beat packet of its flow, with no other
+beat between them. A packet between the lagging and the true head is a
+duplicate in both cases, so the outcome is the same. A packet from the
+lagging head + 128 up to the true head + 127 is dropped as beyond (for
+example PSN 0 then PSN 128 back to back on a fresh flow). A sender that keeps
+at most 128 PSNs outstanding never sends one.
 
 A placed packet sets its bit and moves ``highest`` to ``p`` if ``p`` is after
 it. ``head`` then moves to the first PSN not received, and it never passes
@@ -319,9 +323,10 @@ entry near a full tracker is placed or refused therefore depends on that
 timing, and either outcome is correct: a refused packet is resent.
 
 The kept entry is granted against the same lagging head as the window
-rules. A packet that arrives in the cycle right after an older packet of its
-flow moved the head by more than one PSN, exactly at the new head, and needs
-the kept entry, can therefore be refused. Its resend is admitted.
+rules. A packet exactly at the new head that needs the kept entry can
+therefore be refused if its header beat directly follows on ``rx_`` a
+one-beat packet of its flow that moved the head by more than one PSN. Its
+resend is admitted.
 
 AXI4 writes
 -----------
@@ -341,15 +346,19 @@ Completion ring
 The host ring has ``2^CQ_SIZE`` slots of 8 bytes at ``CQ_BASE``. The engine
 writes slot ``producer`` and then increments it modulo the size. It holds at
 most ``size - 1`` records, so it writes only while
-``(producer + 1) mod size`` differs from ``CQ_CONSUMER``. Up to 512 records
-wait inside the engine. When those are full as well, writes of payload stop
-behind the next completion, and the receive port backs up.
+``(producer + 1) mod size`` differs from ``CQ_CONSUMER``. Both ``producer``
+and the count of completion records written step when a record's write is
+granted, before its AW handshake, so they can lead the AW handshakes by up
+to six records. Up to 512 records wait inside the engine. When those are
+full as well, writes of payload stop behind the next completion, and the
+receive port backs up.
 
 The writer runs only once ``CQ_BASE`` has been written. A write of
-``CQ_BASE`` stops the writer after its current record, waits until no
-completion write is open, then takes ``CQ_BASE`` and ``CQ_SIZE``, sets
-``producer`` to 0 and starts the writer again. The same write sets
-``CQ_CONSUMER`` to 0. A reset of either domain stops the writer at once
+``CQ_BASE`` stops the writer after the records that it has already issued to
+the old ring (up to six while AW is stalled), waits until no completion
+write is open, then takes ``CQ_BASE`` and ``CQ_SIZE``, sets ``producer`` to 0
+and starts the writer again. The same write sets ``CQ_CONSUMER`` to 0 for
+the new ring. A reset of either domain stops the writer at once
 (a record already on the bus finishes), and only a new write of ``CQ_BASE``
 starts it. A ring-only reset keeps the queued records. A core reset clears
 the queue with the rest of the core, so a record that waits for room in the
@@ -393,11 +402,16 @@ word whose command word was lost in a ring reset.
    * - 15:0
      - byte address, a multiple of 8
 
-A write request's data word holds the data. A response's data word holds the
-read data, or zero for a write. A request to an address that the map lacks,
-a write to a read-only register, and a read of a core register while the
-core is in reset or has not yet reported its status since the reset get an
-error response.
+A response is the request's command word with kind 3 and bit 61 set on an
+error, and its other bits returned unchanged. A request's bits that the
+table does not name are ignored. A write request's data word holds the data.
+A response's data word holds the read data, or zero for a write. A request
+to an address that the map lacks, a write to a read-only register, and a
+read of a core register while the core is in reset or has not yet reported
+its status since the reset get an error response. The core reports its
+status at most 4 ``ring_clk`` cycles plus 6 ``clk`` cycles after ``rst_n``
+rises, and at most 8 ``ring_clk`` cycles plus 4 ``clk`` cycles after
+``ring_rst_n`` rises.
 
 Registers
 ---------
@@ -428,8 +442,8 @@ Registers
    * - 0x18
      - ``CQ_SIZE``
      - RW
-     - 4:0: log2 of the slots, 3 to 16 (other values are refused with an
-       error response)
+     - 4:0: log2 of the slots, 3 to 16 (other values of 4:0 are refused with
+       an error response, and bits 63:5 are ignored)
      - 10
    * - 0x20
      - ``CQ_CONSUMER``
@@ -466,7 +480,8 @@ Registers
    * - 0x50
      - ``COUNT_ACKED``
      - RO, core
-     - 31:0 NACKs sent, 63:32 completion records written
+     - 31:0 NACKs sent, 63:32 completion records written (see Completion
+       ring)
      - 0
    * - 0x58
      - ``COUNT_ERRORS``
@@ -474,11 +489,15 @@ Registers
      - 31:0 B responses other than OKAY
      - 0
 
+A write ignores the bits that its register's fields do not name, and a read
+returns them as 0.
+
 The ring registers hold the configuration. Each change is carried to the core
-domain by a handshake, so a write takes effect some ring and core cycles
-after its response. The core registers are a copy that the core sends to
-the ring domain over and over, so a read can be some cycles old. Counters
-wrap.
+domain by a handshake, and a write takes effect in the core at most 8
+``ring_clk`` cycles plus 12 ``clk`` cycles after its response. The core
+registers are a copy that the core sends to the ring domain over and over,
+and a read returns a copy at most 12 ``ring_clk`` cycles plus 8 ``clk``
+cycles old. Counters wrap.
 
 ``enable`` low refuses new packets at ``rx_`` from the next packet
 boundary. Packets already accepted finish. ``idle`` means that no packet is
@@ -489,10 +508,10 @@ core reset.
 
 ``FLOW_INIT`` sets a flow's window to a start PSN, as described under Window
 rules. The command passes through the flow's bank in order with the packets
-of that flow, so a packet accepted at ``rx_`` before the command takes effect
-is processed first. ``busy`` clears once the bank has taken the command. A
-command still busy when the core is reset is carried out after the banks
-have cleared their files, and ``busy`` clears then.
+of that flow, so a packet whose header beat is accepted at ``rx_`` before the
+command takes effect is processed first. ``busy`` clears once the bank has
+taken the command. A command still busy when the core is reset is carried
+out after the banks have cleared their files, and ``busy`` clears then.
 
 Resets
 ------

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -265,11 +265,21 @@
+@@ -269,11 +269,21 @@
       - reserved
       - zero
  
@@ -27,7 +27,7 @@
  
  Completion records
  ------------------
-@@ -438,9 +448,10 @@
+@@ -452,9 +462,10 @@
       - 0
     * - 0x28
       - ``NACK_DISTANCE``
@@ -41,9 +41,9 @@
     * - 0x30
       - ``FLOW_INIT``
       - RW
-@@ -480,6 +491,15 @@
- the ring domain over and over, so a read can be some cycles old. Counters
- wrap.
+@@ -499,6 +510,15 @@
+ and a read returns a copy at most 12 ``ring_clk`` cycles plus 8 ``clk``
+ cycles old. Counters wrap.
  
 +A new ``NACK_DISTANCE`` reaches the banks within 16 ``ring_clk`` cycles
 +after the response to its write. Every packet whose header is accepted at

@@ -1,28 +1,26 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -169,8 +169,9 @@
- A flow belongs to bank ``b = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^ f[9:8]``
- and to slot ``f[9:2]`` inside it. Each bank handles its 256 flows
- independently, and packets of one flow are processed in arrival order.
--Packets of different banks are independent, and their writes and records may
--be interleaved in any order.
-+Packets of different banks are independent. Their writes and records are
-+interleaved by the write arbiter (see Write arbitration), in an order that
-+depends on when each request reaches it.
+@@ -172,7 +172,9 @@
+ Packets of different banks are independent. Their ack records may be
+ interleaved in any order. Their writes are issued by one arbiter, which takes
+ banks 0 to 3 and the completion queue in round robin, one burst, or both
+-halves of a split burst, for each grant.
++halves of a split burst, for each grant. While the completion queue holds
++more than 192 records and requests a write, it goes first (see Write
++arbitration).
  
  Window rules
  ------------
-@@ -358,6 +359,79 @@
+@@ -367,6 +369,78 @@
  reset, software programs a new ring and the records go into it from slot
  0.
  
 +Write arbitration
 +-----------------
 +
-+One arbiter issues every write. Its sources are the four banks, each of
-+which offers its bursts in packet order, and the completion queue, which
-+offers its records in the order in which it took them. A grant issues one
-+burst, or both halves of a split burst with no other write between them.
++The arbiter's sources are the four banks, each of which offers its bursts in
++packet order, and the completion queue, which offers its records in the
++order in which it took them.
 +
 +The completion queue requests a write while the writer runs, the host ring
 +has room and its head record is eligible. A record is eligible once the B

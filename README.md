@@ -100,7 +100,7 @@ edges); each fails on the faults in `tests/cases/faults`. Bench, mutants
 | Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-13` |
 | Port skew at port registers, top | 47 ps | passes at SS, TT and FF | sign-off, run `top-14` (third ECO round) |
 | Clock slew at TT, bank | 60 ps | passes | sign-off, run `bank-13` |
-| Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL |
+| Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL. Flows 0 to 7, two in each bank, send messages of three or four 4,096-byte packets at one beat a cycle. In 24 of the 71 messages the last packet has 4,000 bytes, and in 22 every packet starts 2 KB off a 4 KB boundary, so it is split in two bursts. The AXI slave takes AW in 95% and W in 97% of cycles at random and returns each B 2 to 24 cycles after the last W beat of its burst, and the ack channel is ready in 90% of cycles. |
 | Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL |
 | Header to drop | 11 cycles | 7 cycles to the bank's discard decision; the re-ack at 12 | check_targets, probe bench |
 | Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 33,457 | bank synthesis |
