@@ -620,6 +620,29 @@ def case_window():
     s.drain()
     s.ring_poll(FLOW_INIT, 0, 1 << 63)
 
+    # Placed, dropped and placed packets of one flow back to back, to a slave that is always ready
+    # A drop of one or three beats puts the second packet's first slot in the half of the staging RAM that the
+    # first packet's last beat is read from. Every second group ends a message of four packets, whose completion
+    # record holds the arbiter for two cycles, so the requests queue and the second packet's request is waiting
+    # when the first packet's last beat is sent.
+    s.phase("parity")
+    s.axi(always=True)
+    flow_p = flows_of_bank(0, 1, 90)[0]
+    one, three = s.message(flow_p, 1, 64) + s.message(flow_p, 1, 192)
+    s.send([one, three], expect=PLACED)
+    s.drain()
+    shapes = [(64, 192), (128, 64), (64, 128)]
+    drops = [one, three, one, one, one]
+    for index in range(40):
+        length, last_length = shapes[index % len(shapes)]
+        headers = s.message(flow_p, 4, length, last_length=last_length)
+        for pair in range(2):
+            s.packet(headers[2 * pair], expect=PLACED)
+            s.packet(drops[(2 * index + pair) % len(drops)], expect=DUPLICATE)
+            s.packet(headers[2 * pair + 1], expect=PLACED)
+    s.drain()
+    s.axi(aw=90, w=90, bmin=0, bmax=12, ack=85)
+
     # PSN wrap at 2^24
     s.phase("wrap")
     flow_g = flows_of_bank(1, 1, 7)[0]
@@ -1335,6 +1358,19 @@ def case_ring_reset():
     s.enable()
     s.drain()
     s.check_counters()
+
+    # Ring-only reset while completion records stream to a slave that is always ready, so that no record's AW waits
+    s.phase("stream")
+    s.axi(always=True)
+    flows = [flows_of_bank(bank, 1, 39)[0] for bank in range(BANKS)]
+    streams = [sum((s.message(flow, 4, 64) for _ in range(8)), []) for flow in flows]
+    s.send(interleave(streams, s.random), expect=PLACED)
+    s.ring_reset()
+    s.ring_poll(STATUS, 0, STATUS_ENABLED | STATUS_WRITER)
+    s.set_ring(RING_BASES[10], 6)
+    s.enable()
+    s.drain()
+    s.axi(aw=90, w=90, bmin=0, bmax=16, ack=90)
 
     # Both resets together in mid-traffic
     s.phase("both")

@@ -35,6 +35,8 @@ module kagu_rxe_tb;
 
     localparam int CLEAR_CYCLES = 128;
     localparam int SYNC_EDGES = 5;
+    localparam int RING_SYNC_EDGES = 4;
+    localparam int RING_TO_CORE_EDGES = 2;
     localparam int CORE_RESET_CYCLES = 33;
     localparam int RING_RESET_CYCLES = 8;
 
@@ -369,6 +371,26 @@ module kagu_rxe_tb;
         end
     endtask
 
+    // Close the writer's stop window after a reset
+    // A core reset takes effect at clk edge SYNC_EDGES and clears axi_awvalid there, so a completion AW may start
+    // up to the edge before, and the slave, which shares the reset, takes none of them. A ring reset takes effect
+    // at ring_clk edge RING_SYNC_EDGES and reaches the writer RING_TO_CORE_EDGES clk edges later through the core's
+    // synchronizer. The writer stops after the record that it has taken by then, whose AW leaves at the next edge.
+    task automatic close_stop_window(input bit ring);
+        fork
+            begin
+                if (ring) begin
+                    repeat (RING_SYNC_EDGES) @(posedge ring_clk);
+                    repeat (RING_TO_CORE_EDGES + 1) @(posedge clk);
+                end else begin
+                    repeat (SYNC_EDGES - 1) @(posedge clk);
+                end
+                @(negedge clk);
+                board.close_stop(cycle);
+            end
+        join_none
+    endtask
+
     task automatic mark_release();
         release_cycle = cycle;
         first_accept_due = 1;
@@ -407,6 +429,7 @@ module kagu_rxe_tb;
         end
         rst_n = 0;
         board.core_reset(mode == 0, index);
+        close_stop_window(0);
 
         // Read a core register and write a ring register during the reset
         fork
@@ -444,6 +467,7 @@ module kagu_rxe_tb;
         $display("ring reset at cycle %0d for %0d ring cycles", cycle, length);
         ring_rst_n = 0;
         board.ring_reset();
+        close_stop_window(1);
         repeat (length) @(negedge ring_clk);
         ring_rst_n = 1;
         if (early > 0) begin
@@ -467,6 +491,8 @@ module kagu_rxe_tb;
         ring_rst_n = 0;
         board.core_reset(0, index);
         board.ring_reset();
+        close_stop_window(0);
+        close_stop_window(1);
         fork
             begin
                 repeat (ring_length) @(negedge ring_clk);

@@ -23,6 +23,8 @@ module rxe_tb_axi_slave (
     int     beats_open;
     longint aw_since;
     bit     aw_waiting;
+    longint aw_unstalled;
+    int     aw_stalls;
     longint b_due[$];
     bit     b_error[$];
     int     w_left[$];
@@ -43,6 +45,8 @@ module rxe_tb_axi_slave (
         beats_open = 0;
         aw_since = 0;
         aw_waiting = 0;
+        aw_unstalled = 0;
+        aw_stalls = 0;
         last_due = 0;
         axi_awready = 0;
         axi_wready = 0;
@@ -60,6 +64,7 @@ module rxe_tb_axi_slave (
             w_stalled = 0;
             beats_open = 0;
             aw_waiting = 0;
+            aw_stalls = 0;
             last_due = 0;
             b_due.delete();
             b_error.delete();
@@ -97,10 +102,18 @@ module rxe_tb_axi_slave (
                 void'(b_error.pop_front());
             end
 
-            // Take AW
+            // Take AW, with the cycle in which it would have started had no address ahead of it in the same
+            // unbroken run of AWVALID waited for AWREADY
+            if (!axi_awvalid) begin
+                aw_stalls = 0;
+            end
             if (axi_awvalid && !aw_waiting) begin
                 aw_since = cycle;
+                aw_unstalled = cycle - longint'(aw_stalls);
                 aw_waiting = 1;
+            end
+            if (axi_awvalid && !axi_awready) begin
+                aw_stalls++;
             end
             if (axi_awvalid && axi_awready) begin
                 bit error;
@@ -110,7 +123,7 @@ module rxe_tb_axi_slave (
                 if (verbose) begin
                     $display("cycle %0d AW %h len %0d", cycle, axi_awaddr, axi_awlen);
                 end
-                error = board.on_aw(axi_awaddr, axi_awlen, cycle, aw_since);
+                error = board.on_aw(axi_awaddr, axi_awlen, cycle, aw_since, aw_unstalled);
                 w_left.push_back(int'(axi_awlen) + 1);
                 w_error.push_back(error);
                 beats_open += int'(axi_awlen) + 1;

@@ -13,6 +13,7 @@ package rxe_tb_pkg;
 
     localparam int HEADER_TO_AW_LIMIT = 11;
     localparam int HEADER_TO_DROP_LIMIT = 11;
+    localparam longint STOP_OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
 
     // Set by the probe bench, which watches each bank's discard decision
     bit decision_probe = 0;
@@ -54,6 +55,7 @@ package rxe_tb_pkg;
         int          beats;
         int          received;
         longint      aw_cycle;
+        longint      aw_unstalled;
         bit          error;
         logic [63:0] address;
     } burst_t;
@@ -180,8 +182,7 @@ package rxe_tb_pkg;
         bit          switch_pending;
         ring_t       next_ring;
         bit          writer_stopped;
-        int          grace_writes;
-        longint      grace_until;
+        longint      stop_deadline;
         bit          auto_consume;
 
         // AXI and ack knobs
@@ -248,8 +249,7 @@ package rxe_tb_pkg;
             ring_valid = 0;
             switch_pending = 0;
             writer_stopped = 1;
-            grace_writes = 0;
-            grace_until = 0;
+            stop_deadline = -1;
             auto_consume = 1;
             aw_percent = 100;
             w_percent = 100;
@@ -493,12 +493,13 @@ package rxe_tb_pkg;
         endfunction
 
         // Check an AW and return its B error flag
-        function bit on_aw(logic [63:0] address, logic [7:0] length, longint now, longint first_valid);
+        function bit on_aw(logic [63:0] address, logic [7:0] length, longint now, longint first_valid, longint unstalled);
             burst_t burst;
             burst.address = address;
             burst.beats = int'(length) + 1;
             burst.received = 0;
             burst.aw_cycle = now;
+            burst.aw_unstalled = unstalled;
             burst.error = 0;
             burst.first_line = address[63:6];
             burst.packet = -1;
@@ -644,7 +645,7 @@ package rxe_tb_pkg;
         endfunction
 
         // Check a record's slot against the host ring
-        function void completion_slot(logic [63:0] address, longint aw_time);
+        function void completion_slot(logic [63:0] address, longint aw_unstalled);
             int slot;
             if (switch_pending && in_ring(next_ring, address)) begin
                 if (ring_valid) begin
@@ -654,16 +655,14 @@ package rxe_tb_pkg;
                 ring_valid = 1;
                 switch_pending = 0;
                 writer_stopped = 0;
-                grace_writes = 0;
                 ring_written = 0;
             end
             if (ring_valid && in_ring(ring, address)) begin
-                if (writer_stopped) begin
-                    if (grace_writes > 0 && aw_time <= grace_until) begin
-                        grace_writes--;
-                    end else begin
-                        fail($sformatf("completion write to %h while the writer must be stopped", address));
-                    end
+                if (writer_stopped && aw_unstalled > stop_deadline) begin
+                    fail($sformatf("completion write to %h with its AW from cycle %0d, after the writer had to stop at cycle %0d",
+                                   address, aw_unstalled, stop_deadline));
+                end else if (writer_stopped) begin
+                    $display("completion write to %h after a reset, with its AW from cycle %0d", address, aw_unstalled);
                 end
                 slot = int'((address - ring.base) >> 3);
                 if (slot != ring.producer) begin
@@ -756,7 +755,7 @@ package rxe_tb_pkg;
             if (burst.address[5:0] != 0 || strobe !== (64'hFF << (8 * lane))) begin
                 fail($sformatf("completion at %h with strobes %h, not one 8-byte record", burst.address, strobe));
             end
-            completion_slot({burst.address[63:6], 3'(lane), 3'd0}, burst.aw_cycle);
+            completion_slot({burst.address[63:6], 3'(lane), 3'd0}, burst.aw_unstalled);
             record = data[lane * 64 +: 64];
             flow = int'(record[9:0]);
             key = message_key(record[9:0], record[25:10]);
@@ -974,21 +973,32 @@ package rxe_tb_pkg;
                 completion_cause[flow] = causes;
             end
 
-            stop_writer(0);
+            stop_writer();
         endfunction
 
         // Stop the writer at a ring reset
         function void ring_reset();
-            stop_writer(1);
+            stop_writer();
         endfunction
 
-        function void stop_writer(bit grace);
+        // Stop the writer, with its window left open until the bench closes it
+        // A record that the engine took before it saw the reset may still start its AW. Behind
+        // addresses that wait for AWREADY it starts later by at most the cycles they waited,
+        // because the engine queues at most one address a cycle, so the deadline is compared
+        // with the AW's start less those cycles.
+        function void stop_writer();
             if (!writer_stopped) begin
-                grace_writes = grace ? 1 : 0;
-                grace_until = cycle + 8;
+                stop_deadline = STOP_OPEN;
             end
             writer_stopped = 1;
             switch_pending = 0;
+        endfunction
+
+        function void close_stop(longint last_cycle);
+            if (writer_stopped && stop_deadline == STOP_OPEN) begin
+                stop_deadline = last_cycle;
+                $display("completion AWs after a reset may start up to cycle %0d", last_cycle);
+            end
         endfunction
 
         // Count completions owed
