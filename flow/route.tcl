@@ -80,7 +80,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Delay cells kept out of setup repair: [llength $delay_cells]"
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 foreach inst $delay_cells {
