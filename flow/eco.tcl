@@ -111,7 +111,7 @@ remove_fillers
 set_routing_layers -signal ${min_layer}-${max_layer} -clock ${min_clock_layer}-${max_layer}
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-${max_layer} 0.25
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Buffer every output port driven by logic
 # Scan chains end on a flip-flop, which then meets the port with no buffer.
@@ -455,7 +455,7 @@ foreach net [dict values $reroute] {
 puts "ECO cells placed: [llength $changed], nets routed again: [dict size $reroute] ($changed_nets changed, $marker_nets with a marker of the first route, $access_nets around stopped pins)"
 
 # Route the changed nets over the rest of the routed bank
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
