@@ -497,7 +497,11 @@ domain by a handshake, and a write takes effect in the core at most 8
 ``ring_clk`` cycles plus 12 ``clk`` cycles after its response. The core
 registers are a copy that the core sends to the ring domain over and over,
 and a read returns a copy at most 12 ``ring_clk`` cycles plus 8 ``clk``
-cycles old. Counters wrap.
+cycles old. Counters wrap. The core sees a write of ``CQ_BASE`` as a change
+of a toggle, so two writes of ``CQ_BASE`` less than 8 ``ring_clk`` cycles
+plus 12 ``clk`` cycles apart can reach it as no change. The writer then
+stays on the old ring while ``CQ_CONSUMER`` reads 0, so leave at least that
+time between two writes of ``CQ_BASE``.
 
 ``enable`` low refuses new packets at ``rx_`` from the next packet
 boundary. Packets already accepted finish. ``idle`` means that no packet is

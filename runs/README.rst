@@ -13,7 +13,11 @@ RTL change has its reason in the record of ``top-05``, run ``top-07`` on
 commit ``499b47c``, whose change has its reason in the record of
 ``top-07``, runs ``top-08`` to ``top-14`` on commit ``2dbfd50``, and run
 ``top-15`` on commit ``fa0e06e`` and run ``top-16`` on the same RTL, whose changes have their reasons in the
-README.
+README. The repairs of the receive rate, the completion ring move and the
+``FLOW_INIT`` order (commits ``a6243fe`` to ``7b2dc76``) change both levels'
+RTL, with their causes in the commit messages. Run ``bank-15`` is made on
+that RTL, and the placement trial ``top-17`` on its top before the steering
+change.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +365,12 @@ README.
      - 0 (global route)
      - not run
      - 68%
+   * - ``top-17-return-bus-trial``
+     - ``kagu_rxe``
+     - placement trial of the return-bus RTL on run ``bank-14``'s views, stopped at the tree
+     - -100.0 (placement)
+     - -46.0 (placement)
+     - -67.5 (placement, not repaired)
+     - 27 (trial global route)
+     - not run
+     - not measured
