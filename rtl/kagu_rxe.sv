@@ -505,7 +505,7 @@ module kagu_rxe #(
         .receive_idle       (receive_idle),
         .writeback_idle     (!arbiter_busy),
         .completion_idle    (record_count == 10'd0),
-        .completion_written (cq_grant),
+        .completion_written (inject_load),
         .b_error            (b_error),
         .idle               (idle),
         .count_placed       (count_placed),

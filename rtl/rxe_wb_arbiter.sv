@@ -242,8 +242,7 @@ module rxe_wb_arbiter #(
     logic [1:0]         pick_bank;
     logic               w_room;
     logic               aw_room;
-    logic               pick_late_free;
-    logic               pick_parity_wait;
+    logic [SOURCES-1:0] source_ready;
     logic               last_send_q;
     logic [1:0]         last_send_bank_q;
     logic               grant_allowed;
@@ -258,10 +257,17 @@ module rxe_wb_arbiter #(
     assign pick_cq = (pick_index == CQ_SOURCE);
     assign pick_bank = pick_index[1:0];
     assign w_room = (w_used < USED_BITS'(W_BUFFER_DEPTH));
-    assign pick_late_free = pick_cq ? (bank_late == 4'd0) : ((bank_late & ~(4'd1 << pick_bank)) == 4'd0);
-    assign pick_parity_wait = !pick_cq && head[pick_bank][70] && last_send_q && (last_send_bank_q == pick_bank);
     assign grant_allowed = (sends_left == 7'd0) && !split_pending && !inject_pending && aw_room && !owed_limit;
-    assign grant = pick_valid && grant_allowed && pick_late_free && !pick_parity_wait && (!pick_cq || w_room);
+    assign grant = pick_valid && grant_allowed && source_ready[pick_index];
+
+    // Decide for each source beside the round robin whether it may be granted
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            source_ready[bank] = ((bank_late & ~(4'd1 << bank)) == 4'd0)
+                                 && !(head[bank][70] && last_send_q && (last_send_bank_q == 2'(bank)));
+        end
+        source_ready[CQ_SOURCE] = (bank_late == 4'd0) && w_room;
+    end
     assign grant_payload = grant && !pick_cq;
     assign cq_grant = grant && pick_cq;
     assign pick_address = head[pick_bank][57:0];
@@ -308,10 +314,18 @@ module rxe_wb_arbiter #(
     assign send_bank = grant_payload ? pick_bank : owner;
 
     // Mark a beat late if its bank owes one, or if it may not be staged yet
-    logic [6:0]         send_index;
+    // Both marks are formed ahead of the grant, which only selects one.
+    logic [3:0]         first_late;
+    logic               continue_late;
 
-    assign send_index = grant_payload ? 7'd0 : beats_sent;
-    assign send_late = bank_late[send_bank] || (unstaged_q[send_bank] && !(send_index < staged_beats_q[send_bank]));
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            first_late[bank] = bank_late[bank] || (unstaged_q[bank] && (staged_beats_q[bank] == 7'd0));
+        end
+    end
+
+    assign continue_late = bank_late[owner] || (unstaged_q[owner] && !(beats_sent < staged_beats_q[owner]));
+    assign send_late = grant_payload ? first_late[pick_bank] : continue_late;
 
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
