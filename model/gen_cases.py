@@ -958,6 +958,40 @@ def case_order():
     s.drain()
     s.axi()
 
+    # Long packets broadcast with bubbles, to a slave that is always ready
+    # Beat requests then run ahead of the broadcast and are marked late. The records of the messages sent just
+    # before each long packet wait in the completion queue, and must not be granted until its last beat is back.
+    s.phase("bubbles")
+    short_flows = [flows_of_bank(bank, 1, 18)[0] for bank in range(BANKS)]
+    long_flows = [flows_of_bank(bank, 1, 19)[0] for bank in range(BANKS)]
+    rounds = [(2, 4096), (0, 4096), (1, 3000), (3, 4096), (2, 2048), (3, 1024), (0, 4096), (1, 4096)]
+    for index, (long_bank, length) in enumerate(rounds):
+        s.axi(always=True, bubble=30 if index % 2 else 45)
+        for bank in range(BANKS):
+            if bank != long_bank:
+                s.send(s.message(short_flows[bank], 1, 64), expect=PLACED)
+        s.send(s.message(long_flows[long_bank], 1, length, cross=index % 3 == 1), expect=PLACED)
+    s.drain()
+
+    # Payload requests of the other banks wait behind a stall, which ends while the long packet is in broadcast
+    # The round robin grants the long packet among them, so the next grant after its last beat request goes to
+    # another bank. Their messages complete only after the drain, so no record takes part.
+    s.phase("bubstall")
+    for long_bank in (2, 0, 1, 3):
+        s.axi(stall=True, bubble=40)
+        pairs = []
+        for _ in range(3):
+            pairs += [s.message(short_flows[bank], 2, 64) for bank in range(BANKS) if bank != long_bank]
+        s.send([pair[0] for pair in pairs], expect=PLACED)
+        s.send(s.message(long_flows[long_bank], 1, 4096), expect=PLACED)
+        s.accepted()
+        s.wait(14)
+        s.axi(always=True, bubble=40)
+        s.drain()
+        s.send([pair[1] for pair in pairs], expect=PLACED)
+        s.drain()
+    s.axi()
+
     s.phase("counters")
     s.check_counters()
     s.end()
