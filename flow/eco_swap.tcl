@@ -76,64 +76,74 @@ report_corners "the setup swaps"
 # a long input wire read about 90 ps at FF once routed, where the plan took
 # 13 ps (run bank-13). A delay cell or launching flip-flop of a path still
 # short of setup goes to a faster flavor where every path through it keeps
-# 16 ps of hold.
-set kept_hold 16.0
-for { set round 0 } { $round < 3 } { incr round } {
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 3.0 -group_path_count 200 -endpoint_path_count 1] {
-    set first 1
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if { ![get_property $pin is_port] } {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        set master [[$inst getMaster] getName]
-        if { [string match HB* $master] || ($first && [string match SDF* $master]) } {
-          lappend cells $inst
+# the given hold.
+proc speed_up_short_paths { slack_max kept_hold rounds label } {
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 200 -endpoint_path_count 1] {
+      set first 1
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if { ![get_property $pin is_port] } {
+          set inst [[sta::sta_to_db_pin $pin] getInst]
+          set master [[$inst getMaster] getName]
+          if { [string match HB* $master] || ($first && [string match SDF* $master]) } {
+            lappend cells $inst
+          }
+        }
+        set first 0
+      }
+    }
+    set swapped 0
+    foreach inst [lsort -unique $cells] {
+      set master [[$inst getMaster] getName]
+      set faster ""
+      foreach flavor {SL L} {
+        if { [regexp "_$flavor\$" $master] } {
+          break
+        }
+        set candidate [[ord::get_db] findMaster [regsub {_(R|L|SL)$} $master _$flavor]]
+        if { $candidate ne "NULL" } {
+          set faster $candidate
+          break
         }
       }
-      set first 0
-    }
-  }
-  set swapped 0
-  foreach inst [lsort -unique $cells] {
-    set master [[$inst getMaster] getName]
-    set faster ""
-    foreach flavor {SL L} {
-      if { [regexp "_$flavor\$" $master] } {
-        break
+      if { $faster eq "" } {
+        continue
       }
-      set candidate [[ord::get_db] findMaster [regsub {_(R|L|SL)$} $master _$flavor]]
-      if { $candidate ne "NULL" } {
-        set faster $candidate
-        break
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          set output [get_pins [pin_name $iterm]]
+        }
       }
-    }
-    if { $faster eq "" } {
-      continue
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        set output [get_pins [pin_name $iterm]]
+      if { $output eq "" } {
+        continue
       }
+      $inst swapMaster $faster
+      set hold [find_timing_paths -through $output -path_delay min -group_path_count 1]
+      if { [llength $hold] && [get_property [lindex $hold 0] slack] < $kept_hold } {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      puts "Cell [$inst getName] made [$faster getName]"
+      incr swapped
     }
-    if { $output eq "" } {
-      continue
+    puts "$label round $round: $swapped cells made faster"
+    if { $swapped == 0 } {
+      break
     }
-    $inst swapMaster $faster
-    set hold [find_timing_paths -through $output -path_delay min -group_path_count 1]
-    if { [llength $hold] && [get_property [lindex $hold 0] slack] < $kept_hold } {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      continue
-    }
-    puts "Cell [$inst getName] made [$faster getName]"
-    incr swapped
-  }
-  puts "Delay cell and flip-flop round $round: $swapped cells made faster"
-  if { $swapped == 0 } {
-    break
   }
 }
+
+speed_up_short_paths 3.0 16.0 3 "Delay cell and flip-flop"
+
+# Take the last setup misses with the hold rounds' margin
+# Run bank-15 ended the rounds above 1.6 ps short on one input path, whose
+# delay cells could only be made faster by giving up some of the 16 ps of
+# hold. A path still under zero gets the same swaps where every path
+# through the cell keeps the 8 ps that the hold rounds above keep.
+speed_up_short_paths 0.0 8.0 2 "Last setup miss"
 report_corners "the delay cell and flip-flop swaps"
 
 # Write the final database, DEF and netlist
