@@ -374,3 +374,21 @@ change.
      - 27 (trial global route)
      - not run
      - not measured
+   * - ``top-18-grant-beside-pick``
+     - ``kagu_rxe``
+     - placement trial of commit ``df054c2``'s RTL on run ``bank-14``'s views
+     - -47.6 (placement)
+     - -6.7 (placement)
+     - not read
+     - not run
+     - not run
+     - not measured
+   * - ``bank-15-return-bus``
+     - ``rxe_bank``
+     - the repaired RTL to the views; whole sign-off SIGNOFF PASS with ``--record``
+     - -42.3 (placement), -24.87 (global route), -4.6 (second route), +1.4 (sign-off)
+     - -0.06 (global route)
+     - +3.0 (sign-off, FF)
+     - 22 (first global route), 0 (after its repair), 0 markers (both routes)
+     - clean (sign-off)
+     - 46% outline, not measured

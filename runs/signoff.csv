@@ -20,26 +20,26 @@ kagu_rxe,setup_slack_ns,-0.091824
 kagu_rxe,synth_cells,41707
 kagu_rxe,timed_endpoints,65344
 kagu_rxe,wire_length_um,1.8684e+06
-rxe_bank,bench_cycles,23467
+rxe_bank,bench_cycles,18652
 rxe_bank,bench_drop_latency_cycles,12
 rxe_bank,bench_idle_from_ns,403
 rxe_bank,bench_idle_to_ns,6055
 rxe_bank,bench_latency_cycles,11
-rxe_bank,bench_payload_gbps,413.5
+rxe_bank,bench_payload_gbps,523.7
 rxe_bank,bench_workload_from_ns,807
-rxe_bank,bench_workload_to_ns,18106
-rxe_bank,cell_area_um2,6508.5
+rxe_bank,bench_workload_to_ns,14583
+rxe_bank,cell_area_um2,6640.56
 rxe_bank,core_area_um2,31368.9
 rxe_bank,die_area_um2,31760.6
 rxe_bank,excepted_endpoints,8
 rxe_bank,exceptions,5
-rxe_bank,hold_slack_ns,0.008048
+rxe_bank,hold_slack_ns,0.003043
 rxe_bank,period_ns,0.94118
-rxe_bank,power_mw,77.9323
-rxe_bank,setup_slack_ns,0.001708
-rxe_bank,synth_cells,33457
-rxe_bank,timed_endpoints,35678
-rxe_bank,wire_length_um,449120
+rxe_bank,power_mw,66.2933
+rxe_bank,setup_slack_ns,0.001406
+rxe_bank,synth_cells,34564
+rxe_bank,timed_endpoints,36012
+rxe_bank,wire_length_um,467145
 rxe_bank.rev1,bench_cycles,23467
 rxe_bank.rev1,bench_drop_latency_cycles,12
 rxe_bank.rev1,bench_idle_from_ns,403

@@ -8,45 +8,57 @@ a message is whole. It is built in ASAP7 at 1.0625 GHz as a top level,
 `kagu_rxe`, that holds four copies of one hardened flow bank, `rxe_bank`,
 with 42 SRAM macros.
 
-![The routed flow bank in its 46% outline (run bank-13)](runs/rxe_bank_route.png)
+![The routed flow bank in its 46% outline (run bank-15)](runs/rxe_bank_route.png)
 
 ![The routed top with its four banks (run top-14, third ECO round)](runs/kagu_rxe_route.png)
 
-**Status: not signed off.** The flow bank `rxe_bank` signs off: run
-`bank-13` gives SIGNOFF PASS with `--record` (28 checks, the die-area goal
-included), in the outline that the specification's 46% utilization gives
-(145.584 x 218.16 um, 46.31%). Its timing ECO now routes only the nets it
-changes over the routed bank, clock tree included, and plans on estimated
-wires for those nets (`runs/bank-13-incremental-eco.rst`). Run `bank-14`
-built it again from a clean checkout on a new machine, and the figures of
-run `bank-13`'s record and sign-off came out the same, but for the sixth
-digit of the power (`runs/bank-14-clean-rebuild.rst`). Revision 1's
-functional ECO on that bank (`runs/eco-03-rev1-bank-13.rst`) adds 82
-cells and routes 108 nets to no marker, and that revised bank signs off too. The top
-`kagu_rxe` does not sign off. Run `top-14` built it from its floorplan on
-the closure RTL of commit `2dbfd50` and the views of the signed-off bank,
-with a 20 ps input slew limit in the bank views and a repeater at each bank
-pin over it, the grid over the bank pins and leaf trims chosen by measured
-delay, then took it through the clock ECO and three rounds of the timing
-ECO, each on the routed wires of the one before
-(`runs/top-14-bank-pin-repeaters.rst`). The whole sign-off of the third
-round passes hold at every corner for the first time on this floorplan,
-and LVS, DRC, routing, parasitics, crossings, port skew and the static
-drop. It fails on setup at SS (-91.8 ps, 1,151 end points, most of them
-the AXI W and ack output registers behind `axi_wready` and `ack_ready`),
-output setup (-36.4 ps at `axi_awaddr[13]`) and 8 pins over their slew
-limits. The core scan inputs, whose bank views the functional mode timed
-at the core clock, are now cut in that mode, with an own check as the
-proof that nothing reads them there (`make check-scan-false`). The top's
-RTL has changed once more since, to take each ready input at the last
-select before its output registers. Run `top-15` on that RTL was routed on
-the earlier machine, whose build was lost with it, and run `top-16` built
-it again on the new one. Neither has been signed off.
+**Status: not signed off.** The RTL of both levels was repaired for the
+receive rate, the completion ring move and the order of `FLOW_INIT`
+(commits `a6243fe` to `7b2dc76`), and no layout of the present RTL is signed
+off yet. At one beat a cycle on `rx_`, with an always-ready AXI slave, the
+engine now takes one header a cycle of 64-byte packets of one flow and of
+four flows in four banks, one W beat a cycle of 4 KB packets, and 544.0
+Gbit/s of payload at every packet size from 128 B to 4 KB over four banks
+(bench `wake`, RTL of commit `c7ec7cf`), where the RTL of the last layouts
+gave 0.800, 0.148 and 0.800 a cycle and 136.0 to 414.3 Gbit/s. A beat that
+the top knows to be staged returns exactly five cycles after its pulse, so
+the arbiter can change source every cycle, and the W buffer holds 16 beats
+(`doc/partition.rst`, Return bus). Moving a full completion ring writes no
+record into the old ring, and a `FLOW_INIT` command waits behind every
+packet whose header beat was accepted before it.
+
+The flow bank was built again on the present RTL in its 46% outline (run
+`bank-15`, `runs/bank-15-return-bus.rst`) and gives SIGNOFF PASS with
+`--record`: 28 checks, setup +1.4 ps at SS and hold +3.0 ps at FF. The top has not been laid out on the present RTL. A
+placement trial of the repaired top on the earlier bank views (run
+`top-17`, `runs/top-17-return-bus-trial.rst`) read -100.0 ps at placement
+(run `top-16`: -6.5 ps), with the worst paths in the arbiter's grant, its
+enable and the completion counter. Commit `df054c2` forms the grant's
+conditions beside the round robin, and the same trial on it (run `top-18`,
+`runs/top-18-grant-beside-pick.rst`) reads -47.6 ps, its worst paths now in
+the completion queue and the W output registers. The top grows from 44,176
+to 56,201 cells at synthesis. The top's figures in the table are therefore still
+those of run `top-14`, on the RTL of commit `2dbfd50`, which does not sign
+off: setup misses by -91.8 ps at SS on 1,151 end points (most of them the
+AXI W and ack output registers behind `axi_wready` and `ack_ready`), output
+setup by -36.4 ps at `axi_awaddr[13]`, and 8 pins stay over their slew
+limits, while hold, LVS, DRC, routing, parasitics, crossings, port skew and
+the static drop pass (`runs/top-14-bank-pin-repeaters.rst`). Runs `top-15`
+and `top-16` built the top again on the ready-select RTL of commit
+`fa0e06e` and were not signed off. Both revisions were last laid out on
+runs `bank-13` and `top-14`: revision 1's bank signs off there
+(`runs/eco-03-rev1-bank-13.rst`), and its top and revision 2's top were
+placed only. Their patches apply to the present base, and their benches
+pass on it, but they have not been laid out again.
 
 Figures come from the runs named in the table. The bank's are from run
-`bank-13` (flow of commit `c7d13b4` on the RTL of commit `7afab43`, whole
-sign-off with `--record`), which run `bank-14` repeated at commit
-`5a7c0da`. The top's routed figures are from run `top-14`
+`bank-15` (synthesis and the stages to the tree by the flow of commit
+`10cadb0`, the routes and ECO by commit `1e4e1b0`, the flavor stage and
+views by commit `fb4cf30`, on the RTL of commit `a6243fe`; whole sign-off
+with `--record` at commit `fb4cf30`), except the utilization, the SLVT
+share and the hierarchy checks, which are of run `bank-13` on the RTL
+before the repairs, since the own checks need the top's final files too.
+The top's routed figures are from run `top-14`
 (stages up to the clock ECO by the flow of commit `749ce19`, the timing
 ECO's first round by commit `db697fb`, its second by commit `606568e`, its
 third by commit `309340e` and the final step by commit `3acc0ea` with
@@ -56,9 +68,9 @@ third by commit `309340e` and the final step by commit `3acc0ea` with
 final files). Revision 1's bank figures are from run
 `eco-03-rev1-bank-13` (the functional ECO of commit `eb185a9` on run
 `bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
-bench, mutants and coverage figures are from CI on commit `41bba7a`.
-CI, from a clean clone with an empty HOME, passed all 9 of its steps on
-commit `c5e1f0e`, on the new machine.
+bench figures are from the bench of commit `c7ec7cf`, and mutants and
+coverage from CI on commit `c7ec7cf`, where CI, from a clean clone with an
+empty HOME, passed all 9 of its steps.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
 not changed since. The top's RTL has changed four times, each with its
@@ -88,35 +100,56 @@ proves each of the three units equal to its form at commit `3c43e5f`, with
 every flip-flop matched by name, and `make check-ready-traces` found every
 output identical in every cycle of all twelve bench runs (202,724 core clock
 edges); each fails on the faults in `tests/cases/faults`. Bench, mutants
-(27 of 30, 17 of 20) and coverage are unchanged.
+(27 of 30, 17 of 20) and coverage were unchanged by those commits. Both
+checks compare with the ready-select RTL and run at commit `7f6b79a`; the
+return-bus repair changed the arbiter and the write data path, so they no
+longer apply to the present RTL and stay outside CI.
+
+The repairs of commits `a6243fe` to `7b2dc76` change the bank for the first
+time since the freeze, and the top, each with its cause in the commit
+message and the bench test that fails before it. In the bank, dropped
+packets no longer take a segment, so no read waits for a skip, and a
+staged beat leaves exactly four cycles after its send. In the top, the
+arbiter marks each beat on time or late and grants a source while no other
+bank owes a late beat, the W buffer holds 16 beats, the completion queue
+drops its request in a cycle that stops the writer, and the steering keeps
+a `FLOW_INIT` command behind the headers waiting when it arrives. RTL
+assertions check that the return bus carries one source a cycle and that
+every on-time beat arrives in its cycle, in every bench run; a scratch RTL
+without the unstaged term of the late mark fails them in the order run, and
+one without the parity wait in the window run's parity phase.
 
 ## Targets and results
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup +1.7 ps at SS, hold +8.0 ps at FF | sign-off, run `bank-13` |
+| Core clock at SS, bank | 941.18 ps, setup and hold met at every corner | setup +1.4 ps at SS, hold +3.0 ps at FF | sign-off, run `bank-15` |
 | Core clock at SS, top | 941.18 ps, setup and hold met at every corner | setup -91.8 ps at SS on 1,151 end points (open, 833 of them the AXI W and ack output registers from `axi_wready` and `ack_ready`), output setup -36.4 ps (open); hold met at every corner | sign-off, run `top-14` (third ECO round) |
 | Slew, top | 320 ps, and the bank views' 20 ps at bank inputs | 8 pins over at SS (open): five nets up to 347.7 ps, three `u_bank1/in_data` pins up to 45.4 ps | sign-off, run `top-14` (third ECO round) |
-| Port skew at port registers, bank | 47 ps | passes at SS, TT and FF | sign-off, run `bank-13` |
+| Port skew at port registers, bank | 47 ps | 32.3 ps at SS, 25.2 at TT, 24.2 at FF | sign-off, run `bank-15` |
 | Port skew at port registers, top | 47 ps | passes at SS, TT and FF | sign-off, run `top-14` (third ECO round) |
-| Clock slew at TT, bank | 60 ps | passes | sign-off, run `bank-13` |
-| Payload throughput, sustained workload | 400 Gbit/s | 413.5 Gbit/s | bench `workload`, RTL. Flows 0 to 7, two in each bank, send messages of three or four 4,096-byte packets at one beat a cycle. In 24 of the 71 messages the last packet has 4,000 bytes, and in 22 every packet starts 2 KB off a 4 KB boundary, so it is split in two bursts. The AXI slave takes AW in 95% and W in 97% of cycles at random and returns each B 2 to 24 cycles after the last W beat of its burst, and the ack channel is ready in 90% of cycles. |
-| Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL |
+| Clock slew at TT, bank | 60 ps | 42.8 ps | sign-off, run `bank-15` |
+| Payload throughput, sustained workload | 400 Gbit/s | 523.7 Gbit/s | bench `workload`, RTL of commit `c7ec7cf`. Flows 0 to 7, two in each bank, send messages of three or four 4,096-byte packets at one beat a cycle. In 24 of the 71 messages the last packet has 4,000 bytes, and in 22 every packet starts 2 KB off a 4 KB boundary, so it is split in two bursts. The AXI slave takes AW in 95% and W in 97% of cycles at random and returns each B 2 to 24 cycles after the last W beat of its burst, and the ack channel is ready in 90% of cycles. |
+| Receive rate, 64-byte packets of one flow | 1 header a cycle | 1.000 | bench `wake`, phase `rate`, RTL of commit `c7ec7cf`: one beat a cycle offered on `rx_`, AXI slave always ready with B one cycle after the last W beat, `ack_ready` high |
+| Receive rate, 64-byte packets of four flows in four banks | 1 header a cycle | 1.000 | bench `wake`, phase `rate`, as above, flows in round robin |
+| W rate, 4 KB packets of one flow at 4 KB-aligned addresses | 1 beat a cycle | 1.000 | bench `wake`, phase `rate`, as above |
+| Payload rate over four banks, 128 B, 256 B, 512 B, 1 KB, 2 KB and 4 KB packets | 400 Gbit/s at each size | 544.0 Gbit/s at each | bench `wake`, phase `rate`, as above |
+| Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL of commit `c7ec7cf` |
 | Header to drop | 11 cycles | 7 cycles to the bank's discard decision; the re-ack at 12 | check_targets, probe bench |
-| Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 33,457 | bank synthesis |
-| Top's own cells | 82,000 | 41,707 | top synthesis, commit `2dbfd50` |
-| Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-13` |
+| Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 34,564 | bank synthesis, run `bank-15` |
+| Top's own cells | 82,000 | 56,201 | top synthesis of run `top-18` (RTL of commit `df054c2`) |
+| Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-15` |
 | Revision 1 bank, cells added plus moved | 200 | 82 (SIGNOFF PASS, setup +1.8 ps at SS, hold +8.1 ps at FF) | sign-off goal, run `eco-03-rev1-bank-13` |
-| Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.31%, 1.499 | final database of run `bank-13` |
+| Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.31%, 1.499 | final database of run `bank-13` (before the repairs; not measured on run `bank-15`) |
 | SLVT share | 35% | 14.3% bank (run `bank-13`), 6.9% top (run `top-14`, third ECO round) | check_targets on final databases |
 | Top channels | 12 um | 10.4 um | check_targets on run `top-14`'s final database (third ECO round) |
-| Static IR drop, bank | 1.5% | passes | sign-off `ir`, run `bank-13` |
+| Static IR drop, bank | 1.5% | 0.30% | sign-off `ir`, run `bank-15` |
 | Static IR drop, top | 1.5% | 0.98% (6.83 mV) at worst | sign-off `ir`, run `top-14` (third ECO round) |
-| DRC, LVS, bank | clean | clean | sign-off, run `bank-13` |
-| Routing rules, bank | clean | clean | sign-off, run `bank-13` |
+| DRC, LVS, bank | clean | clean | sign-off, run `bank-15` |
+| Routing rules, bank | clean | clean | sign-off, run `bank-15` |
 | DRC, LVS, routing rules, top | clean | clean | sign-off, run `top-14` (third ECO round) |
-| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; 26/30, 17/20 bank | sign-off mutants in CI, commit `41bba7a` |
-| Coverage (lines, branches) | 90% | 100%, 99.8% | sign-off coverage, top |
+| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 16/20 top; 28/30, 17/20 bank (CI, commit `c7ec7cf`); the top's survivor 99, in the new late mark, is caught since the order run's phases of commit `896cc3d` (27/30, 17/20 in a mutant run of that bench on the RTL of commit `2165d75`) | sign-off mutants |
+| Coverage (lines, branches) | 90% | 100%, 99.8% top; 100%, 100% bank | sign-off coverage in CI, commit `c7ec7cf` |
 | Idle power over workload power | 15% | 13.7% (idle 12.641 mW, workload 92.189 mW at TT) | check_idle_power, runs `top-14` (third ECO round) and `bank-13` |
 | Skew across the hierarchy | 100 ps | 150.4 ps at SS and 100.8 ps at FF on the final files of runs `top-14` (third ECO round) and `bank-13` (open) | check_hierarchy_timing |
 | Flat timing across the hierarchy | met in both modes at SS and FF | setup -112.5 ps at SS, functional (open); hold met in both modes, shift setup met | check_hierarchy_timing, runs `top-14` (third ECO round) and `bank-13` |
@@ -137,7 +170,7 @@ and the ECO revisions' equivalence proofs need Debian's `z3`.
 | `make place-bank`, `make cts-bank`, `make groute-bank`, `make route-bank`, `make final-bank`, `make views-bank` | the bank's flow by stage, the global route (`5_1_global_route`) and the detailed route as stages of their own; `final-bank` fills the rows (`6_1_fill`), runs the timing ECO and routes again (`flow/eco.tcl`, `6_2_eco`), then swaps flavors in place (`flow/eco_swap.tcl`, `6_final`) |
 | `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top's flow by stage, which stops on bank views without their input slew limit (`make views-bank` writes them again); `TOP_DROUTE_ITERATIONS` bounds the detailed route (run `top-11` used 5 and ended with 5 markers); `final-top` fills the rows (`fill-top`, `6_1_fill`), aligns the regions' clock arrivals (`clock-eco-top`, `flow/top_clock_eco.tcl`, `6_1_clock`), runs the timing ECO and routes again in up to three rounds (`eco-top`, `flow/top_eco.tcl`, `6_2_eco`, then `eco2-top`, `6_3_eco`, and `eco3-top`, `6_4_eco`, each on the round before's routed wires; `TOP_ECO_ROUNDS` of 1, 2 or 3 (the default, as in run `top-14`) picks the last), then writes `6_final`; `make eco-plan-top` stops the ECO after its global route |
 | `make checks` | the project's own checks of the targets that sign-off does not measure, and `check-scan-false`, the proof of the functional mode's cut on the core scan inputs, on the base's final files or on the folders that `CHECKS_BANK_FINAL` and `CHECKS_TOP_FINAL` name (a revision's), with results in `CHECKS_RESULTS` |
-| `make check-ready-select`, `make check-ready-traces` | the proof of the ready select change against commit `3c43e5f` (`READY_BASE`), and the comparison of every output in every cycle of every bench run with that commit; `FAULT` names a patch that each must catch (outside CI) |
+| `make check-ready-select`, `make check-ready-traces` | the proof of the ready select change against commit `3c43e5f` (`READY_BASE`), and the comparison of every output in every cycle of every bench run with that commit; `FAULT` names a patch that each must catch (outside CI; they run at commit `7f6b79a`, since the return-bus repair changed the units they compare) |
 | `make signoff` | every level of the base from its netlist to GDS, its whole sign-off and the own checks, then the same for revision 1's bank and top and revision 2's top, each an ECO on the base's final databases (hours, outside CI). A verdict other than SIGNOFF PASS, or a failing check, fails the run |
 | `make handoff` | writes each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff`, for the base and each revision's build folder (`HANDOFF_VARIANTS`) |
 
@@ -165,17 +198,43 @@ RTL, the self-checking testbench (bench, mutants and coverage passing at
 both levels, a probe bench that holds header to drop to 11 cycles, and the
 reset tests at the new minimum length), constraints by level and mode,
 synthesis, both levels routed to GDS with a whole sign-off report, the
-flow bank signed off (run `bank-13`, SIGNOFF PASS with `--record`) in its
-46% outline, the hand-off views (`make handoff`)
+flow bank signed off in its 46% outline on the RTL before the repairs (run
+`bank-13`) and on the repaired RTL (run `bank-15`), each SIGNOFF PASS with
+`--record`, the hand-off views (`make handoff`)
 with the integration guide, both ECO revisions as specification, model, RTL
 and bench patches whose benches pass on the present base, revision 1's
 bank (its functional ECO on run `bank-13`, SIGNOFF PASS), the top's DRC,
 LVS, routing, parasitics, crossings, port skew, static drop, hold at every
 corner, flat hold and idle ratio (run `top-14`'s third ECO round), and the
 project's own checks, each of which reads only
-final files and was seen to fail on a bad input.
+final files and was seen to fail on a bad input. On the present RTL: the
+repairs of the receive rate, the completion ring move and the `FLOW_INIT`
+order, each with a bench test that fails on commit `7f6b79a`, the rate
+checks with rows of their own in the table, the documents' bounds of the
+crossings and the ring_clk range, `make signoff` over both revisions, and
+pending rows keyed by the items that miss.
 
 Open:
+
+- The repaired top is not laid out or signed off (the bank is, run
+  `bank-15`). The top's layout has not started on it; its placement trial on commit
+  `df054c2` (run `top-18`) is 47.6 ps short at placement. Both revisions must then be built
+  again on the repaired base. Their ECO scripts and gate patches (`eco/`)
+  were made for runs `bank-13` and `top-14` and run at commit `7f6b79a`;
+  revision 2's RTL patch was written again for the new arbiter, and its
+  gate patch and edit list were not. `make signoff`, which now covers the
+  revisions, has not been run.
+- Weaknesses found while the repairs were made, not mended here. Two writes
+  of `CQ_BASE` closer than the crossing's bound can reach the core as no
+  change, because it sees a toggle; the interface specification now asks
+  for that spacing. The status copy can be taken torn by the ring in the
+  first cycles of a core reset, before `core_in_reset` reaches the ring, so
+  a read just then can see `FLOW_INIT`'s `busy` clear too early. A
+  `FLOW_INIT` command now also waits behind up to two packets of other banks
+  in the skid buffer. A beat read one cycle early waits in the staging
+  RAM's output, which the project's model of the macro holds until that half
+  is read again; the kit gives the macro no behavioural model to confirm it.
+  The rate windows cover flows in round robin only, not random bank order.
 
 - The bank's own clock skew is 110 ps at SS (424 to 534 ps in run
   `bank-11`) against its 40 ps share. Balancing the groups behind the leaf
