@@ -14,12 +14,12 @@ with 42 SRAM macros.
 
 **Status: not signed off.** The RTL of both levels was repaired for the
 receive rate, the completion ring move and the order of `FLOW_INIT`
-(commits `a6243fe` to `7b2dc76`), and no layout of the present RTL is signed
-off yet. At one beat a cycle on `rx_`, with an always-ready AXI slave, the
+(commits `a6243fe` to `7b2dc76`), and of its layouts only the bank's is
+signed off yet. At one beat a cycle on `rx_`, with an always-ready AXI slave, the
 engine now takes one header a cycle of 64-byte packets of one flow and of
 four flows in four banks, one W beat a cycle of 4 KB packets, and 544.0
 Gbit/s of payload at every packet size from 128 B to 4 KB over four banks
-(bench `wake`, RTL of commit `c7ec7cf`), where the RTL of the last layouts
+(bench `wake` on the RTL of commits `c7ec7cf` and `df054c2`), where the RTL of the last layouts
 gave 0.800, 0.148 and 0.800 a cycle and 136.0 to 414.3 Gbit/s. A beat that
 the top knows to be staged returns exactly five cycles after its pulse, so
 the arbiter can change source every cycle, and the W buffer holds 16 beats
@@ -29,7 +29,8 @@ packet whose header beat was accepted before it.
 
 The flow bank was built again on the present RTL in its 46% outline (run
 `bank-15`, `runs/bank-15-return-bus.rst`) and gives SIGNOFF PASS with
-`--record`: 28 checks, setup +1.4 ps at SS and hold +3.0 ps at FF. The top has not been laid out on the present RTL. A
+`--record`: 28 checks, setup +1.4 ps at SS and hold +3.0 ps at FF. The
+top has not been laid out on the present RTL. A
 placement trial of the repaired top on the earlier bank views (run
 `top-17`, `runs/top-17-return-bus-trial.rst`) read -100.0 ps at placement
 (run `top-16`: -6.5 ps), with the worst paths in the arbiter's grant, its
@@ -37,7 +38,8 @@ enable and the completion counter. Commit `df054c2` forms the grant's
 conditions beside the round robin, and the same trial on it (run `top-18`,
 `runs/top-18-grant-beside-pick.rst`) reads -47.6 ps, its worst paths now in
 the completion queue and the W output registers. The top grows from 44,176
-to 56,201 cells at synthesis. The top's figures in the table are therefore still
+to 56,201 cells at synthesis. The top's figures in the table are therefore
+still
 those of run `top-14`, on the RTL of commit `2dbfd50`, which does not sign
 off: setup misses by -91.8 ps at SS on 1,151 end points (most of them the
 AXI W and ack output registers behind `axi_wready` and `ack_ready`), output
@@ -72,8 +74,8 @@ bench figures are from the bench of commit `c7ec7cf`, and mutants and
 coverage from CI on commit `c7ec7cf`, where CI, from a clean clone with an
 empty HOME, passed all 9 of its steps.
 
-**RTL freeze** was declared at commit `7afab43`, and the bank's RTL has
-not changed since. The top's RTL has changed four times, each with its
+**RTL freeze** was declared at commit `7afab43`, and the bank's RTL did
+not change again until the repairs described at the end of this section. The top's RTL has changed four times, each with its
 reason from a report. Commit `d0e9a26` removes the top's root clock gates,
 because the payload root gate's enable missed setup by 531.9 ps after the
 tree of run `top-04` (`4_cts_setup.rpt`). Commit `499b47c` loads the busy
@@ -217,9 +219,9 @@ pending rows keyed by the items that miss.
 Open:
 
 - The repaired top is not laid out or signed off (the bank is, run
-  `bank-15`). The top's layout has not started on it; its placement trial on commit
-  `df054c2` (run `top-18`) is 47.6 ps short at placement. Both revisions must then be built
-  again on the repaired base. Their ECO scripts and gate patches (`eco/`)
+  `bank-15`). Only placement trials have run on it, on the earlier bank's
+  views; the one on commit `df054c2` (run `top-18`) is 47.6 ps short at
+  placement. Both revisions must then be built again on the repaired base. Their ECO scripts and gate patches (`eco/`)
   were made for runs `bank-13` and `top-14` and run at commit `7f6b79a`;
   revision 2's RTL patch was written again for the new arbiter, and its
   gate patch and edit list were not. `make signoff`, which now covers the
