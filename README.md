@@ -71,8 +71,9 @@ final files). Revision 1's bank figures are from run
 `eco-03-rev1-bank-13` (the functional ECO of commit `eb185a9` on run
 `bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
 bench figures are from the bench of commit `c7ec7cf`, and mutants and
-coverage from CI on commit `c7ec7cf`, where CI, from a clean clone with an
-empty HOME, passed all 9 of its steps.
+coverage from CI on commit `3fbebb8`, where CI, from a clean clone with an
+empty HOME, passed all 9 of its steps (the commits after it change only
+this README).
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL did
 not change again until the repairs described at the end of this section. The top's RTL has changed four times, each with its
@@ -150,8 +151,8 @@ one without the parity wait in the window run's parity phase.
 | DRC, LVS, bank | clean | clean | sign-off, run `bank-15` |
 | Routing rules, bank | clean | clean | sign-off, run `bank-15` |
 | DRC, LVS, routing rules, top | clean | clean | sign-off, run `top-14` (third ECO round) |
-| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 16/20 top; 28/30, 17/20 bank (CI, commit `c7ec7cf`); the top's survivor 99, in the new late mark, is caught since the order run's phases of commit `896cc3d` (27/30, 17/20 in a mutant run of that bench on the RTL of commit `2165d75`) | sign-off mutants |
-| Coverage (lines, branches) | 90% | 100%, 99.8% top; 100%, 100% bank | sign-off coverage in CI, commit `c7ec7cf` |
+| Mutants (all, control logic) | 26 of 30, 14 of 20 | 27/30, 17/20 top; 28/30, 17/20 bank; the top's survivor 99, in the new late mark, is caught by the order run's phases of commit `896cc3d` | sign-off mutants in CI, commit `3fbebb8` |
+| Coverage (lines, branches) | 90% | 100%, 99.8% top; 100%, 100% bank | sign-off coverage in CI, commit `3fbebb8` |
 | Idle power over workload power | 15% | 13.7% (idle 12.641 mW, workload 92.189 mW at TT) | check_idle_power, runs `top-14` (third ECO round) and `bank-13` |
 | Skew across the hierarchy | 100 ps | 150.4 ps at SS and 100.8 ps at FF on the final files of runs `top-14` (third ECO round) and `bank-13` (open) | check_hierarchy_timing |
 | Flat timing across the hierarchy | met in both modes at SS and FF | setup -112.5 ps at SS, functional (open); hold met in both modes, shift setup met | check_hierarchy_timing, runs `top-14` (third ECO round) and `bank-13` |
