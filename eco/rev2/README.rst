@@ -95,9 +95,9 @@ head_index`` with 192, built from the indices' own registers.
    * - total
      - 45
 
-The edit list rewires 30 pins: 24 readers of ``last_index``, the two
-readers of the inverter behind bit 2, the one reader of ``owed_limit`` and
-the data pins of the three ``last_index`` registers. No base cell is
+The edit list rewires 36 pins: 23 readers of ``last_index``, the eight
+readers of the inverter behind bit 2, the two readers of ``owed_limit``
+and the data pins of the three ``last_index`` registers. No base cell is
 removed or moved. The flag register joins the clock leaf and scan chain of
 the arbiter's free-running flip-flop nearest to its loads.
 
@@ -112,8 +112,9 @@ the register whose simulated value is the register's own. A net of equal
 simulated value alone is not enough, because the first such copy of
 ``east_rst_n`` was a gate that differs from it on one rare input, which
 only the z3 proof found. Readers behind repeaters are followed to the
-logic, and scan inputs are left alone. Run on the synthesized netlist and
-on the routed netlist of run ``top-13``, it writes the same list.
+logic, and scan inputs are left alone. The committed list was written
+from the synthesized netlist of the repaired base. The top's ECO finds the
+points again on the routed netlist and stops if they differ.
 
 Checks
 ------
@@ -124,7 +125,7 @@ register. The two netlists' unnamed registers are paired by their data and
 enable after the patch. Every register's next state, every macro input and
 every output is simulated on 4,096 weighted random patterns, and z3 proves
 the next state of every register that the new register or the new cells
-reach (836). Run it on the synthesized base::
+reach (909 on the repaired base's synthesis). Run it on the synthesized base::
 
     make eco-rev2-check
 
