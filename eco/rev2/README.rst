@@ -167,11 +167,12 @@ of the committed one (``ECO_REV2_CHECK_EDITS`` or
    * - Fault
      - Caught by
    * - ``compare_at_191``, the flag set from 192 records
-     - ``eco_check.py`` in simulation (``cq_priority_q``), and the replay
-       of ``backlog`` in its case of 192 records
+     - ``eco_check.py`` in the z3 proof (``cq_priority_q``; on the repaired
+       base's synthesis no random pattern showed it), and the replay of
+       ``backlog`` in its case of 192 records
    * - ``grant_without_request``, no ``owed_limit`` term
-     - ``eco_check.py`` in simulation (271 registers on the edit list of
-       the ready select synthesis)
+     - ``eco_check.py`` in simulation (155 end points on the repaired
+       base's synthesis)
    * - ``flag_at_682_empty``, the flag also set with both indices at 682
      - ``eco_check.py`` in the z3 proof only, since no random pattern
        gives both indices that value
