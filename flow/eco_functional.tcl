@@ -858,53 +858,6 @@ proc refresh { inst } {
   }
 }
 
-# Take out each shield that costs more than it saves
-# A shield puts its delay on every path through the patch's loads. Where the
-# patch stands in series with the base's logic, as the override of
-# last_index does, those are the base's own critical paths.
-set shields_removed 0
-foreach buffer $tap_cells {
-  set net [[$buffer findITerm A] getNet]
-  set tap_net [[$buffer findITerm Y] getNet]
-  set driver ""
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      set driver $pin
-    }
-  }
-  set with [pin_slack $driver]
-  set loads {}
-  foreach pin [$tap_net getITerms] {
-    if { [$pin isInputSignal] } {
-      lappend loads $pin
-      $pin disconnect
-      $pin connect $net
-    }
-  }
-  est::estimate_parasitic_net [get_nets [plain [$net getName]]]
-  set without [pin_slack $driver]
-  if { $without < $with } {
-    foreach pin $loads {
-      $pin disconnect
-      $pin connect $tap_net
-    }
-    foreach name [list [$net getName] [$tap_net getName]] {
-      est::estimate_parasitic_net [get_nets [plain $name]]
-    }
-    continue
-  }
-  puts [format "Shield %s taken out: %.1f ps at %s with it, %.1f ps without" [$buffer getName] $with \
-    [pin_name $driver] $without]
-  set added [lsearch -all -inline -exact -not $added $buffer]
-  dict unset insts [$buffer getName]
-  dict unset touched [$tap_net getName]
-  dict unset nets [$tap_net getName]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $tap_net
-  incr shields_removed
-}
-puts "Shields taken out: $shields_removed"
-
 # Move each new cell to the pin place that times best
 # The places tried are those of the cell's own nets' pins, the drivers alone
 # on a net of more than 8 pins. A flip-flop stays beside its clock leaf.
@@ -1025,6 +978,58 @@ foreach entry [lsort -real -index 1 $order] {
     [expr { [clock seconds] - $start }]]
 }
 puts "New cells tuned: $moved_new moves and $resized_new sizes"
+
+# Take out each shield that costs more than it saves
+# A shield puts its delay on every path through the patch's loads. Where the
+# patch stands in series with the base's logic, as the override of
+# last_index does, those are the base's own critical paths. The choice is
+# made once the patch's own cells are tuned: taken before, on revision 1's
+# bank of run bank-15, the untuned patch's own paths were the worst at the
+# register it reads (-103.0 ps), the shield was taken out, and the base's
+# path from u_lookup.context_write_data[0] fell from +33.1 to -23.8 ps
+# under the patch's five loads.
+set shields_removed 0
+foreach buffer $tap_cells {
+  set net [[$buffer findITerm A] getNet]
+  set tap_net [[$buffer findITerm Y] getNet]
+  set driver ""
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver $pin
+    }
+  }
+  set with [pin_slack $driver]
+  set loads {}
+  foreach pin [$tap_net getITerms] {
+    if { [$pin isInputSignal] } {
+      lappend loads $pin
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  est::estimate_parasitic_net [get_nets [plain [$net getName]]]
+  set without [pin_slack $driver]
+  if { $without < $with } {
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $tap_net
+    }
+    foreach name [list [$net getName] [$tap_net getName]] {
+      est::estimate_parasitic_net [get_nets [plain $name]]
+    }
+    continue
+  }
+  puts [format "Shield %s taken out: %.1f ps at %s with it, %.1f ps without" [$buffer getName] $with \
+    [pin_name $driver] $without]
+  set added [lsearch -all -inline -exact -not $added $buffer]
+  dict unset insts [$buffer getName]
+  dict unset touched [$tap_net getName]
+  dict unset nets [$tap_net getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $tap_net
+  incr shields_removed
+}
+puts "Shields taken out: $shields_removed"
 estimate_touched
 report_corners "the tuned patch"
 
