@@ -40,24 +40,24 @@ rxe_bank,setup_slack_ns,0.001406
 rxe_bank,synth_cells,34564
 rxe_bank,timed_endpoints,36012
 rxe_bank,wire_length_um,467145
-rxe_bank.rev1,bench_cycles,23467
+rxe_bank.rev1,bench_cycles,18652
 rxe_bank.rev1,bench_drop_latency_cycles,12
 rxe_bank.rev1,bench_idle_from_ns,403
 rxe_bank.rev1,bench_idle_to_ns,6055
 rxe_bank.rev1,bench_latency_cycles,11
-rxe_bank.rev1,bench_payload_gbps,413.5
+rxe_bank.rev1,bench_payload_gbps,523.7
 rxe_bank.rev1,bench_workload_from_ns,807
-rxe_bank.rev1,bench_workload_to_ns,18106
-rxe_bank.rev1,cell_area_um2,6515.52
+rxe_bank.rev1,bench_workload_to_ns,14583
+rxe_bank.rev1,cell_area_um2,6648.22
 rxe_bank.rev1,core_area_um2,31368.9
 rxe_bank.rev1,die_area_um2,31760.6
-rxe_bank.rev1,eco_cells_added_moved,82
+rxe_bank.rev1,eco_cells_added_moved,79
 rxe_bank.rev1,excepted_endpoints,8
 rxe_bank.rev1,exceptions,5
-rxe_bank.rev1,hold_slack_ns,0.008075
+rxe_bank.rev1,hold_slack_ns,0.002972
 rxe_bank.rev1,period_ns,0.94118
-rxe_bank.rev1,power_mw,77.9392
-rxe_bank.rev1,setup_slack_ns,0.001711
-rxe_bank.rev1,synth_cells,33629
-rxe_bank.rev1,timed_endpoints,35694
-rxe_bank.rev1,wire_length_um,449951
+rxe_bank.rev1,power_mw,66.2999
+rxe_bank.rev1,setup_slack_ns,0.001648
+rxe_bank.rev1,synth_cells,34711
+rxe_bank.rev1,timed_endpoints,36028
+rxe_bank.rev1,wire_length_um,468199

@@ -90,8 +90,8 @@ reason = "Yosys memory_dff folds each read pointer into the read port of its mem
 [frozen]
 start = "build/rxe_bank/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["cfg_q*", "_37004_", "_37006_", "_37009_", "_37010_", "_37011_", "_37012_", "_37013_", "hold16612"]
-reason = "cfg_q* are the configuration register's flip-flops that the NACK distance brings back, which join existing clock leaves, and the other seven gates and one delay cell drove only logic that the patch replaced, so the ECO swept them"
+except = ["cfg_q*", "_37477_", "_37478_", "_37480_", "_37481_", "_37482_", "_37483_", "_37484_", "_37486_"]
+reason = "cfg_q* are the configuration register's flip-flops that the NACK distance brings back, which join existing clock leaves, and the eight gates drove only logic that the patch replaced, so the ECO swept them (names of run bank-15, from the ECO report)"
 
 # Patch size
 [[goal]]
