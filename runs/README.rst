@@ -17,7 +17,8 @@ README. The repairs of the receive rate, the completion ring move and the
 ``FLOW_INIT`` order (commits ``a6243fe`` to ``7b2dc76``) change both levels'
 RTL, with their causes in the commit messages. Run ``bank-15`` is made on
 that RTL, and the placement trial ``top-17`` on its top before the steering
-change.
+change. Run ``top-19`` builds the top of that RTL (commit ``df054c2``'s) on
+run ``bank-15``'s views.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +393,21 @@ change.
      - 22 (first global route), 0 (after its repair), 0 markers (both routes)
      - clean (sign-off)
      - 46% outline, not measured
+   * - ``top-19-repaired-rtl``
+     - ``kagu_rxe``
+     - the repaired RTL on run ``bank-15``'s views to the first ECO round's placement; its route stopped
+     - -101.7 (placement), -212.6 (tree), -228.7 (global route), -378.5 (fill, extracted), -87.0 (first ECO round placed)
+     - -4.1 (placement), -115.7 (global route), -23.3 (ECO placed)
+     - +0.5 (ECO placed, FF)
+     - 75 (placement trial), 0 (global route), 0 markers (detailed route)
+     - not run
+     - 69% (placement), 71% (tree)
+   * - ``eco-07-rev1-bank-15``
+     - ``rxe_bank`` revision 1 on run ``bank-15``
+     - functional ECO routed, views, whole sign-off SIGNOFF PASS with ``--record``
+     - +1.6 (sign-off)
+     - 0.0
+     - +3.0 (sign-off, FF)
+     - 0 markers
+     - clean (sign-off)
+     - not measured

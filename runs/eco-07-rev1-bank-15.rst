@@ -35,5 +35,7 @@ Second try (commit ``8870a35``):
 
 The exception list now names run ``bank-15``'s eight swept gates, from the
 ECO report. ``signoff run --only frozen`` on the same files then passed
-(7 of 7 items, SIGNOFF PARTIAL since it ran alone). The whole sign-off was
-not run again, so revision 1's bank is not signed off on run ``bank-15``.
+(7 of 7 items), and the whole sign-off with ``--record`` on commit
+``d5e6083`` (10 threads) gives SIGNOFF PASS: 29 checks, setup +1.6 ps at
+SS, hold +3.0 ps at FF, 79 cells added plus moved, power 66.3 mW. Its own
+checks were not run, since they need the revision's top.

@@ -15,7 +15,7 @@ with 42 SRAM macros.
 **Status: not signed off.** The RTL of both levels was repaired for the
 receive rate, the completion ring move and the order of `FLOW_INIT`
 (commits `a6243fe` to `7b2dc76`), and of its layouts only the bank's is
-signed off yet. At one beat a cycle on `rx_`, with an always-ready AXI slave, the
+signed off yet (and revision 1's bank). At one beat a cycle on `rx_`, with an always-ready AXI slave, the
 engine now takes one header a cycle of 64-byte packets of one flow and of
 four flows in four banks, one W beat a cycle of 4 KB packets, and 544.0
 Gbit/s of payload at every packet size from 128 B to 4 KB over four banks
@@ -29,29 +29,42 @@ packet whose header beat was accepted before it.
 
 The flow bank was built again on the present RTL in its 46% outline (run
 `bank-15`, `runs/bank-15-return-bus.rst`) and gives SIGNOFF PASS with
-`--record`: 28 checks, setup +1.4 ps at SS and hold +3.0 ps at FF. The
-top has not been laid out on the present RTL. A
-placement trial of the repaired top on the earlier bank views (run
-`top-17`, `runs/top-17-return-bus-trial.rst`) read -100.0 ps at placement
-(run `top-16`: -6.5 ps), with the worst paths in the arbiter's grant, its
-enable and the completion counter. Commit `df054c2` forms the grant's
-conditions beside the round robin, and the same trial on it (run `top-18`,
-`runs/top-18-grant-beside-pick.rst`) reads -47.6 ps, its worst paths now in
-the completion queue and the W output registers. The top grows from 44,176
-to 56,201 cells at synthesis. The top's figures in the table are therefore
-still
-those of run `top-14`, on the RTL of commit `2dbfd50`, which does not sign
-off: setup misses by -91.8 ps at SS on 1,151 end points (most of them the
-AXI W and ack output registers behind `axi_wready` and `ack_ready`), output
-setup by -36.4 ps at `axi_awaddr[13]`, and 8 pins stay over their slew
-limits, while hold, LVS, DRC, routing, parasitics, crossings, port skew and
-the static drop pass (`runs/top-14-bank-pin-repeaters.rst`). Runs `top-15`
-and `top-16` built the top again on the ready-select RTL of commit
-`fa0e06e` and were not signed off. Both revisions were last laid out on
-runs `bank-13` and `top-14`: revision 1's bank signs off there
-(`runs/eco-03-rev1-bank-13.rst`), and its top and revision 2's top were
-placed only. Their patches apply to the present base, and their benches
-pass on it, but they have not been laid out again.
+`--record`: 28 checks, setup +1.4 ps at SS and hold +3.0 ps at FF. The top
+of the present RTL was built on run `bank-15`'s views as far as the first
+timing ECO round's placement (run `top-19`,
+`runs/top-19-repaired-rtl.rst`): -101.7 ps at placement, -212.6 ps after
+the tree, -228.7 ps at the global route with no overflow, a detailed route
+to 0 markers, -378.5 ps on the extracted wires after the clock ECO, and
+-87.0 ps at SS with hold met (+0.5 ps at FF) in the ECO round's placed
+plan. Its route was stopped, so the top has no final database on the
+present RTL and is not signed off. The worst paths are the broadcast
+select `u_rx_steer.skid_read` into the bank data registers, the gating
+checks of the ack and W clock gates' copies, and the `rx_` inputs into the
+skid registers. The top's figures in the table are therefore still those
+of run `top-14`, on the RTL of commit `2dbfd50`, which does not sign off:
+setup misses by -91.8 ps at SS on 1,151 end points, output setup by
+-36.4 ps at `axi_awaddr[13]`, and 8 pins stay over their slew limits,
+while hold, LVS, DRC, routing, parasitics, crossings, port skew and the
+static drop pass (`runs/top-14-bank-pin-repeaters.rst`); `signoff/pending`
+still describes that run. Placement trials `top-17` and `top-18` came
+before run `top-19` (`runs/top-17-return-bus-trial.rst`,
+`runs/top-18-grant-beside-pick.rst`).
+
+Revision 1's bank was built again on run `bank-15` (run
+`eco-07-rev1-bank-15`, `runs/eco-07-rev1-bank-15.rst`) with the functional
+ECO of commit `8870a35`, which chooses the shields to take out after the
+patch's own cells are tuned: 79 cells added, setup +1.6 ps at SS, hold
++3.0 ps at FF, and every sign-off check passed but `frozen`, whose
+exception list named run `bank-13`'s swept gates. With run `bank-15`'s,
+its whole sign-off again with `--record` gives SIGNOFF PASS: 29 checks,
+setup +1.6 ps at SS and hold +3.0 ps at FF (commit `d5e6083`). Revision 2's edit list was written again from
+the repaired top's synthesis (45 cells, 36 pins; commit `a0f1580`): it
+passes `make eco-rev2-check` with 909 flip-flops proved by z3, its three
+faults each fail that check, and `make eco-rev2-replay` passes `backlog`
+and `order` on the repaired synthesis with run `bank-15`'s netlist, where
+the fault `compare_at_191` fails `backlog`. Neither revision's top has
+been laid out on the repaired base, since that needs the base top's final
+database.
 
 Figures come from the runs named in the table. The bank's are from run
 `bank-15` (synthesis and the stages to the tree by the flow of commit
@@ -68,8 +81,9 @@ third by commit `309340e` and the final step by commit `3acc0ea` with
 `bank-13`; whole sign-off with `--record` on a checkout of commit
 `1649984`; `make checks` on its
 final files). Revision 1's bank figures are from run
-`eco-03-rev1-bank-13` (the functional ECO of commit `eb185a9` on run
-`bank-13`, its whole sign-off with `--record` on commit `eea068f`). The
+`eco-07-rev1-bank-15` (the functional ECO of commit `8870a35` on run
+`bank-15`, views a corner a session, its whole sign-off with `--record` on
+commit `d5e6083`). The
 bench figures are from the bench of commit `c7ec7cf`, and mutants and
 coverage from CI on commit `3fbebb8`, where CI, from a clean clone with an
 empty HOME, passed all 9 of its steps (the commits after it change only
@@ -140,9 +154,9 @@ one without the parity wait in the window run's parity phase.
 | Header to write request | 11 cycles | 11 cycles | bench `wake`, RTL of commit `c7ec7cf` |
 | Header to drop | 11 cycles | 7 cycles to the bank's discard decision; the re-ack at 12 | check_targets, probe bench |
 | Bank cells (planned 23,000, `TRACKER_ENTRIES` 8) | 46,000 | 34,564 | bank synthesis, run `bank-15` |
-| Top's own cells | 82,000 | 56,201 | top synthesis of run `top-18` (RTL of commit `df054c2`) |
+| Top's own cells | 82,000 | 56,201 | top synthesis of runs `top-18` and `top-19` (RTL of commit `df054c2`) |
 | Bank die area | 32,000 um2 | 31,761 um2 | sign-off goal, run `bank-15` |
-| Revision 1 bank, cells added plus moved | 200 | 82 (SIGNOFF PASS, setup +1.8 ps at SS, hold +8.1 ps at FF) | sign-off goal, run `eco-03-rev1-bank-13` |
+| Revision 1 bank, cells added plus moved | 200 | 79 (SIGNOFF PASS, setup +1.6 ps at SS, hold +3.0 ps at FF) | sign-off goal, run `eco-07-rev1-bank-15` |
 | Bank utilization, aspect | 46% within 0.5 points, near 1.5 | 46.31%, 1.499 | final database of run `bank-13` (before the repairs; not measured on run `bank-15`) |
 | SLVT share | 35% | 14.3% bank (run `bank-13`), 6.9% top (run `top-14`, third ECO round) | check_targets on final databases |
 | Top channels | 12 um | 10.4 um | check_targets on run `top-14`'s final database (third ECO round) |
@@ -206,7 +220,7 @@ flow bank signed off in its 46% outline on the RTL before the repairs (run
 `--record`, the hand-off views (`make handoff`)
 with the integration guide, both ECO revisions as specification, model, RTL
 and bench patches whose benches pass on the present base, revision 1's
-bank (its functional ECO on run `bank-13`, SIGNOFF PASS), the top's DRC,
+bank (its functional ECO on runs `bank-13` and `bank-15`, each SIGNOFF PASS), the top's DRC,
 LVS, routing, parasitics, crossings, port skew, static drop, hold at every
 corner, flat hold and idle ratio (run `top-14`'s third ECO round), and the
 project's own checks, each of which reads only
@@ -219,14 +233,17 @@ pending rows keyed by the items that miss.
 
 Open:
 
-- The repaired top is not laid out or signed off (the bank is, run
-  `bank-15`). Only placement trials have run on it, on the earlier bank's
-  views; the one on commit `df054c2` (run `top-18`) is 47.6 ps short at
-  placement. Both revisions must then be built again on the repaired base. Their ECO scripts and gate patches (`eco/`)
-  were made for runs `bank-13` and `top-14` and run at commit `7f6b79a`;
-  revision 2's RTL patch was written again for the new arbiter, and its
-  gate patch and edit list were not. `make signoff`, which now covers the
-  revisions, has not been run.
+- The repaired top is not signed off (the bank is, run `bank-15`). Run
+  `top-19` reached the first timing ECO round's placement at -87.0 ps at
+  SS with hold met, and its route was stopped; the ECO's route, the final
+  step, the sign-off, the own checks and the pending rows for this RTL
+  remain. The placement already misses by -101.7 ps at the broadcast select
+  and the tree by -212.6 ps at the clock gates' copies, so the top needs
+  closure work before another full run, not only the remaining steps.
+  Both revisions' tops must then be built on its final database.
+  Revision 1's bank (run `eco-07-rev1-bank-15`, SIGNOFF PASS) and
+  revision 2's edit list are ready for that. `make signoff`, which covers the revisions, has not
+  been run.
 - Weaknesses found while the repairs were made, not mended here. Two writes
   of `CQ_BASE` closer than the crossing's bound can reach the core as no
   change, because it sees a toggle; the interface specification now asks
