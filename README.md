@@ -86,8 +86,9 @@ final files). Revision 1's bank figures are from run
 commit `d5e6083`). The
 bench figures are from the bench of commit `c7ec7cf`, and mutants and
 coverage from CI on commit `3fbebb8`, where CI, from a clean clone with an
-empty HOME, passed all 9 of its steps (the commits after it change only
-this README).
+empty HOME, passed all 9 of its steps. CI passed all 9 again in the same
+way on commit `8870a35`, with the same RTL; the commits after it change
+only documents, run records and revision 1's sign-off configuration.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL did
 not change again until the repairs described at the end of this section. The top's RTL has changed four times, each with its
