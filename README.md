@@ -357,7 +357,7 @@ Open:
   and the step now proves all 1,353 end points equal in 73 s; a gate
   swapped behind a rare net in a copy of the patched netlist was still
   found (8 end points differ). Revision 2's check runs the same proof: its
-  edit list passes (836 end points proved), and its fault that only the
+  edit list passed there (836 end points proved; the list written again for the repaired base passes with 909), and its fault that only the
   proof catches fails (1 end point differs). Two of its three faults no
   longer applied to the edit list after commit `b308ea7` renamed its nets
   and were written again (commit `ddd1a00`). Revision 1's ECO on run
