@@ -45,6 +45,8 @@ module rxe_rx_steer (
     logic [6:0]   skid_beats  [0:1];
     logic         skid_write;
     logic         skid_read;
+    logic [15:0]  skid_read_data;
+    logic [3:0]   skid_read_header;
     logic [1:0]   skid_count;
     logic         rx_tready_q;
     logic         rx_in_packet;
@@ -93,8 +95,17 @@ module rxe_rx_steer (
     logic [6:0]   head_beats;
     logic         head_valid;
 
-    assign head_data = skid_data[skid_read];
-    assign head_header = skid_header[skid_read];
+    // Select each 32-bit slice with its own copy of the read pointer
+    // One pointer drove 640 select pins through 430 ps of buffers in run top-19. The copies are
+    // loaded together, so they always hold the same value.
+    for (genvar slice = 0; slice < 16; slice++) begin : g_head_data
+        assign head_data[slice*32 +: 32] = skid_data[skid_read_data[slice]][slice*32 +: 32];
+    end
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_head_header
+        assign head_header[slice*32 +: 32] = skid_header[skid_read_header[slice]][slice*32 +: 32];
+    end
+
     assign head_last = skid_last[skid_read];
     assign head_bank = skid_bank[skid_read];
     assign head_beats = skid_beats[skid_read];
@@ -142,6 +153,8 @@ module rxe_rx_steer (
         if (!rst_n) begin
             skid_write <= 1'b0;
             skid_read <= 1'b0;
+            skid_read_data <= '0;
+            skid_read_header <= '0;
             skid_count <= 2'd0;
             rx_in_packet <= 1'b0;
             rx_tready_q <= 1'b0;
@@ -151,6 +164,8 @@ module rxe_rx_steer (
             end
             if (pop) begin
                 skid_read <= !skid_read;
+                skid_read_data <= ~skid_read_data;
+                skid_read_header <= ~skid_read_header;
             end
             skid_count <= skid_count_next;
             rx_in_packet <= rx_in_packet_next;
