@@ -360,9 +360,13 @@ write is open, then takes ``CQ_BASE`` and ``CQ_SIZE``, sets ``producer`` to 0
 and starts the writer again. The same write sets ``CQ_CONSUMER`` to 0 for
 the new ring. A reset of either domain stops the writer at once
 (a record already on the bus finishes), and only a new write of ``CQ_BASE``
-starts it. A ring-only reset keeps the queued records. A core reset clears
-the queue with the rest of the core, so a record that waits for room in the
-host ring at that moment is lost, as the messages cut by the reset are. The
+starts it. Every write of ``CQ_BASE`` that gets an OK response takes
+effect. Writes that follow each other closely leave the writer on the last
+one's ring, and a write that the core has not taken when its reset begins
+starts the writer once that reset has ended. A ring-only reset keeps the
+queued records. A core reset clears the queue with the rest of the core, so
+a record that waits for room in the host ring at that moment is lost, as
+the messages cut by the reset are. The
 indices therefore never disagree with the ring that software sees: after a
 reset, software programs a new ring and the records go into it from slot
 0.
@@ -497,11 +501,7 @@ domain by a handshake, and a write takes effect in the core at most 8
 ``ring_clk`` cycles plus 12 ``clk`` cycles after its response. The core
 registers are a copy that the core sends to the ring domain over and over,
 and a read returns a copy at most 12 ``ring_clk`` cycles plus 8 ``clk``
-cycles old. Counters wrap. The core sees a write of ``CQ_BASE`` as a change
-of a toggle, so two writes of ``CQ_BASE`` less than 8 ``ring_clk`` cycles
-plus 12 ``clk`` cycles apart can reach it as no change. The writer then
-stays on the old ring while ``CQ_CONSUMER`` reads 0, so leave at least that
-time between two writes of ``CQ_BASE``.
+cycles old. Counters wrap.
 
 ``enable`` low refuses new packets at ``rx_`` from the next packet
 boundary. Packets already accepted finish. ``idle`` means that no packet is

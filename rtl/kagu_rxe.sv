@@ -523,7 +523,7 @@ module kagu_rxe #(
     logic [60:0]  ring_base;
     logic [4:0]   ring_size;
     logic [15:0]  ring_consumer;
-    logic         ring_base_toggle;
+    logic         ring_base_written;
     logic [9:0]   ring_init_flow;
     logic [23:0]  ring_init_psn;
     logic         ring_init_toggle;
@@ -540,7 +540,7 @@ module kagu_rxe #(
         .ring_base        (ring_base),
         .ring_size        (ring_size),
         .ring_consumer    (ring_consumer),
-        .ring_base_toggle (ring_base_toggle),
+        .ring_base_written (ring_base_written),
         .ring_init_flow   (ring_init_flow),
         .ring_init_psn    (ring_init_psn),
         .ring_init_toggle (ring_init_toggle),
@@ -616,7 +616,7 @@ module kagu_rxe #(
         .cq_base             (ring_base),
         .cq_size             (ring_size),
         .cq_consumer         (ring_consumer),
-        .base_toggle         (ring_base_toggle),
+        .base_written        (ring_base_written),
         .init_flow           (ring_init_flow),
         .init_psn            (ring_init_psn),
         .init_toggle         (ring_init_toggle),

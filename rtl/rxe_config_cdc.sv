@@ -9,7 +9,7 @@ module rxe_config_cdc (
     input  logic [60:0]         ring_base,
     input  logic [4:0]          ring_size,
     input  logic [15:0]         ring_consumer,
-    input  logic                ring_base_toggle,
+    input  logic                ring_base_written,
     input  logic [9:0]          ring_init_flow,
     input  logic [23:0]         ring_init_psn,
     input  logic                ring_init_toggle,
@@ -40,6 +40,7 @@ module rxe_config_cdc (
     logic                 acknowledge;
     logic                 acknowledge_sync;
     logic                 load;
+    logic                 base_pending;
 
     rxe_sync u_acknowledge_sync (
         .clk      (ring_clk),
@@ -50,19 +51,25 @@ module rxe_config_cdc (
     assign load = dirty && !request && !acknowledge_sync;
 
     // Send again after every change and while the core is in reset
+    // A write of CQ_BASE is kept as pending until a copy is loaded, and that copy carries it as an event.
+    // Every loaded copy is taken by the core exactly once, so no write of CQ_BASE is lost, however close
+    // the writes come or whether the core is in reset. A write in the cycle of a load stays pending for
+    // the next copy, which then carries its base.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             dirty <= 1'b1;
             request <= 1'b0;
+            base_pending <= 1'b0;
         end else begin
             dirty <= (dirty && !load) || config_changed || core_in_reset;
             request <= load || (request && !acknowledge_sync);
+            base_pending <= (base_pending && !load) || ring_base_written;
         end
     end
 
     always_ff @(posedge ring_clk) begin
         if (load) begin
-            holding <= {ring_init_busy, ring_init_toggle, ring_init_psn, ring_init_flow, ring_base_toggle,
+            holding <= {ring_init_busy, ring_init_toggle, ring_init_psn, ring_init_flow, base_pending,
                         ring_consumer, ring_size, ring_base, ring_enable};
         end
     end
@@ -74,14 +81,13 @@ module rxe_config_cdc (
     logic [60:0]          word_base;
     logic [4:0]           word_size;
     logic [15:0]          word_consumer;
-    logic                 word_base_toggle;
+    logic                 word_base_event;
     logic [9:0]           word_init_flow;
     logic [23:0]          word_init_psn;
     logic                 word_init_toggle;
     logic                 word_init_busy;
     logic                 config_valid_q;
     logic                 enable_q;
-    logic                 base_seen;
     logic                 init_seen;
     logic                 init_done_q;
     logic                 base_event_q;
@@ -98,13 +104,15 @@ module rxe_config_cdc (
         .sync_out (request_sync)
     );
 
-    assign {word_init_busy, word_init_toggle, word_init_psn, word_init_flow, word_base_toggle,
+    assign {word_init_busy, word_init_toggle, word_init_psn, word_init_flow, word_base_event,
             word_consumer, word_size, word_base, word_enable} = holding;
     assign capture = request_sync && !acknowledge && !ring_in_reset;
 
+    // The core takes no copy while it is in reset, so a copy loaded then waits for the end of the reset.
+    // A copy taken just before the reset keeps its acknowledge, so the reset does not make the core take it twice.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            acknowledge <= 1'b0;
+            acknowledge <= acknowledge && request_sync;
         end else begin
             acknowledge <= request_sync && !ring_in_reset;
         end
@@ -120,27 +128,26 @@ module rxe_config_cdc (
         end
     end
 
-    // A ring reset clears the toggles on both sides, and the first copy after it is compared against zero.
-    // The first copy after a core reset only sets the toggles, except that a flow init still marked busy is carried out, because the reset lost it.
+    // A copy that carries a write of CQ_BASE raises the base event, also as the first copy after a reset.
+    // A ring reset clears the init toggles on both sides, and the first copy after it is compared against zero.
+    // The first copy after a core reset only sets the init toggle, except that a flow init still marked busy is carried out, because the reset lost it.
     // Its done toggle is then set unequal, so busy stays up until the command has really been taken.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             config_valid_q <= 1'b0;
             enable_q <= 1'b0;
-            base_seen <= 1'b0;
             init_seen <= 1'b0;
             init_done_q <= 1'b0;
             base_event_q <= 1'b0;
             init_request_q <= 1'b0;
         end else if (ring_in_reset) begin
             enable_q <= 1'b0;
-            base_seen <= 1'b0;
             init_seen <= 1'b0;
             init_done_q <= 1'b0;
             base_event_q <= 1'b0;
             init_request_q <= 1'b0;
         end else begin
-            base_event_q <= capture && config_valid_q && (word_base_toggle != base_seen);
+            base_event_q <= capture && word_base_event;
             init_request_q <= capture && (config_valid_q ? (word_init_toggle != init_seen) : word_init_busy);
             if (init_taken) begin
                 init_done_q <= init_seen;
@@ -148,7 +155,6 @@ module rxe_config_cdc (
             if (capture) begin
                 config_valid_q <= 1'b1;
                 enable_q <= word_enable;
-                base_seen <= word_base_toggle;
                 init_seen <= word_init_toggle;
                 if (!config_valid_q) begin
                     init_done_q <= word_init_busy ? !word_init_toggle : word_init_toggle;

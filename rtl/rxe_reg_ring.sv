@@ -33,7 +33,7 @@ module rxe_reg_ring #(
     output logic [60:0]         cq_base,
     output logic [4:0]          cq_size,
     output logic [15:0]         cq_consumer,
-    output logic                base_toggle,
+    output logic                base_written,
     output logic [9:0]          init_flow,
     output logic [23:0]         init_psn,
     output logic                init_toggle,
@@ -108,7 +108,7 @@ module rxe_reg_ring #(
     logic [4:0]   size_q;
     logic [15:0]  consumer_q;
     logic [39:0]  flow_init_q;
-    logic         base_toggle_q;
+    logic         base_written_q;
     logic         init_toggle_q;
     logic         init_busy_q;
     logic         config_changed_q;
@@ -174,12 +174,13 @@ module rxe_reg_ring #(
             size_q <= 5'd10;
             consumer_q <= 16'd0;
             flow_init_q <= 40'd0;
-            base_toggle_q <= 1'b0;
+            base_written_q <= 1'b0;
             init_toggle_q <= 1'b0;
             init_busy_q <= 1'b0;
             config_changed_q <= 1'b0;
         end else begin
             config_changed_q <= write && (index != REG_NACK_DISTANCE);
+            base_written_q <= write && (index == REG_CQ_BASE);
             if (init_busy_q && status_valid && status_config_valid && (status_init_done == init_toggle_q)) begin
                 init_busy_q <= 1'b0;
             end
@@ -191,7 +192,6 @@ module rxe_reg_ring #(
                     REG_CQ_BASE: begin
                         base_q <= ring_in_data[63:3];
                         consumer_q <= 16'd0;
-                        base_toggle_q <= !base_toggle_q;
                     end
                     REG_CQ_SIZE: begin
                         size_q <= ring_in_data[4:0];
@@ -266,7 +266,7 @@ module rxe_reg_ring #(
     assign cq_base = base_q;
     assign cq_size = size_q;
     assign cq_consumer = consumer_q;
-    assign base_toggle = base_toggle_q;
+    assign base_written = base_written_q;
     assign init_flow = flow_init_q[9:0];
     assign init_psn = flow_init_q[39:16];
     assign init_toggle = init_toggle_q;

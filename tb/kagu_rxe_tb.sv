@@ -91,6 +91,16 @@ module kagu_rxe_tb;
     int           seed;
     int           queue_depth;
 
+    // Ring write taken at a given ring_clk edge after rst_n falls
+    typedef struct {
+        int          taken_edge;
+        int          fall_delay;
+        logic [15:0] address;
+        logic [63:0] data;
+        bit          ring;
+        int          size_log;
+    } timed_write_t;
+
     kagu_rxe dut (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -401,7 +411,12 @@ module kagu_rxe_tb;
     // With first_read, a core register is read in the first ring cycle after rst_n rises and must get an error,
     // because the core cannot have reported its status since the reset.
     task automatic core_reset(input int mode, input int delay, input int length, input int beat, input bit first_read,
-                              input int index);
+                              input int index, input timed_write_t timed);
+        bit timed_error;
+        bit timed_lost;
+        logic [63:0] timed_read;
+        longint fall_edge;
+        realtime edge_time;
         if (mode == 0) begin
             ring_write(REG_CONTROL, 0);
             ring_poll(REG_STATUS, 1, 1, 20000);
@@ -422,6 +437,18 @@ module kagu_rxe_tb;
         end
         u_ring.acquire();
         repeat (delay) @(posedge clk);
+
+        // Queue the timed write, then let rst_n fall at a clk edge between ring edges fall_edge and fall_edge + 1
+        // The fall comes fall_delay clk edges later than the first chance, so each taken_edge is tried at several distances.
+        if (timed.taken_edge > 0) begin
+            @(negedge ring_clk);
+            fall_edge = u_ring.ring_cycle + 2;
+            u_ring.next_at = fall_edge + timed.taken_edge - 2;
+            u_ring.access(1, timed.address, timed.data, 0, '0, '0, 1, timed_error, timed_read, timed_lost);
+            wait (u_ring.ring_cycle >= fall_edge);
+            edge_time = $realtime;
+            repeat (timed.fall_delay) @(negedge clk);
+        end
         @(negedge clk);
         $display("core reset %s at cycle %0d for %0d cycles", mode == 0 ? "after idle" : "in traffic", cycle, length);
         if (length < CORE_RESET_CYCLES) begin
@@ -431,31 +458,44 @@ module kagu_rxe_tb;
         board.core_reset(mode == 0, index);
         close_stop_window(0);
 
-        // Read a core register and write a ring register during the reset
-        fork
-            begin
-                bit error;
-                bit lost;
-                logic [63:0] read_data;
-                repeat (4) @(posedge ring_clk);
-                if (!rst_n) begin
-                    u_ring.access(0, REG_STATUS, '0, 1, '0, '0, first_read, error, read_data, lost);
-                end
-                if (first_read) begin
-                    wait (rst_n === 1'b1);
-                    $display("core register read at ring cycle %0d, as rst_n rose", u_ring.ring_cycle);
-                    u_ring.access(0, REG_STATUS, '0, 1, '0, '0, 0, error, read_data, lost);
-                end else begin
-                    u_ring.access(1, REG_CQ_SIZE, 64'(board.switch_pending ? board.next_ring.size_log : board.ring.size_log),
-                                  0, '0, '0, 0, error, read_data, lost);
-                end
-                u_ring.release_lock();
+        // Expect the records in the ring that a timed write of CQ_BASE programs
+        if (timed.taken_edge > 0) begin
+            $display("ring write to %h taken at ring_clk edge %0d after rst_n fell, %.2f ns after the fall",
+                     timed.address, timed.taken_edge, edge_time + 4.0 * timed.taken_edge - $realtime);
+            if (timed.ring) begin
+                board.set_ring(timed.data, timed.size_log);
             end
-        join_none
+        end else begin
+
+            // Read a core register and write a ring register during the reset
+            fork
+                begin
+                    bit error;
+                    bit lost;
+                    logic [63:0] read_data;
+                    repeat (4) @(posedge ring_clk);
+                    if (!rst_n) begin
+                        u_ring.access(0, REG_STATUS, '0, 1, '0, '0, first_read, error, read_data, lost);
+                    end
+                    if (first_read) begin
+                        wait (rst_n === 1'b1);
+                        $display("core register read at ring cycle %0d, as rst_n rose", u_ring.ring_cycle);
+                        u_ring.access(0, REG_STATUS, '0, 1, '0, '0, 0, error, read_data, lost);
+                    end else begin
+                        u_ring.access(1, REG_CQ_SIZE, 64'(board.switch_pending ? board.next_ring.size_log : board.ring.size_log),
+                                      0, '0, '0, 0, error, read_data, lost);
+                    end
+                    u_ring.release_lock();
+                end
+            join_none
+        end
 
         // Return as rst_n rises, so that the next packet is offered in the first cycle after it.
         repeat (length) @(negedge clk);
         rst_n = 1;
+        if (timed.taken_edge > 0) begin
+            u_ring.release_lock();
+        end
         mark_release();
     endtask
 
@@ -613,6 +653,21 @@ module kagu_rxe_tb;
                         board.fail("ring write to another node");
                     end
                     u_ring.acquire();
+
+                    // Place the frame a number of ring cycles after the previous frame's first word
+                    if (word[39:32] != 0) begin
+                        u_ring.next_at = u_ring.pending_start + longint'(word[39:32]);
+                    end
+
+                    // Expect the records in the ring that this write of CQ_BASE programs
+                    // With the old ring closed, the writer has nothing left to write there, so any later record in it is an error.
+                    if (word[18]) begin
+                        board.set_ring(word[127:64], int'(word[140:136]));
+                        if (word[19]) begin
+                            board.move_closed = 1;
+                            board.move_cycle = cycle;
+                        end
+                    end
                     u_ring.access(1, word[15:0], word[127:64], int'(word[16]), '0, '0, word[17], error, read_data, lost);
                     u_ring.release_lock();
                 end
@@ -623,7 +678,14 @@ module kagu_rxe_tb;
                     ring_poll(word[15:0], word[127:64], word[191:128], longint'(word[63:32]));
                 end
                 OP_CORE_RESET: begin
-                    core_reset(int'(word[3:0]), int'(word[47:16]), int'(word[63:48]), int'(word[15:8]), word[4], index);
+                    timed_write_t timed;
+                    timed.taken_edge = int'(word[71:64]);
+                    timed.fall_delay = int'(word[75:72]);
+                    timed.address = word[91:76];
+                    timed.data = word[155:92];
+                    timed.ring = word[156];
+                    timed.size_log = int'(word[161:157]);
+                    core_reset(int'(word[3:0]), int'(word[47:16]), int'(word[63:48]), int'(word[15:8]), word[4], index, timed);
                 end
                 OP_RING_RESET: begin
                     ring_reset(int'(word[47:16]), int'(word[63:48]), int'(word[71:64]));

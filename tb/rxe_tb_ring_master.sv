@@ -26,6 +26,7 @@ module rxe_tb_ring_master (
 
     longint      ring_cycle;
     logic [63:0] transmit[$];
+    longint      transmit_due[$];
     longint      pending_start;
     expect_t     expected[longint];
     bit          done[int];
@@ -43,6 +44,7 @@ module rxe_tb_ring_master (
     int          first_word_edge;
     bit          first_due;
     bit          verbose;
+    longint      next_at;
 
     initial begin
         ring_cycle = 0;
@@ -57,6 +59,7 @@ module rxe_tb_ring_master (
         lone_pending = 0;
         first_word_edge = 0;
         first_due = 0;
+        next_at = 0;
         verbose = $test$plusargs("verbose");
         ring_in_valid = 0;
         ring_in_data = '0;
@@ -167,8 +170,9 @@ module rxe_tb_ring_master (
                 end
             end
             transmit.delete();
+            transmit_due.delete();
         end
-        if (transmit.size() > 0 && (frame_open || since_rise >= first_edge)) begin
+        if (transmit.size() > 0 && (frame_open || since_rise >= first_edge) && transmit_due[0] <= ring_cycle) begin
             if (armed && !frame_open && early_words == 0 && first_word_edge == 0) begin
                 first_word_edge = since_rise + 1;
                 $display("first ring command after ring_rst_n rose taken at edge %0d", first_word_edge);
@@ -179,6 +183,7 @@ module rxe_tb_ring_master (
             end
             ring_in_valid <= 1'b1;
             ring_in_data <= transmit.pop_front();
+            void'(transmit_due.pop_front());
             frame_open = !frame_open && !lone_pending;
             lone_pending = 0;
             if (early_words > 0) begin
@@ -197,6 +202,8 @@ module rxe_tb_ring_master (
     task automatic early_frame(input logic [63:0] word0, input logic [63:0] word1, input int taken_edge);
         transmit.push_back(word0);
         transmit.push_back(word1);
+        transmit_due.push_back(0);
+        transmit_due.push_back(0);
         early_words = 2;
         first_edge = taken_edge - 1;
     endtask
@@ -207,17 +214,34 @@ module rxe_tb_ring_master (
             @(posedge ring_clk);
         end
         transmit.push_back(word);
+        transmit_due.push_back(0);
         lone_pending = 1;
         repeat (8) @(posedge ring_clk);
     endtask
 
     // Send a frame and return its first cycle
+    // With next_at set, the frame is queued at once behind any frame still waiting and leaves in exactly that cycle.
     task automatic send(input logic [63:0] word0, input logic [63:0] word1, output longint start);
+        if (next_at > 0) begin
+            start = next_at;
+            next_at = 0;
+            if (start <= ring_cycle || !ring_rst_n) begin
+                board.fail($sformatf("ring frame placed at ring cycle %0d, which has passed or falls in a ring reset", start));
+            end
+            transmit.push_back(word0);
+            transmit.push_back(word1);
+            transmit_due.push_back(start);
+            transmit_due.push_back(start + 1);
+            pending_start = start;
+            return;
+        end
         while (!ring_rst_n || transmit.size() > 0) begin
             @(posedge ring_clk);
         end
         transmit.push_back(word0);
         transmit.push_back(word1);
+        transmit_due.push_back(0);
+        transmit_due.push_back(0);
         start = ring_cycle + ((since_rise + 1 >= first_edge) ? 1 : first_edge - since_rise);
         pending_start = start;
     endtask
