@@ -107,7 +107,7 @@
  # Command codes read by the bench
  OP_PACKET = 0x01
  OP_WAIT = 0x02
-@@ -206,14 +209,36 @@
+@@ -228,14 +231,36 @@
          self.ring.clear()
  
      # A ring reset keeps the queued records. With early set, a write of CONTROL is taken at that edge after the release and lost.
@@ -144,7 +144,7 @@
  
      def end(self):
          self.command(OP_END)
-@@ -619,12 +644,114 @@
+@@ -664,12 +689,114 @@
      s.send(s.message(flow_g, 2, 64), expect=PLACED)
      s.drain()
  
@@ -259,7 +259,7 @@
  # Message tracker: kept entry, refusal, flow-init after a core reset
  def case_tracker():
      s = Scenario("tracker", 14)
-@@ -1167,8 +1294,11 @@
+@@ -1325,8 +1452,11 @@
      s.ring_write(CQ_SIZE, 2, error=True)
      s.ring_write(CQ_SIZE, 17, error=True)
      s.ring_read(CQ_SIZE, 6)
@@ -273,7 +273,7 @@
      s.ring_read(CQ_BASE, RING_BASES[0])
      s.ring_read(CQ_CONSUMER, 0, 0xFFFF)
      flow = flows_of_bank(0, 1, 30)[0]
-@@ -1202,12 +1332,21 @@
+@@ -1360,12 +1490,21 @@
      s.ring_read(CQ_SIZE, 10)
      s.ring_read(CQ_BASE, 0)
      s.ring_read(CONTROL, 0)
@@ -295,7 +295,7 @@
      # Full ring at consumer 60 and producer 59 across a ring-only reset
      s.phase("full")
      s.host(auto=False)
-@@ -1260,6 +1399,22 @@
+@@ -1431,6 +1570,22 @@
          s.send(s.message(flows_of_bank(delay % 4, 1, 36)[0], 1, 64), expect=PLACED)
          s.drain()
      s.check_counters()

@@ -27,7 +27,7 @@
  
  Completion records
  ------------------
-@@ -452,9 +462,10 @@
+@@ -456,9 +466,10 @@
       - 0
     * - 0x28
       - ``NACK_DISTANCE``
@@ -41,7 +41,7 @@
     * - 0x30
       - ``FLOW_INIT``
       - RW
-@@ -499,6 +510,15 @@
+@@ -503,6 +514,15 @@
  and a read returns a copy at most 12 ``ring_clk`` cycles plus 8 ``clk``
  cycles old. Counters wrap.
  

@@ -5,7 +5,7 @@
      output logic [4:0]          cq_size,
      output logic [15:0]         cq_consumer,
 +    output logic [3:0]          nack_distance,
-     output logic                base_toggle,
+     output logic                base_written,
      output logic [9:0]          init_flow,
      output logic [23:0]         init_psn,
 @@ -99,6 +100,7 @@
@@ -22,7 +22,7 @@
      logic [15:0]  consumer_q;
 +    logic [3:0]   distance_q;
      logic [39:0]  flow_init_q;
-     logic         base_toggle_q;
+     logic         base_written_q;
      logic         init_toggle_q;
 @@ -122,6 +125,7 @@
      assign mapped = (address[15:7] == 9'd0) && (address[2:0] == 3'd0) && (index <= REG_COUNT_ERRORS);
@@ -48,16 +48,16 @@
              consumer_q <= 16'd0;
 +            distance_q <= 4'd1;
              flow_init_q <= 40'd0;
-             base_toggle_q <= 1'b0;
+             base_written_q <= 1'b0;
              init_toggle_q <= 1'b0;
              init_busy_q <= 1'b0;
              config_changed_q <= 1'b0;
          end else begin
 -            config_changed_q <= write && (index != REG_NACK_DISTANCE);
 +            config_changed_q <= write;
+             base_written_q <= write && (index == REG_CQ_BASE);
              if (init_busy_q && status_valid && status_config_valid && (status_init_done == init_toggle_q)) begin
                  init_busy_q <= 1'b0;
-             end
 @@ -199,6 +207,9 @@
                      REG_CQ_CONSUMER: begin
                          consumer_q <= ring_in_data[15:0];
@@ -81,7 +81,7 @@
      assign cq_size = size_q;
      assign cq_consumer = consumer_q;
 +    assign nack_distance = distance_q;
-     assign base_toggle = base_toggle_q;
+     assign base_written = base_written_q;
      assign init_flow = flow_init_q[9:0];
      assign init_psn = flow_init_q[39:16];
 --- a/rtl/rxe_config_cdc.sv
@@ -91,7 +91,7 @@
      input  logic [4:0]          ring_size,
      input  logic [15:0]         ring_consumer,
 +    input  logic [3:0]          ring_distance,
-     input  logic                ring_base_toggle,
+     input  logic                ring_base_written,
      input  logic [9:0]          ring_init_flow,
      input  logic [23:0]         ring_init_psn,
 @@ -24,6 +25,7 @@
@@ -111,24 +111,24 @@
  
      // Ring side: hold a full copy until the acknowledge returns
      logic [WORD_BITS-1:0] holding;
-@@ -62,7 +64,7 @@
+@@ -69,7 +71,7 @@
  
      always_ff @(posedge ring_clk) begin
          if (load) begin
--            holding <= {ring_init_busy, ring_init_toggle, ring_init_psn, ring_init_flow, ring_base_toggle,
-+            holding <= {ring_distance, ring_init_busy, ring_init_toggle, ring_init_psn, ring_init_flow, ring_base_toggle,
+-            holding <= {ring_init_busy, ring_init_toggle, ring_init_psn, ring_init_flow, base_pending,
++            holding <= {ring_distance, ring_init_busy, ring_init_toggle, ring_init_psn, ring_init_flow, base_pending,
                          ring_consumer, ring_size, ring_base, ring_enable};
          end
      end
-@@ -74,6 +76,7 @@
+@@ -81,6 +83,7 @@
      logic [60:0]          word_base;
      logic [4:0]           word_size;
      logic [15:0]          word_consumer;
 +    logic [3:0]           word_distance;
-     logic                 word_base_toggle;
+     logic                 word_base_event;
      logic [9:0]           word_init_flow;
      logic [23:0]          word_init_psn;
-@@ -89,6 +92,7 @@
+@@ -95,6 +98,7 @@
      logic [60:0]          base_q;
      logic [4:0]           size_q;
      logic [15:0]          consumer_q;
@@ -136,16 +136,16 @@
      logic [9:0]           init_flow_q;
      logic [23:0]          init_psn_q;
  
-@@ -98,7 +102,7 @@
+@@ -104,7 +108,7 @@
          .sync_out (request_sync)
      );
  
--    assign {word_init_busy, word_init_toggle, word_init_psn, word_init_flow, word_base_toggle,
-+    assign {word_distance, word_init_busy, word_init_toggle, word_init_psn, word_init_flow, word_base_toggle,
+-    assign {word_init_busy, word_init_toggle, word_init_psn, word_init_flow, word_base_event,
++    assign {word_distance, word_init_busy, word_init_toggle, word_init_psn, word_init_flow, word_base_event,
              word_consumer, word_size, word_base, word_enable} = holding;
      assign capture = request_sync && !acknowledge && !ring_in_reset;
  
-@@ -120,6 +124,15 @@
+@@ -128,6 +132,15 @@
          end
      end
  
@@ -158,10 +158,10 @@
 +        end
 +    end
 +
-     // A ring reset clears the toggles on both sides, and the first copy after it is compared against zero.
-     // The first copy after a core reset only sets the toggles, except that a flow init still marked busy is carried out, because the reset lost it.
-     // Its done toggle is then set unequal, so busy stays up until the command has really been taken.
-@@ -162,6 +175,7 @@
+     // A copy that carries a write of CQ_BASE raises the base event, also as the first copy after a reset.
+     // A ring reset clears the init toggles on both sides, and the first copy after it is compared against zero.
+     // The first copy after a core reset only sets the init toggle, except that a flow init still marked busy is carried out, because the reset lost it.
+@@ -168,6 +181,7 @@
      assign cq_base = base_q;
      assign cq_size = size_q;
      assign cq_consumer = consumer_q;
@@ -215,23 +215,23 @@
      );
  
      // Enables of the top's groups
-@@ -520,6 +521,7 @@
+@@ -523,6 +524,7 @@
      logic [60:0]  ring_base;
      logic [4:0]   ring_size;
      logic [15:0]  ring_consumer;
 +    logic [3:0]   ring_distance;
-     logic         ring_base_toggle;
+     logic         ring_base_written;
      logic [9:0]   ring_init_flow;
      logic [23:0]  ring_init_psn;
-@@ -537,6 +539,7 @@
+@@ -540,6 +542,7 @@
          .ring_base        (ring_base),
          .ring_size        (ring_size),
          .ring_consumer    (ring_consumer),
 +        .ring_distance    (ring_distance),
-         .ring_base_toggle (ring_base_toggle),
+         .ring_base_written (ring_base_written),
          .ring_init_flow   (ring_init_flow),
          .ring_init_psn    (ring_init_psn),
-@@ -551,6 +554,7 @@
+@@ -554,6 +557,7 @@
          .cq_base          (cq_base),
          .cq_size          (cq_size),
          .cq_consumer      (cq_consumer),
@@ -239,11 +239,11 @@
          .base_event       (base_event),
          .init_request     (init_request),
          .init_flow        (init_flow),
-@@ -613,6 +617,7 @@
+@@ -616,6 +620,7 @@
          .cq_base             (ring_base),
          .cq_size             (ring_size),
          .cq_consumer         (ring_consumer),
 +        .nack_distance       (ring_distance),
-         .base_toggle         (ring_base_toggle),
+         .base_written        (ring_base_written),
          .init_flow           (ring_init_flow),
          .init_psn            (ring_init_psn),

@@ -1,6 +1,6 @@
 --- a/tb/rxe_tb_pkg.sv
 +++ b/tb/rxe_tb_pkg.sv
-@@ -205,6 +205,10 @@
+@@ -236,6 +236,10 @@
          int          mid_burst_beat;
          bit          mid_burst_seen;
  
@@ -11,7 +11,7 @@
          function new();
              cycle = 0;
              errors = 0;
-@@ -246,6 +250,7 @@
+@@ -288,6 +292,7 @@
              ack_offered = 0;
              mid_burst_beat = -1;
              mid_burst_seen = 0;
@@ -19,7 +19,7 @@
              ring = '{base: 0, size_log: 10, producer: 0, consumer: 0, host_read: 0, acked: 0};
              next_ring = ring;
          endfunction
-@@ -472,6 +477,9 @@
+@@ -524,6 +529,9 @@
                      error_next = 0;
                  end
              end
@@ -31,7 +31,7 @@
          endfunction
 --- a/tb/kagu_rxe_tb.sv
 +++ b/tb/kagu_rxe_tb.sv
-@@ -29,6 +29,8 @@
+@@ -31,6 +31,8 @@
      localparam logic [7:0] OP_HOLD = 8'h11;
      localparam logic [7:0] OP_QUEUE = 8'h13;
      localparam logic [7:0] OP_PHASE = 8'h12;
@@ -40,7 +40,7 @@
      localparam logic [7:0] OP_END = 8'hFF;
  
      localparam int CLEAR_CYCLES = 128;
-@@ -499,6 +501,43 @@
+@@ -574,6 +576,43 @@
          end
      endtask
  
@@ -84,7 +84,7 @@
      task automatic finish();
          if (finished) begin
              return;
-@@ -691,6 +730,13 @@
+@@ -818,6 +857,13 @@
                  OP_QUEUE: begin
                      queue_depth = int'(word[15:0]);
                  end

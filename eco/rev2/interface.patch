@@ -11,7 +11,7 @@
  
  Window rules
  ------------
-@@ -367,6 +369,78 @@
+@@ -371,6 +373,78 @@
  reset, software programs a new ring and the records go into it from slot
  0.
  

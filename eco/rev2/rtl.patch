@@ -50,7 +50,7 @@
  
      always_comb begin
          pick_valid = 1'b0;
-@@ -341,7 +348,8 @@
+@@ -355,7 +362,8 @@
                  end else if (continue_send) begin
                      beats_sent <= beats_sent + 7'd1;
                  end
