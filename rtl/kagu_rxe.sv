@@ -272,9 +272,13 @@ module kagu_rxe #(
     // registers load only while the steering flag is up, and the write data
     // path only while the send flag or its own flag is up, so neither end
     // waits for a flag from the other.
+    // The ack merge has an enable of its own. Its flag stands at the north
+    // edge, and as a term of the arbiter's enable it missed the gating checks
+    // of the arbiter's gates in the south by 212 ps after the tree of run top-19.
     logic         receive_enable;
     logic         write_enable;
     logic         arbiter_enable;
+    logic         ack_enable;
     logic         completion_enable;
     logic         steer_payload_busy;
     logic         send_busy;
@@ -289,7 +293,8 @@ module kagu_rxe #(
 
     assign receive_enable = !west_rst_n || steer_payload_busy;
     assign write_enable = !east_rst_n || send_busy || write_data_busy;
-    assign arbiter_enable = !east_rst_n || arbiter_busy || ack_busy || cq_pending;
+    assign arbiter_enable = !east_rst_n || arbiter_busy || cq_pending;
+    assign ack_enable = !east_rst_n || ack_busy;
     assign completion_enable = !east_rst_n || completion_busy || cq_pending || requests_queued || base_event || ring_in_reset;
 
     // Receive and steering
@@ -469,7 +474,7 @@ module kagu_rxe #(
     rxe_ack_merge u_ack_merge (
         .clk          (clk),
         .rst_n        (east_rst_n),
-        .arbiter_enable (arbiter_enable),
+        .ack_enable   (ack_enable),
         .record_valid (bank_ack_valid),
         .record       (bank_ack_record),
         .ack_credit   (ack_credit),

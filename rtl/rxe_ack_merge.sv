@@ -3,7 +3,7 @@
 module rxe_ack_merge (
     input  logic                clk,
     input  logic                rst_n,
-    input  logic                arbiter_enable,
+    input  logic                ack_enable,
 
     input  logic [3:0]          record_valid,
     input  logic [3:0][63:0]    record,
@@ -70,7 +70,7 @@ module rxe_ack_merge (
     // Hold a packed beat while the port stalls
     // The queues pop only into a free spare register, because ack_ready arrives too late for their pointers and counts.
     always_ff @(posedge clk) begin
-        if (arbiter_enable) begin
+        if (ack_enable) begin
             if (!rst_n) begin
                 spare_valid_q <= 1'b0;
             end else if (take) begin
@@ -82,7 +82,7 @@ module rxe_ack_merge (
     end
 
     always_ff @(posedge clk) begin
-        if (arbiter_enable) begin
+        if (ack_enable) begin
             if (packed_valid) begin
                 spare_q <= packed_beat;
             end
@@ -110,7 +110,7 @@ module rxe_ack_merge (
 
     // Take or hold
     always_ff @(posedge clk) begin
-        if (arbiter_enable) begin
+        if (ack_enable) begin
             ack_valid_q <= (take && ack_valid_taken) || (!take && rst_n && ack_valid_q);
             ack_data_q <= ({256{take}} & ack_data_taken) | ({256{!take}} & ack_data_q);
         end

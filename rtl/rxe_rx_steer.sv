@@ -42,7 +42,8 @@ module rxe_rx_steer (
     logic [127:0] skid_header [0:1];
     logic         skid_last   [0:1];
     logic [1:0]   skid_bank   [0:1];
-    logic [6:0]   skid_beats  [0:1];
+    logic [6:0]   skid_whole  [0:1];
+    logic         skid_round  [0:1];
     logic         skid_write;
     logic         skid_read;
     logic [15:0]  skid_read_data;
@@ -80,19 +81,28 @@ module rxe_rx_steer (
     logic         accept;
     logic         header_accept;
     logic [1:0]   rx_bank;
-    logic [6:0]   rx_beats;
+    logic [6:0]   rx_whole;
+    logic         rx_round;
 
     assign accept = rx_tvalid && rx_tready_q;
     assign header_accept = accept && !rx_in_packet;
     assign rx_bank = flow_bank(rx_tuser[11:2]);
-    assign rx_beats = 7'((rx_tuser[64:52] + 13'd63) >> 6);
+    // Keep the beat count as whole beats and a partial beat
+    // The rounding add sat behind the rx_ inputs and their hold cells, and missed setup by
+    // 210 ps after the tree of run top-19. The credit check and update fold the partial
+    // beat in as a carry instead.
+    assign rx_whole = rx_tuser[64:58];
+    assign rx_round = (rx_tuser[57:52] != 6'd0);
 
     // Head of the skid buffer
     logic [511:0] head_data;
     logic [127:0] head_header;
     logic         head_last;
     logic [1:0]   head_bank;
-    logic [6:0]   head_beats;
+    logic [6:0]   head_whole;
+    logic         head_round;
+    logic         head_wraps;
+    logic [7:0]   head_beats;
     logic         head_valid;
 
     // Select each 32-bit slice with its own copy of the read pointer
@@ -108,7 +118,12 @@ module rxe_rx_steer (
 
     assign head_last = skid_last[skid_read];
     assign head_bank = skid_bank[skid_read];
-    assign head_beats = skid_beats[skid_read];
+    assign head_whole = skid_whole[skid_read];
+    assign head_round = skid_round[skid_read];
+
+    // Count beats modulo 128, as the 7-bit count did, so 127 whole beats and a partial one count as none
+    assign head_wraps = head_round && (&head_whole);
+    assign head_beats = head_wraps ? 8'd0 : {1'b0, head_whole} + {7'd0, head_round};
     assign head_valid = (skid_count != 2'd0);
 
     // Choose the next broadcast
@@ -123,7 +138,7 @@ module rxe_rx_steer (
                      && (header_credits[init_bank] != 5'd0);
     assign packet_go = !steer_in_packet && !init_go && head_valid
                        && (header_credits[head_bank] != 5'd0)
-                       && (beat_credits[head_bank] >= {1'b0, head_beats});
+                       && (head_wraps || ({beat_credits[head_bank], 1'b0} >= {1'b0, head_whole, head_round}));
     assign beat_go = steer_in_packet && head_valid;
     assign pop = packet_go || beat_go;
     assign target_bank = steer_in_packet ? steer_bank : head_bank;
@@ -143,7 +158,8 @@ module rxe_rx_steer (
             skid_header[skid_write] <= rx_tuser;
             skid_last[skid_write] <= rx_tlast;
             skid_bank[skid_write] <= rx_bank;
-            skid_beats[skid_write] <= rx_beats;
+            skid_whole[skid_write] <= rx_whole;
+            skid_round[skid_write] <= rx_round;
         end
     end
 
@@ -196,7 +212,7 @@ module rxe_rx_steer (
                 header_credits[bank] <= header_credits[bank] + {4'd0, hdr_credit_q[bank]}
                                         - {4'd0, (packet_go && head_bank == 2'(bank)) || (init_go && init_bank == 2'(bank))};
                 beat_credits[bank] <= beat_credits[bank] + {1'b0, beat_credit_q[bank]}
-                                      - ((packet_go && head_bank == 2'(bank)) ? {1'b0, head_beats} : 8'd0);
+                                      - ((packet_go && head_bank == 2'(bank)) ? head_beats : 8'd0);
             end
         end
     end
