@@ -18,7 +18,10 @@ README. The repairs of the receive rate, the completion ring move and the
 RTL, with their causes in the commit messages. Run ``bank-15`` is made on
 that RTL, and the placement trial ``top-17`` on its top before the steering
 change. Run ``top-19`` builds the top of that RTL (commit ``df054c2``'s) on
-run ``bank-15``'s views.
+run ``bank-15``'s views. Run ``top-20`` places the top of commit
+``ca2ea48`` (the ``CQ_BASE`` repair and the skid pointer copies), and run
+``top-21`` the top of commit ``047ff5f``, whose enable split and beat
+count have their reasons in the commit message.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +405,15 @@ run ``bank-15``'s views.
      - 75 (placement trial), 0 (global route), 0 markers (detailed route)
      - not run
      - 69% (placement), 71% (tree)
+   * - ``top-20-skid-pointer-copies``
+     - ``kagu_rxe``
+     - the ``CQ_BASE`` repair and the skid pointer copies on run ``bank-15``'s views, placement; its tree stopped
+     - -93.8 (placement)
+     - -1.6 (placement)
+     - not run
+     - 146 (placement trial)
+     - not run
+     - 69% (placement)
    * - ``eco-07-rev1-bank-15``
      - ``rxe_bank`` revision 1 on run ``bank-15``
      - functional ECO routed, views, whole sign-off SIGNOFF PASS with ``--record``

@@ -215,7 +215,7 @@
      );
  
      // Enables of the top's groups
-@@ -523,6 +524,7 @@
+@@ -528,6 +529,7 @@
      logic [60:0]  ring_base;
      logic [4:0]   ring_size;
      logic [15:0]  ring_consumer;
@@ -223,7 +223,7 @@
      logic         ring_base_written;
      logic [9:0]   ring_init_flow;
      logic [23:0]  ring_init_psn;
-@@ -540,6 +542,7 @@
+@@ -545,6 +547,7 @@
          .ring_base        (ring_base),
          .ring_size        (ring_size),
          .ring_consumer    (ring_consumer),
@@ -231,7 +231,7 @@
          .ring_base_written (ring_base_written),
          .ring_init_flow   (ring_init_flow),
          .ring_init_psn    (ring_init_psn),
-@@ -554,6 +557,7 @@
+@@ -559,6 +562,7 @@
          .cq_base          (cq_base),
          .cq_size          (cq_size),
          .cq_consumer      (cq_consumer),
@@ -239,7 +239,7 @@
          .base_event       (base_event),
          .init_request     (init_request),
          .init_flow        (init_flow),
-@@ -616,6 +620,7 @@
+@@ -621,6 +625,7 @@
          .cq_base             (ring_base),
          .cq_size             (ring_size),
          .cq_consumer         (ring_consumer),

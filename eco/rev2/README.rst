@@ -95,8 +95,8 @@ head_index`` with 192, built from the indices' own registers.
    * - total
      - 45
 
-The edit list rewires 35 pins: 25 readers of ``last_index``, the six
-readers of the inverter behind bit 2, the one reader of ``owed_limit``
+The edit list rewires 34 pins: 24 readers of ``last_index``, the five
+readers of the inverter behind bit 2, the two readers of ``owed_limit``
 and the data pins of the three ``last_index`` registers. No base cell is
 removed or moved. The flag register joins the clock leaf and scan chain of
 the arbiter's free-running flip-flop nearest to its loads.

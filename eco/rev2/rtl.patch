@@ -62,7 +62,7 @@
                  if (grant_payload) begin
 --- a/rtl/kagu_rxe.sv
 +++ b/rtl/kagu_rxe.sv
-@@ -350,6 +350,7 @@
+@@ -355,6 +355,7 @@
      logic         cq_write_open;
      logic [15:0]  bursts_done;
      logic         b_error;
@@ -70,7 +70,7 @@
  
      rxe_wb_arbiter #(
          .W_BUFFER_DEPTH (W_BUFFER_DEPTH)
-@@ -379,6 +380,7 @@
+@@ -384,6 +385,7 @@
          .marker_waiting (marker_waiting),
          .marker_ready   (marker_ready),
          .cq_request     (cq_request),
@@ -78,7 +78,7 @@
          .cq_address     (cq_address),
          .cq_grant       (cq_grant),
          .cq_write_open  (cq_write_open),
-@@ -435,7 +437,6 @@
+@@ -440,7 +442,6 @@
      logic [15:0]  cq_consumer;
      logic         writer_running;
      logic [15:0]  producer;
