@@ -274,7 +274,9 @@ last beat, so the gate is open for the edge that captures the header even
 when the header has waited behind a stalled packet. The top's payload,
 arbiter and completion groups have no gate at the root. The payload group
 has one enable for the receive side and one for the write side, at the two
-ends of the die. Each enable is an OR of busy flags, which every unit loads
+ends of the die, and the ack merge at the north edge has an enable apart
+from the arbiter's, so that its flag does not cross the die to the
+arbiter's gates. Each enable is an OR of busy flags, which every unit loads
 from its present state and its incoming valid signals, and synthesis folds it
 into the load enable of every register in the group, so each register set is
 gated at a leaf. A flag is up in every cycle in which its unit's registers

@@ -414,6 +414,15 @@ count have their reasons in the commit message.
      - 146 (placement trial)
      - not run
      - 69% (placement)
+   * - ``top-21-enable-split``
+     - ``kagu_rxe``
+     - the ack merge's own enable and the beat count as whole and partial beats on run ``bank-15``'s views, global route
+     - -33.0 (placement), -116.6 (tree), -129.1 (global route)
+     - -0.03 (placement), -121.8 (tree), -96.2 (global route)
+     - -131.2 (global route)
+     - 78 (placement trial), 0 (global route)
+     - not run
+     - 69% (placement), 71% (tree)
    * - ``eco-07-rev1-bank-15``
      - ``rxe_bank`` revision 1 on run ``bank-15``
      - functional ECO routed, views, whole sign-off SIGNOFF PASS with ``--record``

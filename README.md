@@ -14,7 +14,9 @@ with 42 SRAM macros.
 
 **Status: not signed off.** The RTL of both levels was repaired for the
 receive rate, the completion ring move and the order of `FLOW_INIT`
-(commits `a6243fe` to `7b2dc76`), and of its layouts only the bank's is
+(commits `a6243fe` to `7b2dc76`), and the top's for `CQ_BASE` writes that
+were lost when two came close together or one came just after `rst_n` fell
+(commit `ca2ea48`). Of the layouts only the bank's is
 signed off yet (and revision 1's bank). At one beat a cycle on `rx_`, with an always-ready AXI slave, the
 engine now takes one header a cycle of 64-byte packets of one flow and of
 four flows in four banks, one W beat a cycle of 4 KB packets, and 544.0
@@ -24,23 +26,29 @@ gave 0.800, 0.148 and 0.800 a cycle and 136.0 to 414.3 Gbit/s. A beat that
 the top knows to be staged returns exactly five cycles after its pulse, so
 the arbiter can change source every cycle, and the W buffer holds 16 beats
 (`doc/partition.rst`, Return bus). Moving a full completion ring writes no
-record into the old ring, and a `FLOW_INIT` command waits behind every
-packet whose header beat was accepted before it.
+record into the old ring, a `FLOW_INIT` command waits behind every
+packet whose header beat was accepted before it, and every write of
+`CQ_BASE` that gets an OK response takes effect.
 
 The flow bank was built again on the present RTL in its 46% outline (run
 `bank-15`, `runs/bank-15-return-bus.rst`) and gives SIGNOFF PASS with
 `--record`: 28 checks, setup +1.4 ps at SS and hold +3.0 ps at FF. The top
-of the present RTL was built on run `bank-15`'s views as far as the first
-timing ECO round's placement (run `top-19`,
-`runs/top-19-repaired-rtl.rst`): -101.7 ps at placement, -212.6 ps after
-the tree, -228.7 ps at the global route with no overflow, a detailed route
-to 0 markers, -378.5 ps on the extracted wires after the clock ECO, and
--87.0 ps at SS with hold met (+0.5 ps at FF) in the ECO round's placed
-plan. Its route was stopped, so the top has no final database on the
-present RTL and is not signed off. The worst paths are the broadcast
-select `u_rx_steer.skid_read` into the bank data registers, the gating
-checks of the ack and W clock gates' copies, and the `rx_` inputs into the
-skid registers. The top's figures in the table are therefore still those
+of the present RTL (commit `047ff5f`) is built on run `bank-15`'s views as
+run `top-21` (`runs/top-21-enable-split.rst`) as far as the global route:
+-33.0 ps at SS at placement (one end point), -116.6 ps after the tree with
+hold at -115.3 ps on two `rx_tuser[11]` end points, and -129.1 ps (TNS
+-96.2 ns) at the global route with no overflow, where the flow skips its
+timing repair because the miss is beyond 5% of the period. Its detailed
+route was not started, because it would not have finished within the
+session.
+Runs `top-19` and `top-20` came before it on earlier RTL
+(`runs/top-19-repaired-rtl.rst`, `runs/top-20-skid-pointer-copies.rst`):
+run `top-19` reached -101.7 ps at placement, -212.6 ps after the tree,
+-228.7 ps at the global route and -87.0 ps in its first ECO round's placed
+plan, and its worst paths led to the three top RTL changes since (the skid
+pointer copies, the ack merge's own enable and the beat count as whole and
+partial beats). No top of the present RTL has a final database, so the
+top is not signed off. The top's figures in the table are therefore still those
 of run `top-14`, on the RTL of commit `2dbfd50`, which does not sign off:
 setup misses by -91.8 ps at SS on 1,151 end points, output setup by
 -36.4 ps at `axi_awaddr[13]`, and 8 pins stay over their slew limits,
@@ -58,11 +66,12 @@ patch's own cells are tuned: 79 cells added, setup +1.6 ps at SS, hold
 exception list named run `bank-13`'s swept gates. With run `bank-15`'s,
 its whole sign-off again with `--record` gives SIGNOFF PASS: 29 checks,
 setup +1.6 ps at SS and hold +3.0 ps at FF (commit `d5e6083`). Revision 2's edit list was written again from
-the repaired top's synthesis (45 cells, 36 pins; commit `a0f1580`): it
+the synthesis of the present RTL (45 cells, 34 pins; commit `047ff5f`): it
 passes `make eco-rev2-check` with 909 flip-flops proved by z3, its three
 faults each fail that check, and `make eco-rev2-replay` passes `backlog`
-and `order` on the repaired synthesis with run `bank-15`'s netlist, where
-the fault `compare_at_191` fails `backlog`. Neither revision's top has
+and `order` on that synthesis with run `bank-15`'s netlist. Both
+revisions' patches apply to the present base with no offset and no fuzz,
+and each revision's bench passes its 12 runs. Neither revision's top has
 been laid out on the repaired base, since that needs the base top's final
 database.
 
@@ -87,8 +96,9 @@ commit `d5e6083`). The
 bench figures are from the bench of commit `c7ec7cf`, and mutants and
 coverage from CI on commit `3fbebb8`, where CI, from a clean clone with an
 empty HOME, passed all 9 of its steps. CI passed all 9 again in the same
-way on commit `8870a35`, with the same RTL; the commits after it change
-only documents, run records and revision 1's sign-off configuration.
+way on commit `8870a35` and on commit `f376a77`, whose RTL is the present
+one (commit `047ff5f`); the bench's figures are unchanged on it. The
+commits after `f376a77` change only documents and run records.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL did
 not change again until the repairs described at the end of this section. The top's RTL has changed four times, each with its
@@ -136,6 +146,24 @@ assertions check that the return bus carries one source a cycle and that
 every on-time beat arrives in its cycle, in every bench run; a scratch RTL
 without the unstaged term of the late mark fails them in the order run, and
 one without the parity wait in the window run's parity phase.
+
+Commit `ca2ea48` mends the loss of `CQ_BASE` writes. The ring node sends
+each write to the core as an event bit in the next configuration copy,
+and every copy is taken exactly once, also across a core reset, so two
+close writes leave the writer on the second ring and a write made while
+`rst_n` is low starts it after the reset. The `reset_min` run checks both
+cases, and `FLOW_INIT` in the same two cases, and fails on the RTL before
+that commit. Commit `9382c09` gives the steering's skid read pointer one
+copy for each 32-bit slice of the beat and of the header, because the one
+pointer drove 640 select pins through about 430 ps of buffers in run
+`top-19`. Commit `047ff5f` gives the ack merge an enable of its own, apart
+from the arbiter's, and keeps the skid's beat count as whole beats and a
+partial bit, because the ack merge's flag missed the gating checks of the
+arbiter's gate copies by 212.6 ps and the rounding add behind the `rx_`
+inputs missed by 210.6 ps after run `top-19`'s tree. Every output of every
+bench run is identical to commit `a90685e`'s (`scripts/compare_traces.py`,
+12 runs). Bench, mutants and coverage of the top passed on a working tree
+with the first two changes, and in CI on commit `f376a77` with all three.
 
 ## Targets and results
 
@@ -227,7 +255,9 @@ corner, flat hold and idle ratio (run `top-14`'s third ECO round), and the
 project's own checks, each of which reads only
 final files and was seen to fail on a bad input. On the present RTL: the
 repairs of the receive rate, the completion ring move and the `FLOW_INIT`
-order, each with a bench test that fails on commit `7f6b79a`, the rate
+order, each with a bench test that fails on commit `7f6b79a`, the repair
+of lost `CQ_BASE` writes, whose `reset_min` phases fail on the RTL before
+commit `ca2ea48`, the rate
 checks with rows of their own in the table, the documents' bounds of the
 crossings and the ring_clk range, `make signoff` over both revisions, and
 pending rows keyed by the items that miss.
@@ -235,20 +265,30 @@ pending rows keyed by the items that miss.
 Open:
 
 - The repaired top is not signed off (the bank is, run `bank-15`). Run
-  `top-19` reached the first timing ECO round's placement at -87.0 ps at
-  SS with hold met, and its route was stopped; the ECO's route, the final
-  step, the sign-off, the own checks and the pending rows for this RTL
-  remain. The placement already misses by -101.7 ps at the broadcast select
-  and the tree by -212.6 ps at the clock gates' copies, so the top needs
-  closure work before another full run, not only the remaining steps.
-  Both revisions' tops must then be built on its final database.
-  Revision 1's bank (run `eco-07-rev1-bank-15`, SIGNOFF PASS) and
-  revision 2's edit list are ready for that. `make signoff`, which covers the revisions, has not
+  `top-21` on the present RTL reached the global route at -129.1 ps at SS
+  with no overflow. Its worst paths there are the gating checks of clock
+  gates enabled from the arbiter's grant logic (-129.1 ps), the steering's
+  beat credit update, which now carries the rounding add (-122.6 ps), and
+  the return bus register behind the banks' beat data (-110.5 ps); after
+  the tree the AXI ready inputs also missed, since their input delays count
+  from a reference register clocked late in another region, as in run
+  `top-14`'s open setup row. Hold misses at `rx_tuser[11]` into the skid
+  header (-131.2 ps), whose other load is the bank hash. The detailed route, the timing
+  ECO rounds, the final step, the sign-off, the own checks and pending rows
+  for this RTL remain, and issues 26 and 33 stay open until then. Both
+  revisions' tops must then be built on its final database. Revision 1's
+  bank (run `eco-07-rev1-bank-15`, SIGNOFF PASS) and revision 2's edit list
+  are ready for that. `make signoff`, which covers the revisions, has not
   been run.
-- Weaknesses found while the repairs were made, not mended here. Two writes
-  of `CQ_BASE` closer than the crossing's bound can reach the core as no
-  change, because it sees a toggle; the interface specification now asks
-  for that spacing. The status copy can be taken torn by the ring in the
+- Revision 2's replay on the synthesis of commit `047ff5f` reads every
+  completion record beat as unknown in its four-state netlist simulation
+  (359 of 359 in `order`; none on commit `a90685e`'s synthesis), and it
+  counts unknown data bits apart from differences, so it no longer checks
+  the records' contents. The bench passes on that synthesized netlist from
+  three random starts and from all ones (sign-off's `gatesim`, 12 of its 13
+  items; the 13th needs the final netlist). The source of the unknown
+  values was not traced.
+- Weaknesses found while the repairs were made, not mended here. The status copy can be taken torn by the ring in the
   first cycles of a core reset, before `core_in_reset` reaches the ring, so
   a read just then can see `FLOW_INIT`'s `busy` clear too early. A
   `FLOW_INIT` command now also waits behind up to two packets of other banks
