@@ -286,8 +286,10 @@ Open:
   counts unknown data bits apart from differences, so it no longer checks
   the records' contents. The bench passes on that synthesized netlist from
   three random starts and from all ones (sign-off's `gatesim`, 12 of its 13
-  items; the 13th needs the final netlist). The source of the unknown
-  values was not traced.
+  items; the 13th needs the final netlist). In the replay's last cycle the
+  completion queue's prefetch read pointer, a register with a synchronous
+  reset, reads unknown, and 57 of the 64 bits of `write_record` with it.
+  Where the unknown value enters was not traced.
 - Weaknesses found while the repairs were made, not mended here. The status copy can be taken torn by the ring in the
   first cycles of a core reset, before `core_in_reset` reaches the ring, so
   a read just then can see `FLOW_INIT`'s `busy` clear too early. A
