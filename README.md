@@ -286,10 +286,14 @@ Open:
   counts unknown data bits apart from differences, so it no longer checks
   the records' contents. The bench passes on that synthesized netlist from
   three random starts and from all ones (sign-off's `gatesim`, 12 of its 13
-  items; the 13th needs the final netlist). In the replay's last cycle the
-  completion queue's prefetch read pointer, a register with a synchronous
-  reset, reads unknown, and 57 of the 64 bits of `write_record` with it.
-  Where the unknown value enters was not traced.
+  items; the 13th needs the final netlist). The unknown value is the
+  completion queue's prefetch read pointer, which never leaves its unknown
+  start. Synthesis built its synchronous reset so that in reset the next
+  state is the pointer's output AND its inverse (cells `_88185_` to
+  `_88187_`), which is 0 in two-valued logic but stays unknown in a
+  four-state simulation that starts unknown. The replay therefore needs
+  known start values, or a reset form that a four-state simulation
+  resolves, before it can check record contents on this synthesis.
 - Weaknesses found while the repairs were made, not mended here. The status copy can be taken torn by the ring in the
   first cycles of a core reset, before `core_in_reset` reaches the ring, so
   a read just then can see `FLOW_INIT`'s `busy` clear too early. A
