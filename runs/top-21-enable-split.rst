@@ -78,3 +78,9 @@ machine that made them.
 
 Not run: the detailed route and every later step, the sign-off and the own
 checks.
+
+The next changes that these paths call for are not made: the partial beat
+as the carry-in of the credit subtraction instead of an add in front of
+it, enables of the arbiter's grant-driven registers that stay off clock
+gates, as the ready inputs already do, and a nearer
+placement of the return bus register to the banks' beat data pins.

@@ -96,9 +96,10 @@ commit `d5e6083`). The
 bench figures are from the bench of commit `c7ec7cf`, and mutants and
 coverage from CI on commit `3fbebb8`, where CI, from a clean clone with an
 empty HOME, passed all 9 of its steps. CI passed all 9 again in the same
-way on commit `8870a35` and on commit `f376a77`, whose RTL is the present
-one (commit `047ff5f`); the bench's figures are unchanged on it. The
-commits after `f376a77` change only documents and run records.
+way on commits `8870a35`, `f376a77` and `b3d8896`; the RTL of the last two
+is the present one (commit `047ff5f`), and the bench's figures are
+unchanged on it. The commits after `b3d8896` change only the README and
+run records.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL did
 not change again until the repairs described at the end of this section. The top's RTL has changed four times, each with its
