@@ -89,8 +89,8 @@ module rxe_rx_steer (
     assign rx_bank = flow_bank(rx_tuser[11:2]);
     // Keep the beat count as whole beats and a partial beat
     // The rounding add sat behind the rx_ inputs and their hold cells, and missed setup by
-    // 210 ps after the tree of run top-19. The credit check and update fold the partial
-    // beat in as a carry instead.
+    // 210 ps after the tree of run top-19. The credit check folds the partial beat in as a
+    // carry, while the credit update still adds it to the whole beats.
     assign rx_whole = rx_tuser[64:58];
     assign rx_round = (rx_tuser[57:52] != 6'd0);
 

@@ -37,7 +37,8 @@ Every output of every bench run is identical to commit ``a90685e``'s
      - 0 (after 13 of its 15 congestion iterations)
    * - Global route, hold
      - -97.0 ps
-     - -131.2 ps at ``skid_header[1][11]``, next -27.4 ps
+     - -131.2 and -126.9 ps at ``skid_header[1][11]`` and
+       ``skid_header[0][11]``, next -28.0 ps
 
 Placement left one miss, ``u_cpl_queue.store_valid`` into
 ``u_cpl_queue.several`` at -33.0 ps, most of it a 180 ps repeater before

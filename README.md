@@ -98,8 +98,8 @@ coverage from CI on commit `3fbebb8`, where CI, from a clean clone with an
 empty HOME, passed all 9 of its steps. CI passed all 9 again in the same
 way on commits `8870a35`, `f376a77` and `b3d8896`; the RTL of the last two
 is the present one (commit `047ff5f`), and the bench's figures are
-unchanged on it. The commits after `b3d8896` change only the README and
-run records.
+unchanged on it. The commits after `b3d8896` change only the README, run
+records and one comment in `rtl/rxe_rx_steer.sv`.
 
 **RTL freeze** was declared at commit `7afab43`, and the bank's RTL did
 not change again until the repairs described at the end of this section. The top's RTL has changed four times, each with its
