@@ -39,7 +39,8 @@ patch that the top's ECO puts on the base's routed database.
    * - ``priority_patch.py``
      - writes the edit list from a netlist of the base top
    * - ``faults/``
-     - deliberate faults in the edit list that the checks must catch
+     - deliberate faults in the edit list that the checks must catch, and
+       ``make_faults.py``, which writes them
 
 Gate patch
 ----------
@@ -159,7 +160,11 @@ patch.
 Each fault in ``faults/`` applies to a copy of the edit list
 (``make build/rev2/faults/NAME.txt``), which either check takes in place
 of the committed one (``ECO_REV2_CHECK_EDITS`` or
-``ECO_REV2_REPLAY_EDITS``):
+``ECO_REV2_REPLAY_EDITS``). ``faults/make_faults.py`` writes the three
+patches as edits of the committed list by gate name, so that they follow
+the list whenever ``make eco-rev2-edits`` writes it anew; with ``--check``
+it writes nothing and fails where a committed patch differs from the one it
+would write.
 
 .. list-table::
    :header-rows: 1
