@@ -8,7 +8,7 @@
     "rtl/rxe_ack_queue.sv", "rtl/rxe_bank_credits.sv", "rtl/rxe_bank_input.sv",
     "rtl/rxe_bank.sv", "rtl/rxe_sync.sv", "rtl/rxe_reset_sync.sv", "rtl/rxe_ram_256x64.sv",
     "rtl/rxe_config_cdc.sv", "rtl/rxe_status_cdc.sv", "rtl/rxe_reg_ring.sv",
-    "rtl/rxe_rx_steer.sv", "rtl/rxe_wb_arbiter.sv", "rtl/rxe_top_write_data.sv",
+    "rtl/rxe_rx_steer.sv", "rtl/rxe_port_pair.sv", "rtl/rxe_wb_arbiter.sv", "rtl/rxe_top_write_data.sv",
     "rtl/rxe_cpl_queue.sv", "rtl/rxe_ack_merge.sv", "rtl/rxe_top_status.sv",
     "rtl/kagu_rxe.sv"
   ],

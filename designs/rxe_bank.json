@@ -23,6 +23,7 @@
       "rtl/rxe_status_cdc.sv",
       "rtl/rxe_reg_ring.sv",
       "rtl/rxe_rx_steer.sv",
+      "rtl/rxe_port_pair.sv",
       "rtl/rxe_wb_arbiter.sv",
       "rtl/rxe_top_write_data.sv",
       "rtl/rxe_cpl_queue.sv",

@@ -156,6 +156,11 @@ Units
      - top
      - ``rxe_ack_merge``
      - four records, one slot per bank, in each 256-bit beat
+   * - port register pair
+     - top
+     - ``rxe_port_pair``
+     - two slots behind each of the W, AW and ack ports; the ready input
+       reaches only their valid flags and pointer copies
    * - register block
      - top
      - ``rxe_reg_ring``
@@ -283,10 +288,13 @@ gated at a leaf. A flag is up in every cycle in which its unit's registers
 can change, and it may stay up for one idle cycle after. No ready input,
 pop or count sum reaches a flag, because a flag loaded from the next state
 put ``axi_wready`` 100 ps past the period at placement. The W, AW and ack
-output registers take their ready input only at a take-or-hold select in
-front of each flip-flop, with the value to take formed beforehand, because
-the input budget leaves no room for the strobe decode or the beat select
-behind the ready. A root gate spanning
+ports are each driven by a pair of slots (``rxe_port_pair``): a value is
+loaded only into a free slot, from registered state, and the ready input
+reaches only the two valid flags and the copies of the pointer that selects
+the shown slot, each copy selecting 32 bits of the port. A take-or-hold
+select in front of every output flip-flop put the ready's buffer tree to
+about 640 loads on its path, and the AXI W and ack registers missed setup by
+up to 91.8 ps after the timing ECO of run ``top-14``. A root gate spanning
 the die sees its clock early by its whole gated subtree, and its enable,
 gathered from across the die, missed setup by 532 ps after the first clock
 tree. Nothing runs a

@@ -22,17 +22,10 @@ module rxe_ack_merge (
     logic [3:0]   queue_empty;
     logic [63:0]  queue_head [0:3];
     logic [3:0]   pop;
-    logic         take;
     logic         stage_ready;
-    logic         spare_valid_q;
-    logic [255:0] spare_q;
+    logic         port_occupied;
     logic [255:0] packed_beat;
-    logic         ack_valid_q;
-    logic [255:0] ack_data_q;
     logic [3:0]   ack_credit_q;
-
-    assign take = !ack_valid_q || ack_ready;
-    assign stage_ready = !spare_valid_q;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_queue
         logic                             queue_full;
@@ -67,54 +60,26 @@ module rxe_ack_merge (
         end
     end
 
-    // Hold a packed beat while the port stalls
-    // The queues pop only into a free spare register, because ack_ready arrives too late for their pointers and counts.
-    always_ff @(posedge clk) begin
-        if (ack_enable) begin
-            if (!rst_n) begin
-                spare_valid_q <= 1'b0;
-            end else if (take) begin
-                spare_valid_q <= 1'b0;
-            end else if (packed_valid) begin
-                spare_valid_q <= 1'b1;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (ack_enable) begin
-            if (packed_valid) begin
-                spare_q <= packed_beat;
-            end
-        end
-    end
-
-    // Drive the ack port
-    // ack_ready reaches these flip-flops through the take and one select per
-    // bit, because its input budget leaves no room for the beat select behind
-    // it. The taken values are kept nets, so that ABC cannot fold the take back
-    // into that logic, and the select is an AND-OR, so that synthesis does not
-    // turn it into a clock gate enable.
-    logic         ack_next_valid;
-    logic [255:0] ack_next_data;
-
-    (* keep *) logic         ack_valid_taken;
-    (* keep *) logic [255:0] ack_data_taken;
-
-    assign ack_next_valid = spare_valid_q || packed_valid;
-    assign ack_next_data = spare_valid_q ? spare_q : packed_beat;
-
-    // Form the taken values
-    assign ack_valid_taken = rst_n && ack_next_valid;
-    assign ack_data_taken = ({256{ack_next_valid}} & ack_next_data) | ({256{!ack_next_valid}} & ack_data_q);
-
-    // Take or hold
-    always_ff @(posedge clk) begin
-        if (ack_enable) begin
-            ack_valid_q <= (take && ack_valid_taken) || (!take && rst_n && ack_valid_q);
-            ack_data_q <= ({256{take}} & ack_data_taken) | ({256{!take}} & ack_data_q);
-        end
-    end
+    // Drive the ack port from a register pair
+    // The queues pop only into a free slot of the pair, because ack_ready
+    // arrives too late for their pointers and counts. ack_ready reaches only
+    // the pair's valid flags and its eight pointer copies, each of which
+    // selects 32 bits of the port.
+    rxe_port_pair #(
+        .WIDTH  (256),
+        .COPIES (8)
+    ) u_ack_port (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (ack_enable),
+        .load      (packed_valid),
+        .load_data (packed_beat),
+        .free      (stage_ready),
+        .occupied  (port_occupied),
+        .out_valid (ack_valid),
+        .out_data  (ack_data),
+        .out_ready (ack_ready)
+    );
 
     // Return a credit for each record taken
     always_ff @(posedge clk) begin
@@ -133,12 +98,10 @@ module rxe_ack_merge (
         if (!rst_n) begin
             busy_q <= 1'b0;
         end else begin
-            busy_q <= (record_valid != 4'd0) || (queue_empty != 4'hf) || spare_valid_q || ack_valid_q;
+            busy_q <= (record_valid != 4'd0) || (queue_empty != 4'hf) || port_occupied;
         end
     end
 
-    assign ack_data = ack_data_q;
-    assign ack_valid = ack_valid_q;
     assign ack_credit = ack_credit_q;
     assign busy = busy_q;
 

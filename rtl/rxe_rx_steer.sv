@@ -90,7 +90,7 @@ module rxe_rx_steer (
     // Keep the beat count as whole beats and a partial beat
     // The rounding add sat behind the rx_ inputs and their hold cells, and missed setup by
     // 210 ps after the tree of run top-19. The credit check folds the partial beat in as a
-    // carry, while the credit update still adds it to the whole beats.
+    // carry, and the credit update takes it off as the carry-in of its subtraction.
     assign rx_whole = rx_tuser[64:58];
     assign rx_round = (rx_tuser[57:52] != 6'd0);
 
@@ -102,7 +102,6 @@ module rxe_rx_steer (
     logic [6:0]   head_whole;
     logic         head_round;
     logic         head_wraps;
-    logic [7:0]   head_beats;
     logic         head_valid;
 
     // Select each 32-bit slice with its own copy of the read pointer
@@ -123,7 +122,6 @@ module rxe_rx_steer (
 
     // Count beats modulo 128, as the 7-bit count did, so 127 whole beats and a partial one count as none
     assign head_wraps = head_round && (&head_whole);
-    assign head_beats = head_wraps ? 8'd0 : {1'b0, head_whole} + {7'd0, head_round};
     assign head_valid = (skid_count != 2'd0);
 
     // Choose the next broadcast
@@ -203,6 +201,26 @@ module rxe_rx_steer (
     end
 
     // Count credits of each bank
+    // Both beat counts of a bank are formed ahead of the broadcast decision,
+    // which arrives late in the cycle and only selects one. The taken count
+    // subtracts the whole beats and takes the partial one off as the missing
+    // carry-in of the subtraction: a - w - r = a + ~w + !r.
+    logic [6:0]   taken_whole;
+    logic         taken_round;
+    logic [7:0]   beat_credits_kept  [0:3];
+    logic [7:0]   beat_credits_taken [0:3];
+
+    assign taken_whole = head_wraps ? 7'd0 : head_whole;
+    assign taken_round = !head_wraps && head_round;
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            beat_credits_kept[bank] = beat_credits[bank] + {7'd0, beat_credit_q[bank]};
+            beat_credits_taken[bank] = beat_credits[bank] + {7'd0, beat_credit_q[bank]}
+                                       + ~{1'b0, taken_whole} + {7'd0, !taken_round};
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
             if (!rst_n) begin
@@ -211,8 +229,8 @@ module rxe_rx_steer (
             end else begin
                 header_credits[bank] <= header_credits[bank] + {4'd0, hdr_credit_q[bank]}
                                         - {4'd0, (packet_go && head_bank == 2'(bank)) || (init_go && init_bank == 2'(bank))};
-                beat_credits[bank] <= beat_credits[bank] + {1'b0, beat_credit_q[bank]}
-                                      - ((packet_go && head_bank == 2'(bank)) ? head_beats : 8'd0);
+                beat_credits[bank] <= (packet_go && head_bank == 2'(bank)) ? beat_credits_taken[bank]
+                                                                           : beat_credits_kept[bank];
             end
         end
     end

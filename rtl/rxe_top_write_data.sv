@@ -154,11 +154,12 @@ module rxe_top_write_data #(
     logic         buffer_full;
     logic [520:0] buffer_head;
     logic [$clog2(W_BUFFER_DEPTH+1)-1:0] buffer_count;
-    logic         spare_valid_q;
+    logic         w_free;
+    logic         w_occupied;
 
-    // Pop only into a free spare register
+    // Pop only into a free slot of the port's register pair
     // The pop, and the counters that follow it, then wait on registered state alone, because axi_wready arrives too late for them.
-    assign w_pop = !spare_valid_q && !buffer_empty && w_address_ready;
+    assign w_pop = w_free && !buffer_empty && w_address_ready;
     assign w_pop_last = w_pop && buffer_head[512];
 
     rxe_fifo #(
@@ -176,70 +177,29 @@ module rxe_top_write_data #(
         .count     (buffer_count)
     );
 
-    // Spare register behind the W port
-    logic [520:0] spare_q;
-    logic         w_take;
-    logic         next_valid;
-    logic [520:0] next_beat;
+    // Drive the W port from a register pair
+    // axi_wready reaches only the pair's valid flags and its 18 pointer copies,
+    // each of which selects 32 bits of the port, and no data flip-flop. The
+    // strobe is decoded before the pair and the last flag is cleared by the
+    // reset.
+    logic [576:0] w_out;
 
-    assign w_take = !axi_wvalid || axi_wready;
-    assign next_valid = spare_valid_q || w_pop;
-    assign next_beat = spare_valid_q ? spare_q : buffer_head;
-
-    always_ff @(posedge clk) begin
-        if (payload_enable) begin
-            if (!rst_n) begin
-                spare_valid_q <= 1'b0;
-            end else if (w_take) begin
-                spare_valid_q <= 1'b0;
-            end else if (w_pop) begin
-                spare_valid_q <= 1'b1;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (payload_enable) begin
-            if (w_pop) begin
-                spare_q <= buffer_head;
-            end
-        end
-    end
-
-    // W output register
-    // axi_wready reaches these flip-flops through the take and one select per
-    // bit, because its input budget leaves no room for the strobe decode or the
-    // beat select behind it. The taken values are kept nets, so that ABC cannot
-    // fold the take back into that logic, and the select is an AND-OR, so that
-    // synthesis does not turn it into a clock gate enable.
-    logic         wvalid_q;
-    logic         wlast_q;
-    logic [511:0] wdata_q;
-    logic [63:0]  wstrb_q;
-    logic [63:0]  next_strobe;
-
-    (* keep *) logic         wvalid_taken;
-    (* keep *) logic         wlast_taken;
-    (* keep *) logic [511:0] wdata_taken;
-    (* keep *) logic [63:0]  wstrb_taken;
-
-    assign next_strobe = strobe_of(next_beat[520:513]);
-
-    // Form the taken values
-    assign wvalid_taken = rst_n && next_valid;
-    assign wlast_taken = rst_n && (next_valid ? next_beat[512] : wlast_q);
-    assign wdata_taken = ({512{next_valid}} & next_beat[511:0]) | ({512{!next_valid}} & wdata_q);
-    assign wstrb_taken = ({64{next_valid}} & next_strobe) | ({64{!next_valid}} & wstrb_q);
-
-    // Take or hold
-    always_ff @(posedge clk) begin
-        if (payload_enable) begin
-            wvalid_q <= (w_take && wvalid_taken) || (!w_take && rst_n && wvalid_q);
-            wlast_q <= (w_take && wlast_taken) || (!w_take && rst_n && wlast_q);
-            wdata_q <= ({512{w_take}} & wdata_taken) | ({512{!w_take}} & wdata_q);
-            wstrb_q <= ({64{w_take}} & wstrb_taken) | ({64{!w_take}} & wstrb_q);
-        end
-    end
+    rxe_port_pair #(
+        .WIDTH      (577),
+        .COPIES     (18),
+        .KNOWN_BITS (1)
+    ) u_w_port (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (payload_enable),
+        .load      (w_pop),
+        .load_data ({buffer_head[512], strobe_of(buffer_head[520:513]), buffer_head[511:0]}),
+        .free      (w_free),
+        .occupied  (w_occupied),
+        .out_valid (axi_wvalid),
+        .out_data  (w_out),
+        .out_ready (axi_wready)
+    );
 
     // Register the busy flag from the present state
     // The flag covers every state that the next edge can produce, so it may stay up
@@ -249,7 +209,7 @@ module rxe_top_write_data #(
     logic         busy_q;
 
     assign busy_next = (wb_beat_valid != 4'd0) || beat_valid || inject || send_waiting || east_valid_q
-                       || !buffer_empty || spare_valid_q || wvalid_q || !tag_empty || !record_empty || inject_load;
+                       || !buffer_empty || w_occupied || !tag_empty || !record_empty || inject_load;
 
     always_ff @(posedge clk) begin
         if (payload_enable) begin
@@ -281,10 +241,9 @@ module rxe_top_write_data #(
         end
     end
 
-    assign axi_wdata = wdata_q;
-    assign axi_wstrb = wstrb_q;
-    assign axi_wlast = wlast_q;
-    assign axi_wvalid = wvalid_q;
+    assign axi_wdata = w_out[511:0];
+    assign axi_wstrb = w_out[575:512];
+    assign axi_wlast = w_out[576];
     assign busy = busy_q;
 
 endmodule

@@ -425,13 +425,12 @@ module rxe_wb_arbiter #(
     // Queue write addresses
     logic               aw_push;
     logic [65:0]        aw_push_data;
-    logic               aw_take;
     logic               aw_fifo_empty;
     logic               aw_fifo_full;
     logic [65:0]        aw_fifo_data;
     logic [$clog2(AW_DEPTH+1)-1:0] aw_fifo_count;
-    logic               awvalid_q;
     logic [65:0]        aw_q;
+    logic               aw_occupied;
 
     always_comb begin
         aw_push = 1'b0;
@@ -449,10 +448,8 @@ module rxe_wb_arbiter #(
 
     assign aw_room = (aw_fifo_count < ($clog2(AW_DEPTH+1))'(AW_DEPTH));
 
-    // Pass addresses to the port only through a free spare register
+    // Pass addresses to the port only while its register pair has a free slot
     // The FIFO and its count then wait on registered state alone, because axi_awready arrives too late for them.
-    logic               aw_spare_valid_q;
-    logic [65:0]        aw_spare_q;
     logic               aw_stage_ready;
     logic               aw_offer;
     logic [65:0]        aw_offer_data;
@@ -460,77 +457,74 @@ module rxe_wb_arbiter #(
     logic               aw_fifo_push;
     logic               aw_fifo_pop;
 
-    assign aw_stage_ready = !aw_spare_valid_q;
     assign aw_offer = !aw_fifo_empty || aw_push;
     assign aw_offer_data = aw_fifo_empty ? aw_push_data : aw_fifo_data;
     assign aw_move = aw_stage_ready && aw_offer;
     assign aw_fifo_push = aw_push && !(aw_fifo_empty && aw_stage_ready);
     assign aw_fifo_pop = aw_stage_ready && !aw_fifo_empty;
 
-    rxe_fifo #(
-        .WIDTH (66),
-        .DEPTH (AW_DEPTH)
-    ) u_aw_fifo (
+    // Address queue whose free row is written in every cycle
+    // The row at the write pointer holds no entry unless the queue is full, so
+    // it takes aw_push_data in every enabled cycle while the queue has room, and
+    // a push only moves the pointer. The rows' write enables then come from
+    // registered state alone, and the grant, late in the cycle, reaches these
+    // flip-flops at their data inputs instead of at a clock gate's enable.
+    // AW_DEPTH is a power of two, so the pointers wrap by themselves.
+    localparam int AW_POINTER_BITS = $clog2(AW_DEPTH);
+
+    logic [65:0]                   aw_storage [0:AW_DEPTH-1];
+    logic [AW_POINTER_BITS-1:0]    aw_read_pointer;
+    logic [AW_POINTER_BITS-1:0]    aw_write_pointer;
+    logic                          aw_queue_push;
+    logic                          aw_queue_pop;
+
+    assign aw_queue_push = arbiter_enable && aw_fifo_push;
+    assign aw_queue_pop = arbiter_enable && aw_fifo_pop;
+    assign aw_fifo_empty = (aw_fifo_count == '0);
+    assign aw_fifo_full = (aw_fifo_count == ($clog2(AW_DEPTH+1))'(AW_DEPTH));
+    assign aw_fifo_data = aw_storage[aw_read_pointer];
+
+    always_ff @(posedge clk) begin
+        if (arbiter_enable && !aw_fifo_full) begin
+            aw_storage[aw_write_pointer] <= aw_push_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            aw_read_pointer <= '0;
+            aw_write_pointer <= '0;
+            aw_fifo_count <= '0;
+        end else begin
+            if (aw_queue_push) begin
+                aw_write_pointer <= aw_write_pointer + 1'b1;
+            end
+            if (aw_queue_pop) begin
+                aw_read_pointer <= aw_read_pointer + 1'b1;
+            end
+            aw_fifo_count <= aw_fifo_count + (aw_queue_push ? 1'b1 : 1'b0) - (aw_queue_pop ? 1'b1 : 1'b0);
+        end
+    end
+
+    // Drive the AW port from a register pair
+    // axi_awready reaches only the pair's valid flags and pointer copies, and
+    // the FIFO and its count wait on the pair's free flag, which is registered
+    // state.
+    rxe_port_pair #(
+        .WIDTH  (66),
+        .COPIES (2)
+    ) u_aw_port (
         .clk       (clk),
         .rst_n     (rst_n),
-        .push      (arbiter_enable && aw_fifo_push),
-        .push_data (aw_push_data),
-        .pop       (arbiter_enable && aw_fifo_pop),
-        .pop_data  (aw_fifo_data),
-        .empty     (aw_fifo_empty),
-        .full      (aw_fifo_full),
-        .count     (aw_fifo_count)
+        .enable    (arbiter_enable),
+        .load      (aw_move),
+        .load_data (aw_offer_data),
+        .free      (aw_stage_ready),
+        .occupied  (aw_occupied),
+        .out_valid (axi_awvalid),
+        .out_data  (aw_q),
+        .out_ready (axi_awready)
     );
-
-    always_ff @(posedge clk) begin
-        if (arbiter_enable) begin
-            if (aw_move) begin
-                aw_spare_q <= aw_offer_data;
-            end
-        end
-    end
-
-    // Drive the AW port
-    assign aw_take = !awvalid_q || axi_awready;
-
-    always_ff @(posedge clk) begin
-        if (arbiter_enable) begin
-            if (!rst_n) begin
-                aw_spare_valid_q <= 1'b0;
-            end else if (aw_take) begin
-                aw_spare_valid_q <= 1'b0;
-            end else if (aw_move) begin
-                aw_spare_valid_q <= 1'b1;
-            end
-        end
-    end
-
-    // Load the address register through a select on its data input
-    // axi_awready reaches these flip-flops through the take and one select per
-    // bit, because its input budget leaves no room for the address select
-    // behind it. The taken values are kept nets, so that ABC cannot fold the
-    // take back into that logic, and the select is an AND-OR, so that synthesis
-    // does not turn it into a clock gate enable.
-    logic               aw_next_valid;
-    logic [65:0]        aw_next_data;
-
-    (* keep *) logic        awvalid_taken;
-    (* keep *) logic [65:0] aw_taken;
-
-    assign aw_next_valid = aw_spare_valid_q || aw_move;
-    assign aw_next_data = aw_spare_valid_q ? aw_spare_q : aw_offer_data;
-
-    // Form the taken values
-    assign awvalid_taken = rst_n && aw_next_valid;
-    assign aw_taken = ({66{aw_next_valid}} & aw_next_data) | ({66{!aw_next_valid}} & aw_q);
-
-    // Take or hold
-    always_ff @(posedge clk) begin
-        if (arbiter_enable) begin
-            awvalid_q <= (aw_take && awvalid_taken) || (!aw_take && rst_n && awvalid_q);
-            aw_q <= ({66{aw_take}} & aw_taken) | ({66{!aw_take}} & aw_q);
-        end
-    end
 
     // Let W beats of a burst leave only after its address
     // AXI4 allows write data ahead of its address, but many fabrics stall on it. Every burst therefore waits for its AW handshake,
@@ -546,7 +540,7 @@ module rxe_wb_arbiter #(
                 aw_accepted_q <= 1'b0;
                 addresses_ahead <= '0;
             end else begin
-                aw_accepted_q <= awvalid_q && axi_awready;
+                aw_accepted_q <= axi_awvalid && axi_awready;
                 addresses_ahead <= addresses_ahead + AHEAD_BITS'(aw_accepted_q) - AHEAD_BITS'(w_pop_last);
             end
         end
@@ -628,7 +622,7 @@ module rxe_wb_arbiter #(
     assign requests_next = (wb_req_valid != 4'd0) || (queue_empty != 4'hf);
     assign send_next = requests_next || (sends_left != 7'd0) || (open_beats_q != '0) || beat_valid
                        || (cq_history != '0) || cq_request_q;
-    assign other_next = split_pending || (w_used != '0) || !aw_fifo_empty || aw_spare_valid_q || awvalid_q
+    assign other_next = split_pending || (w_used != '0) || !aw_fifo_empty || aw_occupied
                         || aw_accepted_q || (bursts_granted != bursts_done_q) || b_valid_q
                         || (axi_bvalid && bready_q) || (addresses_ahead != '0);
 
@@ -651,7 +645,6 @@ module rxe_wb_arbiter #(
     assign bursts_done = bursts_done_q;
     assign axi_awaddr = {aw_q[65:8], 6'd0};
     assign axi_awlen = aw_q[7:0];
-    assign axi_awvalid = awvalid_q;
     assign axi_bready = bready_q;
     assign b_error = b_error_q;
     assign cq_pending = cq_request_q;
