@@ -11,7 +11,8 @@
 // in that cycle, so an idle port keeps showing the last value taken. The port
 // therefore gives in every cycle the outputs of one output register with a
 // spare register behind it, where the spare takes a value only while the
-// output register holds one that is not taken.
+// output register holds one that is not taken, except that after a reset an
+// idle port shows the first slot's data.
 module rxe_port_pair #(
     parameter int WIDTH = 8,
     // Pointer copies; bit i of the data follows copy i * COPIES / WIDTH
@@ -88,22 +89,27 @@ module rxe_port_pair #(
 
     // Mark, take and show
     // Each pointer copy toggles by itself, so synthesis keeps them apart. The
-    // reset sets every copy to the first one's value, so that the port keeps
-    // showing the last value taken, as one output register would.
+    // reset clears every copy, so that the valid output is known after it.
+    // The data shown while the port is idle after a reset is then the first
+    // slot's, where one output register would hold the last value taken.
+    // The copies' next value is a kept net that takes the ready only at an
+    // XOR in front of each D pin, so that synthesis does not turn the ready
+    // into a clock gate enable.
+    (* keep *) logic [COPIES-1:0] pointer_next;
+
+    assign pointer_next = {COPIES{rst_n}} & (pointer ^ {COPIES{advance}});
+
     always_ff @(posedge clk) begin
         if (enable) begin
+            pointer <= pointer_next;
             if (!rst_n) begin
                 slot_valid <= '0;
-                pointer <= {COPIES{shown}};
             end else begin
                 if (load) begin
                     slot_valid[target] <= 1'b1;
                 end
                 if (taken) begin
                     slot_valid[shown] <= 1'b0;
-                end
-                if (advance) begin
-                    pointer <= ~pointer;
                 end
             end
         end

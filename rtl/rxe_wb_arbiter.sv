@@ -671,11 +671,11 @@ module rxe_wb_arbiter #(
 
     assign bus_sources = {inject, beat_bank_valid};
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            on_time_history <= '0;
-        end else begin
-            for (int bank = 0; bank < 4; bank++) begin
+    for (genvar bank = 0; bank < 4; bank++) begin : g_on_time
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                on_time_history[bank] <= '0;
+            end else begin
                 on_time_history[bank] <= {on_time_history[bank][RETURN_CYCLES-2:0], send_to[bank] && !send_late};
             end
         end
@@ -685,7 +685,13 @@ module rxe_wb_arbiter #(
         if (rst_n && checking_q) begin
             assert ((bus_sources & (bus_sources - 5'd1)) == 5'd0)
                 else $error("two sources on the return bus");
-            for (int bank = 0; bank < 4; bank++) begin
+        end
+    end
+
+    // One block for each bank, so that every index is a constant
+    for (genvar bank = 0; bank < 4; bank++) begin : g_beat_check
+        always_ff @(posedge clk) begin
+            if (rst_n && checking_q) begin
                 assert (!on_time_history[bank][RETURN_CYCLES-1] || beat_bank_valid[bank])
                     else $error("bank %0d beat late after an on-time send", bank);
                 assert (!beat_bank_valid[bank] || on_time_history[bank][RETURN_CYCLES-1]

@@ -75,15 +75,77 @@ def first_difference(left, right, names):
     return f"line {number}, at {time_one} ps: {', '.join(fields)} differ"
 
 
+# Data outputs of each port, which the AXI and ack handshakes leave free while
+# the port's valid output is low
+IDLE_DATA = {"axi_awvalid": ("axi_awaddr", "axi_awlen"), "axi_wvalid": ("axi_wdata", "axi_wstrb", "axi_wlast"),
+             "ack_valid": ("ack_data",)}
+
+
+def fields_of(value):
+    """Output values of one trace line by name."""
+    number, shift, found = int(value, 16), sum(width for _, width in FIELDS), {}
+    for name, width in FIELDS:
+        shift -= width
+        found[name] = (number >> shift) & ((1 << width) - 1)
+    return found
+
+
+def timeline(path):
+    """Times and values of a trace; a line is written whenever an output changes."""
+    entries = []
+    with open(path) as trace:
+        for number, line in enumerate(trace, 1):
+            parts = line.split()
+            if len(parts) != 2 or not parts[0].isdigit():
+                fail(f"{path}: line {number} is not a time and a value: {line.strip()}")
+            entries.append((int(parts[0]), parts[1]))
+    return entries
+
+
+def idle_difference(left, right, idle_data=True, start_ps=0):
+    """The first time from start_ps on at which the traces differ, or None; with
+    idle_data, a port's data while that port's valid is low in both traces is
+    left out. Returns also the number of times at which they differ only in
+    such data."""
+    one, other = timeline(left), timeline(right)
+    times = sorted({time for time, _ in one} | {time for time, _ in other})
+    index_one = index_two = 0
+    value_one = value_two = None
+    idle_only = 0
+    for time in times:
+        while index_one < len(one) and one[index_one][0] <= time:
+            value_one = one[index_one][1]
+            index_one += 1
+        while index_two < len(other) and other[index_two][0] <= time:
+            value_two = other[index_two][1]
+            index_two += 1
+        if value_one == value_two or time < start_ps:
+            continue
+        if value_one is None or value_two is None:
+            return f"at {time} ps only one trace has begun", idle_only
+        fields_one, fields_two = fields_of(value_one), fields_of(value_two)
+        free = set()
+        for valid, data in IDLE_DATA.items():
+            if idle_data and fields_one[valid] == 0 and fields_two[valid] == 0:
+                free.update(data)
+        differ = [name for name, _ in FIELDS if fields_one[name] != fields_two[name] and name not in free]
+        if differ:
+            return f"at {time} ps: {', '.join(differ)} differ", idle_only
+        idle_only += 1
+    return None, idle_only
+
+
 def edges_of(log):
     """Clock edges that the wrapper sampled, from its closing line."""
     found = re.findall(r"^trace: (\d+) clk and (\d+) ring_clk edges sampled$", log.read_text(), flags=re.M)
     return tuple(int(number) for number in found[-1]) if found else None
 
 
-def compare(binaries, folders, runs, period, work, limit=RUN_LIMIT_S):
+def compare(binaries, folders, runs, period, work, limit=RUN_LIMIT_S, idle_data=False, start_ps=0):
     """Run every bench run on each binary side by side and compare the traces.
-    The first binary is the reference. Returns the failed runs and the clock
+    The first binary is the reference. With idle_data, a port's data outputs
+    may differ while its valid output is low in both traces, and outputs
+    before start_ps are not compared. Returns the failed runs and the clock
     edges compared."""
     names = list(binaries)
     problems = []
@@ -120,8 +182,17 @@ def compare(binaries, folders, runs, period, work, limit=RUN_LIMIT_S):
             verdict = "no trace"
         elif None in edges.values():
             verdict = "no edge count in a log"
-        elif traces[names[0]].read_bytes() != traces[names[1]].read_bytes():
+        elif traces[names[0]].read_bytes() != traces[names[1]].read_bytes() and not (idle_data or start_ps):
             verdict = "DIFFERENT, " + first_difference(traces[names[0]], traces[names[1]], names)
+        elif traces[names[0]].read_bytes() != traces[names[1]].read_bytes():
+            difference, idle_only = idle_difference(traces[names[0]], traces[names[1]], idle_data, start_ps)
+            if difference:
+                verdict = "DIFFERENT, " + difference
+            elif edges[names[0]] != edges[names[1]]:
+                verdict = f"DIFFERENT, runs end after {edges[names[0]][0]} and {edges[names[1]][0]} clk edges"
+            else:
+                verdict = (f"identical from {start_ps} ps" if start_ps else "identical") + \
+                    (f" but for idle data at {idle_only} times" if idle_data else "")
         elif edges[names[0]] != edges[names[1]]:
             verdict = f"DIFFERENT, runs end after {edges[names[0]][0]} and {edges[names[1]][0]} clk edges"
         else:
@@ -131,7 +202,7 @@ def compare(binaries, folders, runs, period, work, limit=RUN_LIMIT_S):
         states = ", ".join(f"{name} {verdicts[name]}" for name in names)
         print(f"  {plusargs:24s} {states}, {reference[0]} clk and {reference[1]} ring_clk edges, "
               f"{changes} trace lines, {verdict}", flush=True)
-        if verdict == "identical" and all(state == "pass" for state in verdicts.values()):
+        if verdict.startswith("identical") and all(state == "pass" for state in verdicts.values()):
             core_edges += reference[0]
             ring_edges += reference[1]
         else:
@@ -156,6 +227,10 @@ def main():
     parser.add_argument("--fault", help="patch applied to the copy of the working tree")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--limit", type=int, default=RUN_LIMIT_S, help="seconds allowed for one run")
+    parser.add_argument("--idle-data", action="store_true",
+                        help="let a port's data outputs differ while its valid output is low in both traces")
+    parser.add_argument("--start-ps", type=int, default=0,
+                        help="compare the outputs from this time on, such as after a random start state's first reset")
     arguments = parser.parse_args()
 
     # Trees of the base commit and of the working tree
@@ -186,10 +261,13 @@ def main():
     binaries = {"base": build(base, arguments.jobs), "tree": build(tree, arguments.jobs)}
     period = description["clocks"][0]["period_ns"]
     problems, core_edges, ring_edges = compare(binaries, {"base": base, "tree": tree}, runs, period, work,
-                                               arguments.limit)
+                                               arguments.limit, arguments.idle_data, arguments.start_ps)
     if problems:
         fail(f"{len(problems)} of {len(runs)} runs differ or fail: {', '.join(problems)}")
-    print(f"compare_traces: PASS, {len(runs)} runs identical in every output over {core_edges} clk and "
+    outputs = "every output but a port's data while its valid is low" if arguments.idle_data else "every output"
+    if arguments.start_ps:
+        outputs += f" from {arguments.start_ps} ps"
+    print(f"compare_traces: PASS, {len(runs)} runs identical in {outputs} over {core_edges} clk and "
           f"{ring_edges} ring_clk edges", flush=True)
 
 
