@@ -13,6 +13,11 @@ specification.
 
 The block is not signed off yet. Every figure below names the run that made
 it, and the misses that are still open are listed at the end of this guide.
+The layout figures are of run ``top-14``, the last top laid out to the end,
+whose RTL (commit ``2dbfd50``) predates the mends of the FLOW_INIT order,
+the CQ_BASE writes, the full ring move and the receive and W rates, and the
+port register pairs; no layout of the present RTL has reached its final
+database.
 
 Pins
 ----

@@ -96,7 +96,8 @@ head_index`` with 192, built from the indices' own registers.
    * - total
      - 45
 
-The edit list rewires 34 pins: 24 readers of ``last_index``, the five
+The edit list rewires 36 pins on the present base's synthesis: 26 readers
+of ``last_index``, the five
 readers of the inverter behind bit 2, the two readers of ``owed_limit``
 and the data pins of the three ``last_index`` registers. No base cell is
 removed or moved. The flag register joins the clock leaf and scan chain of
@@ -126,7 +127,7 @@ register. The two netlists' unnamed registers are paired by their data and
 enable after the patch. Every register's next state, every macro input and
 every output is simulated on 4,096 weighted random patterns, and z3 proves
 the next state of every register that the new register or the new cells
-reach (909 on the repaired base's synthesis). Run it on the synthesized base::
+reach (903 on the present base's synthesis). Run it on the synthesized base::
 
     make eco-rev2-check
 
@@ -176,7 +177,7 @@ would write.
        base's synthesis no random pattern showed it), and the replay of
        ``backlog`` in its case of 192 records
    * - ``grant_without_request``, no ``owed_limit`` term
-     - ``eco_check.py`` in simulation (155 end points on the repaired
+     - ``eco_check.py`` in simulation (153 end points on the present
        base's synthesis)
    * - ``flag_at_682_empty``, the flag also set with both indices at 682
      - ``eco_check.py`` in the z3 proof only, since no random pattern

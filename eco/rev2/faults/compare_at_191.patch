@@ -7,5 +7,5 @@
 -{cell} {eco_rev2_gate_above_upper} {AND3x1_ASAP7_75t_R} {{{A} {eco_rev2_count_7}} {{B} {eco_rev2_count_6}} {{C} {eco_rev2_low_set}} {{Y} {eco_rev2_above_upper}}}
 +{cell} {eco_rev2_gate_above_upper} {AND3x1_ASAP7_75t_R} {{{A} {eco_rev2_count_7}} {{B} {eco_rev2_count_6}} {{C} {eco_rev2_count_7}} {{Y} {eco_rev2_above_upper}}}
  {cell} {eco_rev2_gate_above} {OR3x1_ASAP7_75t_R} {{{A} {eco_rev2_count_9}} {{B} {eco_rev2_count_8}} {{C} {eco_rev2_above_upper}} {{Y} {eco_rev2_above}}}
- {cell} {eco_rev2_gate_flag_data} {AND2x2_ASAP7_75t_R} {{{A} {_20914_}} {{B} {eco_rev2_above}} {{Y} {eco_rev2_flag_data}}}
+ {cell} {eco_rev2_gate_flag_data} {AND2x2_ASAP7_75t_R} {{{A} {_20902_}} {{B} {eco_rev2_above}} {{Y} {eco_rev2_flag_data}}}
  {cell} {eco_rev2_gate_flag} {INVx2_ASAP7_75t_SL} {{{A} {eco_rev2_flag_inverted}} {{Y} {eco_rev2_flag}}}
