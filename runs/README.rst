@@ -21,7 +21,12 @@ change. Run ``top-19`` builds the top of that RTL (commit ``df054c2``'s) on
 run ``bank-15``'s views. Run ``top-20`` places the top of commit
 ``ca2ea48`` (the ``CQ_BASE`` repair and the skid pointer copies), and run
 ``top-21`` the top of commit ``047ff5f``, whose enable split and beat
-count have their reasons in the commit message.
+count have their reasons in the commit message. Run ``top-22`` places the
+top of commit ``9754d71`` (the port register pairs, the address queue's
+free-row writes and the beat credits formed ahead of the broadcast), and
+run ``top-23`` builds the top of commit ``60d5194``, which clears the pairs'
+pointer copies at reset; the bank of both runs is run ``bank-15``, built
+again from the same sources with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +426,24 @@ count have their reasons in the commit message.
      - -0.03 (placement), -121.8 (tree), -96.2 (global route)
      - -131.2 (global route)
      - 78 (placement trial), 0 (global route)
+     - not run
+     - 69% (placement), 71% (tree)
+   * - ``top-22-port-pairs``
+     - ``kagu_rxe``
+     - the port register pairs on run ``bank-15``'s views, placement; stopped in the tree
+     - -28.4 (placement)
+     - -2.2 (placement)
+     - not run
+     - 44 (placement trial)
+     - not run
+     - 69% (placement)
+   * - ``top-23-pointer-reset``
+     - ``kagu_rxe``
+     - the pointer copies cleared at reset, on run ``bank-15``'s views, global route
+     - -13.7 (placement), -81.1 (tree), -51.4 (global route)
+     - -0.42 (placement), -5.9 (tree), -5.6 (global route)
+     - -146.1 (tree), -156.9 (global route)
+     - 20 (placement trial), 0 (global route)
      - not run
      - 69% (placement), 71% (tree)
    * - ``eco-07-rev1-bank-15``
