@@ -10,6 +10,14 @@ final timing (+1.6 ps at SS, 3.0 ps at FF) and picture are the same as run
 ``bank-15``'s, and its whole sign-off with ``--record`` gave SIGNOFF PASS
 with the same figures, so its views are run ``bank-15``'s.
 
+Revision 1's bank was built again on it in the same way as run
+``eco-07-rev1-bank-15``, with ``make eco-rev1-bank ECO_THREADS=3`` at
+commit ``96850dd``, its views written a corner per OpenROAD run (``make
+bank-view``), and ``signoff run signoff/rxe_bank.rev1.toml --record -j
+12``: 79 cells added, +1.6 ps at SS and 3.1 ps of hold at FF in the ECO's
+report, and SIGNOFF PASS with 29 checks and ``runs/signoff.csv``
+unchanged.
+
 Against run ``top-21`` (commit ``047ff5f``) the RTL has three changes, each
 aimed at one of the worst paths of runs ``top-14`` and ``top-21``:
 

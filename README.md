@@ -55,7 +55,8 @@ workload.
   the present RTL. `signoff/pending` still holds that run's rows, since no
   layout of the present top has reached sign-off.
 - **Revisions:** revision 1's bank is SIGNOFF PASS on run `bank-15` (run
-  `eco-07-rev1-bank-15`). Revision 2's edit list is written from the
+  `eco-07-rev1-bank-15`), and again with the same figures when it was built
+  again at commit `96850dd` (`runs/top-22-port-pairs.rst`). Revision 2's edit list is written from the
   present top's synthesis (45 cells, 36 pins): `make eco-rev2-check` proves
   903 flip-flops with z3, each of its three faults fails it, and
   `make eco-rev2-replay` passes `backlog` and `order`. Neither revision's
