@@ -55,6 +55,15 @@ def build(tree, jobs, wrapper=WRAPPER):
     return objects / "bench"
 
 
+def fields_of(value):
+    """Output values of one trace line by name."""
+    number, shift, found = int(value, 16), sum(width for _, width in FIELDS), {}
+    for name, width in FIELDS:
+        shift -= width
+        found[name] = (number >> shift) & ((1 << width) - 1)
+    return found
+
+
 def first_difference(left, right, names):
     with open(left) as one, open(right) as other:
         for number, (line_one, line_two) in enumerate(zip(one, other), 1):
@@ -66,12 +75,8 @@ def first_difference(left, right, names):
     time_two, value_two = line_two.split()
     if time_one != time_two:
         return f"line {number}: a change at {time_one} ps in {names[0]} and at {time_two} ps in {names[1]}"
-    changed = int(value_one, 16) ^ int(value_two, 16)
-    fields, shift = [], sum(width for _, width in FIELDS)
-    for name, width in FIELDS:
-        shift -= width
-        if (changed >> shift) & ((1 << width) - 1):
-            fields.append(name)
+    fields_one, fields_two = fields_of(value_one), fields_of(value_two)
+    fields = [name for name, _ in FIELDS if fields_one[name] != fields_two[name]]
     return f"line {number}, at {time_one} ps: {', '.join(fields)} differ"
 
 
@@ -79,15 +84,6 @@ def first_difference(left, right, names):
 # the port's valid output is low
 IDLE_DATA = {"axi_awvalid": ("axi_awaddr", "axi_awlen"), "axi_wvalid": ("axi_wdata", "axi_wstrb", "axi_wlast"),
              "ack_valid": ("ack_data",)}
-
-
-def fields_of(value):
-    """Output values of one trace line by name."""
-    number, shift, found = int(value, 16), sum(width for _, width in FIELDS), {}
-    for name, width in FIELDS:
-        shift -= width
-        found[name] = (number >> shift) & ((1 << width) - 1)
-    return found
 
 
 def timeline(path):
@@ -102,7 +98,7 @@ def timeline(path):
     return entries
 
 
-def idle_difference(left, right, idle_data=True, start_ps=0):
+def masked_difference(left, right, idle_data=True, start_ps=0):
     """The first time from start_ps on at which the traces differ, or None; with
     idle_data, a port's data while that port's valid is low in both traces is
     left out. Returns also the number of times at which they differ only in
@@ -182,21 +178,22 @@ def compare(binaries, folders, runs, period, work, limit=RUN_LIMIT_S, idle_data=
             verdict = "no trace"
         elif None in edges.values():
             verdict = "no edge count in a log"
-        elif traces[names[0]].read_bytes() != traces[names[1]].read_bytes() and not (idle_data or start_ps):
-            verdict = "DIFFERENT, " + first_difference(traces[names[0]], traces[names[1]], names)
-        elif traces[names[0]].read_bytes() != traces[names[1]].read_bytes():
-            difference, idle_only = idle_difference(traces[names[0]], traces[names[1]], idle_data, start_ps)
-            if difference:
+        else:
+            same = traces[names[0]].read_bytes() == traces[names[1]].read_bytes()
+            masked = not same and (idle_data or start_ps)
+            difference, idle_only = (masked_difference(traces[names[0]], traces[names[1]], idle_data, start_ps)
+                                     if masked else (None, 0))
+            if not same and not masked:
+                verdict = "DIFFERENT, " + first_difference(traces[names[0]], traces[names[1]], names)
+            elif difference:
                 verdict = "DIFFERENT, " + difference
             elif edges[names[0]] != edges[names[1]]:
                 verdict = f"DIFFERENT, runs end after {edges[names[0]][0]} and {edges[names[1]][0]} clk edges"
-            else:
+            elif masked:
                 verdict = (f"identical from {start_ps} ps" if start_ps else "identical") + \
                     (f" but for idle data at {idle_only} times" if idle_data else "")
-        elif edges[names[0]] != edges[names[1]]:
-            verdict = f"DIFFERENT, runs end after {edges[names[0]][0]} and {edges[names[1]][0]} clk edges"
-        else:
-            verdict = "identical"
+            else:
+                verdict = "identical"
         reference = edges[names[0]] or (0, 0)
         changes = sum(1 for _ in open(traces[names[0]])) if traces[names[0]].exists() else 0
         states = ", ".join(f"{name} {verdicts[name]}" for name in names)
