@@ -67,9 +67,14 @@ workload.
 
 Figures name the run and commit that made them. "Not measured" means that
 no layout of the present RTL has reached the stage that gives the figure.
-CI, from a clean clone with an empty HOME, passed all 9 of its steps on
-commit `412264a`, whose RTL is the present one; the commits after it change
-documents, run records and a picture only.
+Run `bank-15`'s figures are those of its rebuild at commit `9754d71`,
+which equal the original run's; run `bank-13` is of the bank RTL of commit
+`7afab43`; run `eco-07-rev1-bank-15` was signed off at commit `d5e6083` and
+built again at commit `96850dd` with the same figures; run `top-14` is of
+the RTL of commit `2dbfd50`. CI, from a clean clone with an empty HOME,
+passed all 9 of its steps on commits `412264a` and `96850dd`, whose RTL is
+the present one; the commits after them change documents, run records and
+`scripts/compare_traces.py` only.
 
 | Target | Limit | Measured on the present RTL | Where |
 | --- | --- | --- | --- |
